@@ -1,0 +1,26 @@
+// One 128x64 window macro: separate read and write ports, write mask tied
+// to all ones so every write replaces the whole word
+module dmap_window_ram (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .wclk     (write_clk),
+    .wen_in   (write_enable),
+    .waddr_in (write_addr),
+    .wdata_in (write_data),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (read_clk),
+    .ren_in   (read_enable),
+    .raddr_in (read_addr),
+    .rdata_out(read_data)
+  );
+
+endmodule
