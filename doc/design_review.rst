@@ -1,0 +1,164 @@
+=============================
+Sanetsch-DMAP design review
+=============================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each finding is a concrete case worked
+through the plan until it failed. A second review of the fixed plan added
+four cases (S1 to S4). The design plan and the Sanetsch-DMAP interface carry
+every fix. Bench runs are named by their test, and layout checks by the run
+that shows them.
+
+Findings
+========
+
+=== ============================ ======== ============================ =============================
+No. Failing case                 Severity Fix, or reason for none      Covered by
+=== ============================ ======== ============================ =============================
+R1  One noise scale entry per    serious  Each slot keeps the scales   test=commit, test=perm
+    window slot is rewritten              its frame used, copied into
+    when frame f + 4 opens the            a recompute register for the
+    slot, while frame f is still          whole recompute frame. The
+    being recomputed, so about            permutation travels with the
+    40 beats of each of the four          outstanding frame and
+    frames before a commit use            changes only in a pause.
+    the new scale. A permutation
+    change in mid-return wrote
+    some slots twice.
+R2  The sign metric c'(a) =      serious  Posteriors are a posteriori  test=arith, test=fec_echo
+    pi(a) - s x(a)^2 counts the           LLRs and c'(a) = pi(a) - 2
+    channel term twice for a              x(a) s abs(y).
+    posteriori LLRs (s = 1/128,
+    y = 48, no decoder
+    information gives 40 instead
+    of 32).
+R3  Judging overrun at a frame's serious  Overrun is judged at the     test=overrun
+    arrival drops the third               first memory write, and a
+    frame of every back-to-back           dropped frame's outstanding
+    stream, which arrives two             entry is retired. With this
+    cycles before its buffer's            rule only a stream with a
+    last read.                            frame cut short can overrun.
+R4  The executing ring node      serious  A done bit, set by the       test=ring
+    either keeps a read packet            executing node. Only a
+    or forwards it with hop               packet with hop count 0 and
+    count 0, so every later node          done clear is executed.
+    executes it too.
+R5  After a clk reset in         serious  An outstanding-frame queue   test=clk_reset
+    mid-traffic the slot                  with slot, due edge and
+    counters restart while the            permutation, cleared by the
+    FEC still returns older               reset. Posterior frames
+    frames, so later frames are           outside their due window are
+    recomputed from other                 dropped and counted.
+    frames' samples without any
+    sign of it.
+R6  A clk reset alone returns    serious  After a clk reset the clk    test=clk_reset
+    the applied configuration to          side reloads the committed
+    its defaults while the ring           set, and the west and
+    keeps the programmed values,          posterior ports stay closed
+    so LLRs and the permutation           until it has reached the
+    silently use defaults.                slices.
+R7  A clock gate that closes in  serious  Each domain's synchronized   test=clk_reset,
+    the first reset cycle keeps           reset is ORed into every     test=both_resets, four-state
+    its registers from the                gate enable, and the minimum reset simulation
+    synchronous reset, so a               reset length covers the
+    stale sign_valid repeats              deepest gated pipeline.
+    after reset and the
+    four-state check fails at
+    power-up.
+R8  Packets have no start        serious  At least one idle cycle      test=ring_reset
+    marker, so a ring reset               between packets,
+    released between byte 0 and           resynchronization at the
+    byte 1 misreads every later           first idle cycle after
+    packet while valid stays              reset, and fragments dropped
+    high, writes to COMMIT                and counted.
+    included.
+R9  Taking the window memory     serious  The window is read at edge 1 slice placement run
+    output (218 ps, 240 ps                and registered at edge 2,
+    derated) and the 8x8 product          with the recompute control
+    in one recompute stage needs          sent two cycles ahead of the
+    at least 430 ps of SLVT               posteriors.
+    logic in 376 ps.
+S1  Loading the recompute noise  serious  The scale is loaded at edge  test=commit
+    scale at the recompute frame          2 of the frame's first beat,
+    start changes it while the            together with its window
+    last beat of the previous             data.
+    frame is still in the
+    pipeline, so with
+    back-to-back frames at
+    different scales that beat
+    is wrong.
+S2  A clk reset between the ring serious  Only request and acknowledge test=both_resets,
+    side's sampling of the                are reset. Held data is not, test=clk_reset
+    status request and its data           and a side loads new held
+    capture can change the held           data only after its reset
+    data, and the ring side               has been released for the
+    reads a torn snapshot. A              minimum reset length.
+    ring reset can do the same
+    to the configuration.
+S3  The FEC cannot know which    serious  A committed permutation is   test=perm
+    frame first uses a new                applied only while input is
+    permutation, so a change              stopped and no frame is
+    applied at any frame                  outstanding, and the FEC
+    boundary makes the two                changes its order in the
+    disagree on some frame.               same pause.
+S4  The sensor Liberty gave only serious  The Liberty gives a minimum  flat timing
+    the 650 ps SS maximum for             output delay of 0 ps at
+    the code outputs, so hold at          every corner, and hold at
+    the code registers was                the code registers is met
+    checked against a delay that          against it.
+    no corner guarantees.
+S5  Posterior beats with gaps    serious  An accepted frame must end   test=late
+    push the window reads of an           by due + 85. At due + 86 an
+    accepted frame past the               incomplete frame is dropped
+    writes of frame f + 4, so             and counted as short.
+    sign LLRs leave with another
+    frame's samples and nothing
+    is flagged.
+N1  The kit's window model has   minor    The wrappers carry our own   test=workload
+    one shared address and ORs            1R1W and single-port models
+    new data into old, so the             with the macros' pin names.
+    fifth frame reads wrong
+    samples.
+N2  A 10-bit sensor code read as minor    Reading the low byte latches test=ring
+    two bytes can tear (255 to            the whole value.
+    256 reads as 511).
+N3  The east pins are 1,926, not minor    Count corrected. Pins spread top placement run
+    1,924, and spreading them             over about 200 um centred on
+    along the whole edge needs            the spine, strip about 20 um
+    about 640 vertical nets in            wide.
+    each half of a 15 um strip.
+N4  At the easternmost memory    minor    No M6 straps over the memory top placement run
+    column about 1,090 wires              columns. The congestion map
+    cross the macros on M6                is read at that cut.
+    alone.
+N5  The stage budget used an LVT minor    Budget per threshold         slice placement run
+    flop, while full scan uses            voltage.
+    SDFHx1 (106 ps at SS in
+    RVT).
+N6  The window margin is 23      minor    Corrected, and the queue     test=late
+    beats, not 24, so a decoder           accepts 22 cycles of
+    is served up to 22 cycles             lateness.
+    late.
+N7  A clock trunk at the die     minor    The trunk runs south of the  top placement run
+    center sits on the sensor             keep-out, and the north
+    keep-out.                             branches are balanced.
+N8  Clock gates forced open by   minor    The gates' test pin is       top placement run
+    test_mode leave their enable          driven by scan_en.
+    logic untested in capture.
+N9  The ring_clk scan chain's    minor    scan_in[40] and scan_out[40] flat timing
+    ports were budgeted on clk.           are timed on ring_clk in
+                                          shift.
+X1  The east outputs were said   none     Not taken. Port budgets      flat timing, top placement
+    to lose the clock tree's              count from the mean clock    run
+    latency (about 190 to 350 ps          arrival at the registers,
+    from the south entry) from            and the east registers are
+    their 218 ps.                         held within 30 ps of it, so
+                                          the latency is not charged.
+                                          The same finding's
+                                          correction of the inside
+                                          budget from 238 to 218 ps
+                                          was taken.
+=== ============================ ======== ============================ =============================
+
+R rows are the first review, S rows the second, N rows the minor findings of
+the first, and X1 the finding that was not taken.

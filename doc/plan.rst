@@ -1,0 +1,603 @@
+===========================
+Sanetsch-DMAP design plan
+===========================
+
+Sanetsch-DMAP is the second-stage demapper of a 1.6T coherent optical DSP. It
+takes 16 dual-polarization PAM8 symbols per cycle at 1.475 GHz, sends max-log
+LLRs of the two amplitude bits of every dimension to the FEC, takes the FEC's
+first-pass amplitude posteriors back, and re-demaps the sign bit of every
+dimension with them. The block is built in ASAP7 as four identical hardened
+slices around a top-level spine. The spine holds the port registers, the
+reorder buffer, the register ring node and the on-die sensor.
+
+====== ============== ============================= ===========================
+Level  Module         Instances                     Planned content
+====== ============== ============================= ===========================
+slice  ``dmap_slice`` ``u_slice0`` to ``u_slice3``  62,000 cells, four window
+                                                    memories
+top    ``dmap``       one                           30,000 cells, six reorder
+                                                    memories, sensor
+====== ============== ============================= ===========================
+
+A slice takes S = 4 symbols (``SYMBOLS_PER_SLICE``, 16 dimensions) per beat.
+It is one layout placed four times, so it takes no parameter override and no
+per-instance strap. The ports, registers and everything else seen from outside
+are specified in the Sanetsch-DMAP interface. This plan gives the arithmetic,
+the structure behind those ports, the floorplan and the budgets.
+
+
+Arithmetic
+==========
+
+Model
+-----
+
+A dimension's sample y is compared with the nominal points x(a) = 16a for
+amplitudes a in {1, 3, 5, 7}. The polarization's noise scale is
+s = s_code / 4096 per unit of y squared, which is 1/(2 sigma squared), and the
+shaped prior of amplitude a is lambda(a) = -q(a)/16 nats. The metric that all
+points share cancels, so the max-log amplitude metric in nats is
+
+   M(a) = lambda(a) - s x(a)^2 + 2 x(a) s abs(y).
+
+We compute metrics in units of 1/128 nat. Then 2 x(a) s abs(y) becomes a * P
+with P = s_code * abs(y), s x(a)^2 becomes 8 a^2 s_code, and lambda(a) becomes
+-8 q(a). LLRs are sent in units of 1/2 nat, so a metric difference is divided
+by 64 with rounding to nearest, ties upward.
+
+Formats
+-------
+
+================ ============== ================= ============================
+Quantity         Format         Range             Note
+================ ============== ================= ============================
+y                signed 8       -128 to 127       sample
+s_code           unsigned 8     0 to 255          noise scale, per polarization
+q(a)             unsigned 8     0 to 255          prior penalty
+m = abs(y)       unsigned 8     0 to 128
+P = s_code * m   unsigned 16    0 to 32,640
+c(a)             signed 18      -102,000 to 0     once per applied set
+M(a)             signed 18      -102,000 to       
+                                128,520
+D (amplitude)    signed 19      within +-230,520
+L1, L0           signed 6       -32 to 31         posteriors, 1/2 nat
+pi(a)            signed 14      -3,968 to 4,096
+D (sign)         unsigned 17    0 to 71,360
+LLR out          signed 6       -31 to 31         1/2 nat, positive for bit 0
+================ ============== ================= ============================
+
+First pass
+----------
+
+For each dimension:
+
+#. m = abs(y) and P = s_code * m.
+#. c(a) = -8 (q(a) + a^2 s_code), signed, per polarization. These four
+   values depend only on the configuration and are registered when a set is
+   applied.
+#. M(a) = a P + c(a). The multiples P, 3P, 5P and 7P are shifts and adds.
+#. With the Gray code 7 = 00, 5 = 01, 3 = 11, 1 = 10 (upper, lower):
+
+   D_upper = max(M(7), M(5)) - max(M(3), M(1))
+
+   D_lower = max(M(7), M(1)) - max(M(5), M(3))
+
+#. LLR = sat31(floor((D + 32) / 64)). The floor is an arithmetic shift right
+   by 6, and sat31 clamps to -31 to +31.
+
+As a worked example, take y = -40, s_code = 45 and q(1), q(3), q(5), q(7) =
+0, 4, 16, 40. Then m = 40 and P = 1,800. The constants are c(1) = -8 (0 + 45)
+= -360, c(3) = -8 (4 + 405) = -3,272, c(5) = -8 (16 + 1,125) = -9,128 and
+c(7) = -8 (40 + 2,205) = -17,960. The metrics are M(1) = 1,800 - 360 = 1,440,
+M(3) = 5,400 - 3,272 = 2,128, M(5) = 9,000 - 9,128 = -128 and M(7) =
+12,600 - 17,960 = -5,360.
+
+For the lower bit, D_lower = max(-5,360, 1,440) - max(-128, 2,128) = -688, so
+the LLR is floor(-656 / 64) = floor(-10.25) = -11. In nats that is -688/128 =
+-5.375, or -10.75 half-nats rounded to -11. For the upper bit, D_upper =
+max(-5,360, -128) - max(2,128, 1,440) = -2,256, and floor(-2,224 / 64) = -35
+saturates to -31. Both bits favour 1, as expected for abs(y) = 40 next to the
+point 48 (amplitude 3, bits 11).
+
+Sign re-demap
+-------------
+
+The FEC returns a posteriori LLRs L1 (upper bit) and L0 (lower bit) of each
+dimension. They already contain the channel term and the prior, so the sign
+re-demap must remove the channel term that the amplitude metric carried. In
+metric units, the amplitude log-probabilities are
+
+   pi(7) = 0, pi(5) = -64 L0, pi(3) = -64 (L1 + L0), pi(1) = -64 L1,
+
+and with P = s_code * abs(y) from the noise scale that the frame used in its
+first pass,
+
+   D = max_a pi(a) - max_a (pi(a) - 2 a P),
+
+which is never negative. The magnitude is mag = min(31, floor((D + 32) / 64)),
+and the sign LLR is +mag for y > 0, -mag for y < 0 and 0 for y = 0. This is
+max_a [c'(a) + 2 x(a) s y] - max_a [c'(a) - 2 x(a) s y] with
+c'(a) = pi(a) - 2 x(a) s abs(y), scaled like the amplitude LLRs. The point on
+the side of y keeps pi(a), and the point on the other side pays the distance
+difference 4 x(a) s abs(y).
+
+As a worked example, take y = -5, s_code = 45, L1 = -20 and L0 = -6. Then
+P = 225 and 2P = 450. The log-probabilities are pi(7) = 0, pi(5) = 384,
+pi(3) = 1,664 and pi(1) = 1,280, so max pi = 1,664. The shifted terms are
+pi(7) - 14P = -3,150, pi(5) - 10P = -1,866, pi(3) - 6P = 314 and
+pi(1) - 2P = 830, with maximum 830. D = 1,664 - 830 = 834 and
+mag = floor(866 / 64) = 13. Since y < 0, the sign LLR is -13 (about 6.5
+nats towards the negative point).
+
+
+Pipeline
+========
+
+First pass
+----------
+
+Edge 0 is the capture at the west port. Each line is one register stage.
+
+==== ================================================ ========================
+Edge Stage                                            Place
+==== ================================================ ========================
+0    west port register                               spine, west end
+1    slice input register, window write issued        slice, spine edge
+2    product P                                        slice
+3    metrics M(a)                                     slice
+4    pairwise maxima                                  slice
+5    subtract, round, saturate, slice output register slice, spine edge
+6    spine register                                   spine, east end
+7    east output register                             east strip
+==== ================================================ ========================
+
+The window write issued at edge 1 is clocked into the memory at edge 2.
+
+Recompute pass
+--------------
+
+Edge 0 is the reorder memory read. The top sends the recompute frame start,
+valid, slot and beat two cycles ahead of the posteriors, so the slice can
+read its window at edge 1 and meet the window data with the posteriors in
+registers at edge 2.
+
+==== ================================================ ========================
+Edge Stage                                            Place
+==== ================================================ ========================
+0    reorder read, slice samples recompute control    spine, slice
+1    read data register after the buffer select,      spine, slice
+     window read
+2    slice posterior input register, window data      slice
+     register
+3    product P and pi(a)                              slice
+4    the eight signed metrics                         slice
+5    four-way maxima                                  slice
+6    subtract, round, saturate, slice output register slice, spine edge
+7    spine register                                   spine, east end
+8    east output register                             east strip
+==== ================================================ ========================
+
+The latencies are 7 and 8 cycles against the limit of 11, so three stages
+remain for what trial placement may ask for. The window memory's output is
+always registered before any logic, because its clock-to-output of 218 ps
+(240 ps with the 10% derate) leaves no room for the product in the same
+cycle.
+
+A posterior beat sampled at the east port at edge e passes a register in the
+spine and one beside its memory column, and is written at e + 3. The read of
+a frame starts in the cycle after its last write and is never stalled.
+
+
+Memories
+========
+
+=============== ====================== ===== =================================
+Use             Macro                  Count Organization
+=============== ====================== ===== =================================
+sample window   ``fakeregfile_128x64`` 16    four per slice, 1R1W, 8.36 x 33.6
+                                             um, two wide by two deep
+reorder buffer  ``fakeram7_64x256``    6     single port, 33.25 x 46.8 um,
+                                             three columns of two
+=============== ====================== ===== =================================
+
+Every macro sits behind a wrapper (``dmap_window_ram``,
+``dmap_reorder_ram``) with our own simulation model, because the kit's window
+model shares one address between read and write and ORs new data into old,
+and its reorder model is an empty stub. The window write mask is tied to all
+ones.
+
+Window
+------
+
+A slice's window holds four frames of 64 beats of 128 bits, which is exactly
+the 32 Kbit of its four memories. The ``wide0`` and ``wide1`` memories hold
+bits 63:0 and 127:64, and ``deep0`` and ``deep1`` hold slots 0 and 1 and slots
+2 and 3. The address is {slot, beat}. The write slot advances at each input
+frame start, and the read slot comes from the outstanding frame that the
+posterior frame matched. Beside the memories, a register per slot keeps the
+noise scales that the slot's frame used in its first pass.
+
+Reorder buffer
+--------------
+
+The buffer holds two frames of 64 beats of 768 posterior bits. Column c
+(0 to 2) holds bits 256c + 255 to 256c of both buffers, with buffer 0 in the
+north macro and buffer 1 in the south macro. Decoder beat k of a frame is
+written at address p(k) = (stride k + offset) mod 64 and read back in address
+order, which restores symbol order. Since the stride is odd, p is a
+permutation of 0 to 63.
+
+The write buffer toggles for every frame that starts writing, including a
+frame that is later cut short, and starts at buffer 0 after reset. A frame
+whose first write into buffer b would come before b's last read is dropped
+whole. We judge overrun at the memory write and not at the frame's arrival,
+because at the full rate frame f + 2 arrives two cycles before its buffer's
+last read but writes one cycle after it (see Reorder schedule).
+
+
+Outstanding frames
+==================
+
+The top keeps a queue of the frames whose LLRs have left and whose
+posteriors are expected. When an input frame's 64th beat is sampled at the
+west port, an entry is pushed with the frame's window slot, its due edge
+(96 cycles after its last amplitude LLR) and the permutation in force. A
+free-running edge counter of 8 bits is enough for the due edge, because an
+entry never lives more than 125 edges.
+
+A posterior frame start is compared with the head entry only. It is accepted
+within 22 cycles of lateness, the window margin derived below, and takes the
+entry's slot and permutation. An entry whose window passes is retired as
+missed. A ``clk`` reset clears the queue, so frames that the FEC returns
+after a reset are dropped rather than matched to the wrong samples. The
+queue has four entries, although at most two can be live, to keep the
+retirement logic simple.
+
+The permutation in force changes only in a pause, when no input frame is in
+progress, the queue is empty and no posterior frame is being written. Every
+entry in the queue then carries the same permutation, and the FEC, which
+changes its order in the same pause, always agrees with the block on the
+order of every frame. We take the pause as given once it has held for a few
+cycles, which the 16 edges in the Sanetsch-DMAP interface (section
+Configuration) cover.
+
+
+Reorder schedule
+================
+
+At the full rate, let frame f's first input beat be sampled at the west port
+at edge T. All figures below are edges.
+
+======================================= =================
+Event (frame f, beat j)                 Edge
+======================================= =================
+input beat sampled at the west port     T + j
+window write clocked                    T + j + 2
+last amplitude LLR out                  T + 70
+first posterior beat sampled            T + 166
+posterior beat k written                T + 169 + k
+reorder read of symbol j                T + 233 + j
+window read of symbol j                 T + 234 + j
+sign LLR of symbol j out                T + 241 + j
+======================================= =================
+
+Frame f is written into buffer b from T + 169 to T + 232 and read from
+T + 233 to T + 296, while frame f + 1 is written into the other buffer. Frame
+f + 2 then writes b from T + 297, one cycle after the last read. The double
+buffer therefore has no slack at the full rate, so the read starts in the
+cycle after the last write by construction and never stalls. An overrun needs
+a frame cut short. For example, frame f accepted 22 cycles late is read from
+b until T + 318. Frame f + 1, also 22 cycles late, starts into the other
+buffer at T + 252, and frame f + 2 arrives on time at T + 294. It cuts f + 1
+short after 42 beats and would write b from T + 297, inside b's read, so it is
+dropped.
+
+Window age
+----------
+
+Frame f + 4 reuses frame f's slot. At the full rate its beat j is sampled at
+T + 256 + j and clocked into the window at T + 258 + j, 24 cycles after the
+read of the same address at T + 234 + j. The read can therefore slip by up to
+23 cycles and still come before the write, which is the window margin of 23
+beats.
+We accept a posterior frame up to 22 cycles late, which keeps one cycle in
+hand against the write timing. The margin holds only if the frame then arrives
+without gaps, so an accepted frame must also end by due + 85 (22 + 63). One
+that is still incomplete at due + 86 is abandoned as short, because its later
+window reads would return samples of frame f + 4 with nothing to flag them.
+
+A recompute frame loads its noise scales from the slot register at edge 2 of
+its first beat, together with that beat's window data. Loading them at the
+recompute frame start (edge 0) would change the scale while the last beat of
+the previous frame is still in the pipeline, when recompute frames run back to
+back and the two frames used different scales.
+
+
+Clocks
+======
+
+``clk`` (677.9 ps) enters on the south edge in the channel between the two
+lower slices and runs north to a trunk at the die center. The trunk passes
+south of the sensor keep-out and feeds the four slice clock pins, which sit
+in the middle of each slice's spine edge, and the top's own registers. The
+branches to the north slices are balanced to the south ones, and the top's
+leaves are balanced to the slices' internal insertion delay from their timing
+views. Memory clock pins hang on the register tree.
+
+Port budgets count from the mean clock arrival at the registers. The west
+port registers and the east strip registers are held within 30 ps of that
+mean, so the tree's latency is not charged to the port budgets.
+
+``ring_clk`` (8 ns) clocks the ring node, the register file, the sensor
+interface and the ring side of the crossings, all in the spine center.
+
+Crossings
+---------
+
+=================== ========= ================================================
+Crossing            Direction Form
+=================== ========= ================================================
+configuration       ring to   held data (committed set) with a four-phase
+                    clk       request and acknowledge
+reload request      clk to    level
+                    ring
+status snapshot     clk to    held data (counters, configured bit, applied
+                    ring      permutation) with a four-phase handshake
+=================== ========= ================================================
+
+Every synchronizer (``dmap_sync``) has three flops. The handshakes respond to
+levels, so either side can be reset alone and the pair stays consistent. Only
+the request and acknowledge flops are reset, and the held data registers are
+not. A side loads new held data only when its own handshake is idle and its
+own reset has been released for the minimum reset length. A reset of one side
+thus never changes data that the other side may still be capturing after
+seeing an old request, so a snapshot is never torn.
+
+A ``COMMIT`` that arrives while a transfer is busy sets a pending flag, and
+the transfer that follows copies the latest staging values. The clk side
+raises ``cfg_valid`` for one cycle when a set lands and sends it to the
+slices with ``cfg_apply`` through one top register. Each slice keeps it as
+pending until the next input frame start, so a frame never sees two sets.
+
+From the ring edge r that samples the ``COMMIT`` data byte, the committed set
+is loaded and the request raised within two ring cycles (16 ns). The clk side
+sees the request after four clk cycles (2.7 ns, three flops and one for the
+phase), raises ``cfg_valid`` one cycle later, and the slices sample
+``cfg_apply`` two cycles after that. A frame start that reaches a slice three
+cycles later takes the new set. This adds up to about 23 ns. The
+Sanetsch-DMAP interface (section Configuration) gives 60 ns, which leaves room
+for four more ring cycles in the node.
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` each go through a three-stage synchronizer of
+their own domain (``dmap_reset_sync``). ASAP7's scan flops have no
+asynchronous reset, so every register uses a synchronous reset, and the
+assertion is synchronized as well as the release. The clk reset reaches the
+top's registers from the synchronizer and the slices through one more top
+register. Each slice registers its ``rst_n`` once at its boundary. Only
+control registers are reset (valids, frame starts, counters, state and
+configuration). Samples, LLRs and products are not.
+
+A clk reset alone clears the datapath, the queue and the applied
+configuration. After it the clk side requests a reload of the committed set
+and keeps the west and posterior ports closed until the set has landed and
+has reached the slices. A ring reset alone clears the ring registers and
+leaves the clk side's applied copy in use.
+
+Minimum reset length
+--------------------
+
+Each reset must clear its own pipelines and, through the handshakes, let the
+other side see its request and acknowledge drop.
+
+================================================ =============================
+Step, clk reset                                  Time
+================================================ =============================
+assertion through the synchronizer (3 + 1)       4 clk cycles
+top register and slice boundary register         2 clk cycles
+deepest pipeline, with its gated stages          13 clk cycles
+ring side sees the request drop (3 + 1)          4 ring cycles
+ring side drops its acknowledge                  1 ring cycle
+================================================ =============================
+
+The clk part is 19 cycles (12.9 ns) and the ring part 40 ns, together about
+53 ns. For a ring reset, four ring cycles pass before the ring registers are
+in reset, one more clears the node, and the clk side follows the handshake in
+about 3 ns, which is under 45 ns. We round both up to 64 ns, eight ring
+cycles, which is 95 clk cycles. The deepest pipeline is the recompute path.
+It has two control stages ahead of the eight recompute stages, and three more
+for the gate enables, which are registered one cycle ahead of the stage they
+open.
+
+Port opening
+------------
+
+======================================================= ======================
+Step after ``rst_n`` rises                              Time
+======================================================= ======================
+release through the synchronizer and top register       5 clk cycles
+reload request seen by the ring side                    4 ring cycles
+committed set loaded and request raised                 1 ring cycle
+request seen by the clk side                            4 clk cycles
+set captured, ``cfg_valid``                             1 clk cycle
+``cfg_apply`` at the slices, three cycles to spare      5 clk cycles
+======================================================= ======================
+
+This is 40 ns and 15 clk cycles (10.2 ns), about 50 ns, against the 56 ns of
+the Sanetsch-DMAP interface (section Resets). When both domains were reset,
+the ring side also waits for its synchronizer (4 ring cycles) and the minimum
+length (8 ring cycles) before it loads the held data. That gives about 113
+ns, against the 120 ns after ``ring_rst_n`` rises in the same section.
+
+
+Clock gating
+============
+
+Clock gates are ASAP7's ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``dmap_clock_gate``. Each slice gates its recompute pipeline while no
+posteriors are in flight, and each memory group is gated while idle. The
+recompute control arrives two cycles ahead of its data, so the gate enables
+are registered in time without an extra stage.
+
+A gate that closes in the first reset cycle would keep its registers from
+ever seeing the synchronous reset, so a stale ``sign_valid`` could repeat
+after the reset. Each domain's synchronized reset is therefore ORed into
+every gate enable by the logic that uses the gate. The gates' test pin is
+driven by ``scan_en``, so their enables are still tested in capture.
+
+
+Test
+====
+
+============ =================================================================
+Mode         Clocks
+============ =================================================================
+func         ``clk`` at 677.9 ps, ``ring_clk`` at 8 ns
+shift        every scan clock at 200 MHz, ``scan_en`` high
+capture      ``clk`` at its functional period
+============ =================================================================
+
+Each slice has 8 chains. The top has 8 chains of ``clk`` registers and one of
+``ring_clk`` registers, and brings out the slices' 32 chains, which gives 41
+chains at the top. The ``ring_clk`` chain (``scan_in[40]``, ``scan_out[40]``)
+is timed on ``ring_clk`` in shift. Chains never mix clock domains and never
+end on a synchronizer's first stage. They are stitched by location after the
+first global placement, so the RTL ties the top's own ``scan_out`` bits to 0.
+In ``test_mode`` the reset synchronizers are bypassed, so the test equipment
+drives the resets directly.
+
+
+Floorplan
+=========
+
+The die is square. A horizontal spine runs east to west through the middle,
+with slices 0 (north-west) and 2 (north-east) above it in R0 and slices 1
+(south-west) and 3 (south-east) below it in MX, so every slice faces the
+spine with its pin edge. The channels between slices are at most 12 um wide.
+
+=============================== ==============================================
+Object                          Place
+=============================== ==============================================
+west port registers, west pins  spine, west end
+sensor                          die center, inside the spine
+reorder column 0                west of the sensor (bits for slices 0 and 1)
+reorder columns 1 and 2         east of the sensor
+east port registers, east pins  strip of about 20 um along the east edge
+ring, scan, clock and reset     south channel, between slices 1 and 3
+pins
+=============================== ==============================================
+
+The spine is about 100 um tall. Each reorder column is two macros stacked
+north (buffer 0) and south (buffer 1), 93.6 um together, with its pins facing
+a channel that holds the column's write and read registers.
+
+East pins
+---------
+
+The east edge carries 768 + 2 amplitude pins, 384 + 2 sign pins and 768 + 2
+posterior pins, 1,926 in all. The spine's end alone (100 um) would need about
+19 pins per um, every second track of M4 and M6 together, so we spread them
+over about 200 um centred on the spine, about 10 pins per um. About 480 of
+them then lie beside each of the two east slices, whose nets turn vertical in
+the strip on M3, M5 and M7.
+
+Traffic across the center
+-------------------------
+
+With column 0 west of the sensor, the wires that cross the die center are
+256 sample bits to the east slices, 576 LLR bits (384 amplitude and 192 sign)
+from the west slices, and 384 posterior bits for the west slices, about 1,200
+in all. Over the sensor keep-out only M5 to M7 are free. At 100 um of spine
+height, the M4 and M6 tracks outside the keep-out and the M6 tracks over it
+give about 3,000 horizontal tracks, so the center is at about 40%.
+
+The tighter cut is at the easternmost memory column, where about 1,090 wires
+cross over the macros on M6 alone (about 1,460 tracks over 93.6 um). No M6
+straps run over the memory columns, and M5 reaches their M4 power pins. We
+read the first congestion map at that cut.
+
+Layers
+------
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's
+power mesh only.
+
+Sensor
+------
+
+The sensor (``ondie_sensor``, 24 x 18 um) has its pins on its south edge on
+M3 and sits at the die center with a 6 um placement keep-out all round. M1 to
+M4 are blocked over its body and keep-out for every net but its own. Its
+supply ``VDD_SNS`` (0.7 V, 2 mA) comes from two bumps beside it. Its Liberty
+gives the code outputs 650 ps after the clock edge at SS as the maximum and
+0 ps at every corner as the minimum, and hold at the code registers is met
+against that minimum. The inputs need 120 ps of setup and 40 ps of hold.
+
+
+Power
+=====
+
+Bumps lie on M9 in a staggered array of about 50 um pitch, alternating VDD
+and VSS. The top grid is an M8 and M9 mesh that drops to the slices' M6 power
+pins and, in the spine and strip, to M5 and M6 straps over the M1 and M2
+rails. A slice's grid uses the M1 and M2 rails and M5 and M6 straps, with the
+M6 straps as its pins.
+
+The IR-drop limit of 2.5% is shared out as 0.5% inside a slice (3.2 mV at
+0.63 V) and 2.0% at the top (12.6 mV), on ``VDD`` and ``VDD_SNS`` alike. A
+slice is fed over its whole M6 strap set, so its own drop is small, while the
+top carries every slice's current from the bumps. For analysis each window
+memory draws 3 mW, each reorder memory 5 mW and the sensor 1.4 mW.
+
+
+Timing budgets
+==============
+
+============= ================== =============
+Flop (SDFHx1) Clock to output    Setup
+============= ================== =============
+RVT           106 ps             33 ps
+LVT           78 ps              25 ps
+SLVT          62 ps              20 ps
+============= ================== =============
+
+An RVT stage leaves about 490 ps of logic after the 20 ps uncertainty, the
+flop and the 5% derate. SLVT cells are kept to at most 28% of each level's
+cells, and only on paths that need them. A buffered M4 or M6 wire costs about
+45 to 85 ps per 100 um, so every spine transfer of up to about 300 um (west
+end to a slice, slice to the east end, east end to the strip, strip to a
+memory column, memory column to a slice) is one register-to-register cycle.
+
+============================ ============ ===================================
+Interface                    Budget       Left inside the block
+============================ ============ ===================================
+west inputs                  300 ps       358 ps before setup
+east outputs and inputs      440 ps       218 ps
+ring                         4 ns         about 4 ns
+scan in shift                2 ns         about 3 ns
+============================ ============ ===================================
+
+The east ports leave 677.9 - 440 - 20 = 218 ps, so the east registers sit
+beside their pins with nothing but a buffer between. The memories have only a
+typical view and carry a 10% derate, and their 50 ps hold needs delay cells
+on every input. The 32 products of a slice are the largest SLVT user, at
+about 15% of its cells.
+
+
+Size
+====
+
+A slice holds 62,000 cells and four window memories (1,124 um2). At 0.10 to
+0.15 um2 per cell and 62% utilization that is 11,800 to 16,800 um2 of slice
+core. With the die square, two slices of width w and height h side by side
+need 2w plus 32 um (channel and strip), and two above each other need 2h plus
+the 100 um spine. Equal sides give w = h + 34 um, so h is 93 to 114 um, w is
+127 to 148 um and the die is about 290 to 330 um square. The spine then has
+about 27,000 to 31,000 um2 for the six reorder memories (9,300 um2), the
+sensor with its keep-out (1,080 um2) and the top's 30,000 cells.
+
+These figures are placeholders. The outline follows from trial synthesis, the
+62% slice utilization, the channels, the strip and the spine.
