@@ -1,0 +1,62 @@
+# dmap, functional mode (times in ps, loads in fF)
+
+# Clocks
+create_clock -name clk -period 677.9 [get_ports clk]
+create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+set_clock_uncertainty -setup 20 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# Test controls held off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The reorder macros have a typical view only, so they carry 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# West port
+set_input_delay {*}$clk_outside -max 300 [get_ports sym_*]
+set_input_delay {*}$clk_outside -min 0 [get_ports sym_*]
+
+# East port
+set_input_delay {*}$clk_outside -max 440 [get_ports post_*]
+set_input_delay {*}$clk_outside -min 0 [get_ports post_*]
+set_output_delay {*}$clk_outside -max 440 [get_ports {amp_* sign_*}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {amp_* sign_*}]
+
+# Register ring
+set_input_delay {*}$ring_outside -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring_outside -max 4000 [get_ports ring_out_*]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out_*]
+
+# Scan pins
+# Scan data moves only while shifting, and shift mode times these pins. Here
+# the chain heads and ends only get a bound of one clk period and no hold check.
+set_max_delay -ignore_clock_latency 677.9 -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 677.9 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
+# Reset pins
+# Each reset pin is asynchronous and reaches only the first stage of its own
+# reset synchronizer, so it gets a bound of one clk period and no hold check.
+set_max_delay -ignore_clock_latency 677.9 -from [get_ports rst_n] -to [get_pins {u_rst_sync_clk.stage1*/D}]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 677.9 -from [get_ports ring_rst_n] -to [get_pins {u_rst_sync_ring.stage1*/D}]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+source [file join [file dirname [info script]] crossings.sdc]

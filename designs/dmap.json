@@ -1,0 +1,105 @@
+{
+  "top": "dmap",
+  "files": [
+    "rtl/dmap_pkg.sv",
+    "rtl/dmap.sv",
+    "rtl/dmap_amp_lane.sv",
+    "rtl/dmap_clock_gate.sv",
+    "rtl/dmap_control.sv",
+    "rtl/dmap_crossing_config.sv",
+    "rtl/dmap_crossing_status.sv",
+    "rtl/dmap_east_port.sv",
+    "rtl/dmap_frame_queue.sv",
+    "rtl/dmap_regfile.sv",
+    "rtl/dmap_reorder_column.sv",
+    "rtl/dmap_reorder_control.sv",
+    "rtl/dmap_reorder_ram.sv",
+    "rtl/dmap_reset_sync.sv",
+    "rtl/dmap_ring_node.sv",
+    "rtl/dmap_sensor_interface.sv",
+    "rtl/dmap_sign_lane.sv",
+    "rtl/dmap_slice.sv",
+    "rtl/dmap_slice_config.sv",
+    "rtl/dmap_slice_recompute.sv",
+    "rtl/dmap_slice_window.sv",
+    "rtl/dmap_spine_config.sv",
+    "rtl/dmap_status.sv",
+    "rtl/dmap_status_counter.sv",
+    "rtl/dmap_sync.sv",
+    "rtl/dmap_west_port.sv",
+    "rtl/dmap_window_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6779,
+      "target_ns": 0.6779
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dmap_tb",
+    "files": [
+      "tb/sensor_stim_pkg.sv",
+      "tb/dmap_tb_pkg.sv",
+      "tb/dmap_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=arith",
+      "+test=commit",
+      "+test=fec_echo",
+      "+test=overrun",
+      "+test=late",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=clk_reset",
+      "+test=both_resets",
+      "+test=perm"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dmap_model.py",
+  "macros": [
+    "dmap_slice",
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "ondie_sensor"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dmap/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,71 @@
+include = "signoff/dmap_slice.limits.toml"
+design = "designs/dmap_slice.json"
+
+[files]
+synth = "build/dmap_slice/synth/dmap_slice.v"
+def = "build/dmap_slice/pnr/7_finish.def"
+gds = "build/dmap_slice/pnr/7_finish.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmap_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmap_slice/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dmap_slice/capture.sdc"]
+
+# Slice pin budgets, derived in the header of constraints/dmap_slice/func.sdc
+[[timing.port]]
+name = ["sym_*", "post_*", "cfg_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["amp_*", "sign_*", "err_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.300]
+output_ns = [0.0, 2.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "capture"]
+reason = "scan data moves only in shift mode, which times these pins"
