@@ -1,0 +1,50 @@
+# Simulator targets of the testbench; include from the top Makefile or run with make -f tools/sim.mk
+
+DESIGN_JSON ?= designs/dmap.json
+BENCH_BUILD ?= build/bench
+BENCH_THREADS ?= 4
+PYTHON ?= python3
+
+json_list = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))' 2>/dev/null)
+
+RTL_FILES := $(or $(call json_list,d["files"]),rtl/dmap_pkg.sv $(filter-out rtl/dmap_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_FILES := $(or $(call json_list,d["bench"]["files"]),tb/sensor_stim_pkg.sv tb/dmap_tb_pkg.sv tb/dmap_tb.sv)
+VIEW_MODELS := views/fakeram7_64x256.sv views/fakeregfile_128x64.sv views/ondie_sensor_model.sv tb/icg_cell_model.sv
+BENCH_RUNS := $(or $(call json_list,[r.replace(" ","~") for r in d["bench"]["plusargs"]]),+test=workload +test=arith +test=commit +test=fec_echo +test=overrun +test=late +test=ring +test=ring_reset +test=clk_reset +test=both_resets~+verilator+rand+reset+2 +test=perm)
+CLK_PERIOD_NS := $(or $(call json_list,[str(d["clocks"][0]["period_ns"])]),0.6779)
+
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -I. -Itb -Irtl -j $(BENCH_THREADS) \
+  --top-module dmap_tb -o bench -CFLAGS -O1
+
+.PHONY: bench bench-build bench-poppy
+
+bench-build: $(BENCH_BUILD)/obj/bench
+
+$(BENCH_BUILD)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(VIEW_MODELS) $(wildcard tb/*.svh)
+	mkdir -p $(BENCH_BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_BUILD)/obj tb/sensor_stim_pkg.sv $(RTL_FILES) $(VIEW_MODELS) \
+	  $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) > $(BENCH_BUILD)/build.log 2>&1 || (tail -30 $(BENCH_BUILD)/build.log; false)
+
+# Every run from the one binary, from the project root, as the sign-off bench check does
+bench: $(BENCH_BUILD)/obj/bench
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/obj/bench +verilator+seed+1 $$args +period_ns=$(CLK_PERIOD_NS) > $(BENCH_BUILD)/run.$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- \|^FIGURE \|^$$' $(BENCH_BUILD)/run.$$name.log | tail -1); \
+	  printf '%-40s %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	done; test $$failed = 0
+
+# The same runs in the team's simulator, compiled and run at once
+bench-poppy:
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' ' | sed 's/+verilator+[^ ]*//g'); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
+	  poppy sim --threads $(BENCH_THREADS) --timescale 1ns/1ps -I. -Itb -Irtl --top dmap_tb tb/sensor_stim_pkg.sv $(RTL_FILES) \
+	    $(VIEW_MODELS) $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) $$args +period_ns=$(CLK_PERIOD_NS) \
+	    > $(BENCH_BUILD)/poppy.$$name.log 2>&1 || failed=1; \
+	  verdict=$$(grep -v '^$$' $(BENCH_BUILD)/poppy.$$name.log | tail -1); \
+	  printf '%-40s %s\n' $$name "$$verdict"; \
+	done; test $$failed = 0
