@@ -58,6 +58,15 @@ load_ff = 4
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.sv"]
 
+# Macros of the rest of the top, which the slice's bench simulates around it
+[[macro]]
+name = "fakeram7_64x256"
+model = ["views/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ondie_sensor"
+model = ["views/ondie_sensor_model.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -51,9 +51,10 @@ set_output_delay {*}$outside -max 400 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Scan pins
-# Scan data moves only while shifting, and shift mode times these pins. Here
-# the chain heads and ends only get a bound of one clk period and no hold check.
-set_max_delay -ignore_clock_latency 677.9 -from [get_ports scan_in*]
+# Scan data moves only while shifting, and shift mode times these pins at the
+# 5 ns scan period. Here the chain heads and ends get that period as a bound
+# and no hold check, because no functional or capture cycle reads them.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
-set_max_delay -ignore_clock_latency 677.9 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 5000 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]

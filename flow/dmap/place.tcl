@@ -1,0 +1,108 @@
+# Port registers of the top, held beside their pins before global placement
+
+source $pnr_dir/floorplan.tcl
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# The register that drives an output port, through at most two buffers or inverters
+proc output_register {net} {
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[is_register $driver]} {
+      return [list $driver]
+    }
+    if {![is_repeater $driver]} {
+      return {}
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# The registers that an input port feeds, through at most two buffers or inverters
+proc input_registers {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend found $inst
+        } elseif {[is_repeater $inst]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc port_registers {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![regexp $patterns $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found {*}[output_register [$bterm getNet]]
+    } else {
+      lappend found {*}[input_registers [$bterm getNet]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc hold_in_region {name box insts} {
+  set block [ord::get_db_block]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "place: [llength $insts] port registers held in $name ([format {%.3f %.3f %.3f %.3f} {*}$box])"
+}
+
+# East strip: the LLR output and posterior input registers within the strip's width of their pins.
+# The output budget leaves about 218 ps inside the block, which a 40 um wire alone nearly uses up.
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set middle_y [expr {([lindex $spine_box 1] + [lindex $spine_box 3]) / 2}]
+set east_box [list [expr {$core_x1 - $east_strip}] [expr {$middle_y - $east_pin_span / 2 - $east_strip}] \
+  $core_x1 [expr {$middle_y + $east_pin_span / 2 + $east_strip}]]
+hold_in_region east_ports $east_box [port_registers {^(amp|sign|post)_}]

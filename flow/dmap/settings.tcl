@@ -1,0 +1,77 @@
+# Layout settings of the top level
+# Plain set lines only: flow/physical.py reads this file too.
+
+# Design
+set design dmap
+set sdc_file constraints/dmap/func.sdc
+set extra_lefs {lef/fakeram7_64x256.lef views/ondie_sensor.lef build/dmap/pnr/slice/dmap_slice.lef}
+set extra_libs {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ss.lib build/dmap/pnr/slice/dmap_slice_SS.lib}
+
+# Slice views as the top reads them: the slice's own, or an outline until those exist
+set slice_lef build/dmap/pnr/slice/dmap_slice.lef
+
+# Floorplan
+set floorplan_script flow/dmap/floorplan.tcl
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0
+set die_margin_x 0.864
+set die_margin_y 1.08
+set slice_channel 11.664
+set spine_height 104.4
+set east_strip 20.736
+set memory_channel 12.096
+set memory_halo 2.0
+set memory_gap 5.4
+set sensor_keepout 6.0
+set east_end_min 10.0
+
+# Pins
+set pin_end_margin 2.0
+set pin_length 0.384
+set pin_min_tracks 2
+set west_pin_layers {M4 M6}
+set east_pin_layers {M4 M6}
+set south_pin_layers {M5 M3 M7}
+set east_pin_span 200.0
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set sensor_blocked_layers {M1 M2 M3 M4}
+
+# Power grid: rails and M5/M6 straps in spine and strip, M7 to M9 over the whole die
+set pdn_script flow/dmap/pdn.tcl
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.35
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m6_strap_offset 1.35
+set m7_strap_width 0.544
+set m7_strap_pitch 10.0
+set m8_strap_width 1.6
+set m8_strap_pitch 10.0
+set m9_strap_width 1.6
+set m9_strap_pitch 10.0
+set bump_pitch 50.0
+set bump_pad 16.0
+set sensor_bump_offset 20.0
+
+# Placement
+set place_script flow/dmap/place.tcl
+set place_density 0.60
+# Repair put clock inverters (CKINVDC) on long scan hops; they stay for the clock tree alone
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN* CKINVDC*}
+set repair_dont_use {*_ASAP7_75t_SL}
+
+# Scan: eight clk chains and one ring_clk chain of the top's own registers
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {clk {32 33 34 35 36 37 38 39} ring_clk {40}}
+set scan_enable_port scan_en
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_exclude {}

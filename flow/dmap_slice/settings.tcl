@@ -1,0 +1,64 @@
+# Layout settings of the slice partition
+# Plain set lines only: flow/settings.py reads this file too.
+
+# Design
+set design dmap_slice
+set sdc_file constraints/dmap_slice/func.sdc
+set extra_lefs {lef/fakeregfile_128x64.lef}
+set extra_libs {lib/NLDM/fakeregfile_128x64.lib}
+
+# Floorplan
+set target_utilization 0.62
+set utilization_tolerance 0.04
+set area_growth 1.10
+set aspect_ratio 1.0
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0
+
+# Pins
+set pin_edge bottom
+set pin_layers {M5}
+set pin_min_tracks 2
+set pin_end_margin 2.0
+set pin_length 0.384
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M6
+set min_clock_layer M4
+set max_clock_layer M6
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 1.35
+set m5_strap_offset 0.336
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+set m6_strap_offset 1.35
+set power_pin_layer M6
+
+# Placement
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN*}
+set repair_dont_use {*_ASAP7_75t_SL}
+
+# Clock tree and repair behind it
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set hold_margin 5
+set repair_max_utilization 64
+
+# Routing and fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Scan
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_enable_port scan_en
+set scan_buffer BUFx2_ASAP7_75t_R
+set scan_exclude {}

@@ -1,0 +1,100 @@
+# Layout rules that do not depend on the engine; tools/pnr.mk runs the stages
+
+.DELETE_ON_ERROR:
+
+LEVEL ?= dmap_slice
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR := flow
+PNR_DIR = build/$(LEVEL)/pnr
+PNR_NETLIST ?= build/$(LEVEL)/synth/$(LEVEL).v
+PNR_SDC ?= constraints/$(LEVEL)/func.sdc
+export LEVEL PLATFORM_DIR FLOW_DIR PNR_DIR PNR_NETLIST PNR_SDC
+
+PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 7_finish
+FLOW_COMMON := $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl)
+FLOW_PYTHON := $(FLOW_DIR)/physical.py $(FLOW_DIR)/$(LEVEL)/settings.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.py)
+FLOORPLAN_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/floorplan.py) $(FLOW_DIR)/floorplan.py)
+PINS_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/pins.py) $(FLOW_DIR)/pins.py)
+
+# Content of each stage's inputs
+STAGE_INPUTS_1_floorplan = $(PNR_NETLIST) $(PNR_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl \
+  $(FLOW_DIR)/1_floorplan.tcl $(PNR_DIR)/floorplan.tcl
+STAGE_INPUTS_2_pins = $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/2_pins.tcl $(PNR_DIR)/pins.tcl
+STAGE_INPUTS_3_pdn = $(PNR_DIR)/2_pins.odb $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.tcl
+STAGE_INPUTS_4_place = $(PNR_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/4_place.tcl
+STAGE_INPUTS_5_cts = $(PNR_DIR)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/5_cts.tcl
+STAGE_INPUTS_6_route = $(PNR_DIR)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/6_route.tcl $(PNR_HOOKS)
+STAGE_INPUTS_7_finish = $(PNR_DIR)/6_route.odb $(FLOW_COMMON) $(FLOW_DIR)/7_finish.tcl
+
+$(PNR_DIR):
+	mkdir -p $@
+
+$(PNR_DIR)/floorplan.tcl $(PNR_DIR)/floorplan.json &: $(PNR_NETLIST) $(FLOORPLAN_PY) $(FLOW_PYTHON) | $(PNR_DIR)
+	$(PYTHON) $(FLOORPLAN_PY) --level $(LEVEL) --netlist $(PNR_NETLIST) --out $(PNR_DIR)/floorplan
+
+$(PNR_DIR)/pins.tcl $(PNR_DIR)/pins.csv &: $(PNR_DIR)/floorplan.json $(PINS_PY) $(FLOW_PYTHON)
+	$(PYTHON) $(PINS_PY) --level $(LEVEL) --netlist $(PNR_NETLIST) \
+	  --floorplan $(PNR_DIR)/floorplan.json --out $(PNR_DIR)/pins
+
+$(PNR_DIR)/1_floorplan.stamp: $(PNR_DIR)/floorplan.tcl
+$(PNR_DIR)/2_pins.stamp: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/pins.tcl
+$(PNR_DIR)/3_pdn.stamp: $(PNR_DIR)/2_pins.odb
+$(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/6_route.stamp: $(PNR_DIR)/5_cts.odb
+$(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_route.odb
+
+$(PNR_DIR)/%.stamp: FORCE | $(PNR_DIR)
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $(STAGE_INPUTS_$*)
+
+# The placed DEF comes with the stage's database
+$(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/5_cts.def: $(PNR_DIR)/5_cts.odb
+$(PNR_DIR)/6_route.def: $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/7_finish.def $(PNR_DIR)/7_finish.v $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/7_finish.odb
+
+$(PNR_DIR)/7_finish.gds: $(PNR_DIR)/7_finish.def $(FLOW_DIR)/merge_gds.py
+	$(PYTHON) $(FLOW_DIR)/merge_gds.py --level $(LEVEL) --def $< --out $@
+
+# Hand-off views for the level above; tools/pnr.mk writes the timing views
+VIEWS_DIR = build/$(LEVEL)/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+$(VIEWS_DIR)/$(LEVEL).lef: $(PNR_DIR)/$(LEVEL).lef | $(VIEWS_DIR)
+	cp $< $@
+
+.PHONY: floorplan pins pdn place cts route finish gds views place-slice place-top check-floorplan picture FORCE
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pins: $(PNR_DIR)/2_pins.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+finish: $(PNR_DIR)/7_finish.odb
+gds: $(PNR_DIR)/7_finish.gds
+views: $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
+
+place-slice:
+	$(MAKE) place LEVEL=dmap_slice
+
+place-top:
+	$(MAKE) place LEVEL=dmap
+
+check-floorplan: $(PNR_DIR)/4_place.def
+	$(PYTHON) $(FLOW_DIR)/check_floorplan.py --level $(LEVEL) --def $(PNR_DIR)/4_place.def
+
+picture: $(PNR_DIR)/4_place.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/4_place.def IMAGE_FILE=$(PNR_DIR)/4_place.png \
+	  openroad -no_splash -exit $(FLOW_DIR)/picture.tcl
+
+FORCE:
+
+.PHONY: check-floorplan-broken
+check-floorplan-broken: $(PNR_DIR)/4_place.def
+	$(PYTHON) tests/check_floorplan_broken.py --level $(LEVEL) --def $(PNR_DIR)/4_place.def
+
+-include $(FLOW_DIR)/$(LEVEL)/level.mk

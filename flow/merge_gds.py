@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Streams a routed DEF to GDS with the kit's cell layouts in place of their LEF views."""
+
+import argparse
+import os
+
+import klayout.db as db
+
+import physical
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    flow_dir = os.path.dirname(os.path.abspath(__file__))
+    settings = physical.read_settings(os.path.join(flow_dir, args.level, "settings.tcl"))
+    kit = physical.platform_dir()
+    technology = db.Technology()
+    technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.join(kit, path) for path in
+                        ["lef/asap7_tech_1x_201209.lef"] + physical.KIT_LEFS + settings["extra_lefs"]]
+    config.read_lef_with_def = False
+    config.macro_layout_files = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds")
+                                 for flavor in ("R", "L", "SL")]
+
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cell()
+    if top.name != settings["design"]:
+        raise SystemExit(f"merge_gds: top cell {top.name}, expected {settings['design']}")
+    layout.write(args.out)
+    print(f"merge_gds: {args.out} with {layout.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()
