@@ -17,7 +17,7 @@ VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -I. -Itb -Irtl -j $(BENCH_THREADS) \
   --top-module dmap_tb -o bench -CFLAGS -O1
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-fourstate
 
 bench-build: $(BENCH_BUILD)/obj/bench
 
@@ -39,7 +39,7 @@ bench: $(BENCH_BUILD)/obj/bench
 	done; test $$failed = 0
 
 # The same runs in the team's simulator, compiled and run at once
-bench-poppy:
+bench-fourstate:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr '~' ' ' | sed 's/+verilator+[^ ]*//g'); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
 	  poppy sim --threads $(BENCH_THREADS) --timescale 1ns/1ps -I. -Itb -Irtl --top dmap_tb tb/sensor_stim_pkg.sv $(RTL_FILES) \

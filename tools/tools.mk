@@ -29,7 +29,7 @@ EQCHECK_EXTRA_dmap := control_rule: off
 # Synthesis
 define synth_rules
 build/$(1)/synth/$(1).v: tools/synth.tcl designs/$(1).json $$(call design_files,$(1)) constraints/$(1)/func.sdc \
-    $(filter views/%,$(SYNTH_LIBS_$(1))) $(wildcard $(SLICE_VIEW_LIB))
+    $(filter views/% build/%,$(SYNTH_LIBS_$(1)))
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
 	$(GATESYN) tools/synth.tcl $(1) build/$(1)/synth $$(call design_files,$(1)) > build/$(1)/synth/synth.log 2>&1 \
@@ -46,7 +46,7 @@ EQ_NETLIST_dmap_slice ?= build/dmap_slice/synth/dmap_slice.v
 EQ_NETLIST_dmap ?= build/dmap/synth/dmap.v
 
 define eqcheck_rules
-eqcheck-$(2): $$(EQ_NETLIST_$(1))
+equivalence-$(2): $$(EQ_NETLIST_$(1))
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/in
 	$(GATESYN) ref --top $(1) $(foreach lib,$(SYNTH_LIBS_$(1)),--lib $(lib)) $(foreach box,$(SYNTH_BOXES_$(1)),--blackbox $(box)) \
@@ -81,6 +81,6 @@ comma := ,
 $(eval $(call eqcheck_rules,dmap_slice,slice))
 $(eval $(call eqcheck_rules,dmap,top))
 
-.PHONY: synth-slice synth-top eqcheck-slice eqcheck-top
+.PHONY: synth-slice synth-top equivalence-slice equivalence-top
 synth-slice: build/dmap_slice/synth/dmap_slice.v
 synth-top: build/dmap/synth/dmap.v
