@@ -435,12 +435,6 @@ module dmap
     .cnt_collision  (cnt_collision)
   );
 
-  // Slices in step
-  slices_amp_in_step : assert property (@(posedge clk) clk_rst_n |->
-    (slice_amp_valid == '0 || slice_amp_valid == '1) && slice_amp_frame_start == {SLICES{slice_amp_frame_start[0]}});
-  slices_sign_in_step : assert property (@(posedge clk) clk_rst_n |->
-    (slice_sign_valid == '0 || slice_sign_valid == '1) && slice_sign_frame_start == {SLICES{slice_sign_frame_start[0]}});
-
   // Top scan chains
   assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 

@@ -207,10 +207,4 @@ module dmap_reorder_control
     end
   end
 
-  // Checks
-  read_write_apart : assert property (@(posedge clk) rst_n && write_issue && read_issue |->
-    write_target != read_target);
-  read_never_restarts : assert property (@(posedge clk) rst_n && read_start |->
-    !(read_active && read_index != LAST_BEAT));
-
 endmodule

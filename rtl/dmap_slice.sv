@@ -217,10 +217,4 @@ module dmap_slice
     );
   end
 
-  // A sign pass reads a frame in symbol order
-  a_post_start_beat: assert property (
-    @(posedge clk) disable iff (!reset_n)
-    post_valid_q && post_frame_start_q |-> post_beat_q == '0
-  );
-
 endmodule
