@@ -75,8 +75,9 @@
       "+test=ring",
       "+test=ring_reset",
       "+test=clk_reset",
-      "+test=both_resets",
-      "+test=perm"
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=perm",
+      "+test=window"
     ]
   },
   "spec": "doc/plan.rst",

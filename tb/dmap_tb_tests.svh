@@ -1,0 +1,609 @@
+// Test programs of dmap_tb, selected by +test=NAME
+
+function automatic real watchdog_ns();
+  case (test_name)
+    "arith": return 200000.0;
+    "commit": return 150000.0;
+    "ring": return 60000.0;
+    default: return 60000.0;
+  endcase
+endfunction
+
+// Sustained full rate; the steady window gives the throughput figures
+task automatic test_workload();
+  int beats_before;
+  int edge_before;
+  real start_ns;
+  power_on(RESET_NS + 0.5);
+  apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
+  streaming = 1'b1;
+  first_amp_edge = -1;
+  while (first_amp_edge < 0) @(posedge clk);
+  wait_clk(64);
+  beats_before = amp_beats_out;
+  edge_before = clk_edge;
+  start_ns = $realtime;
+  wait_clk(2560);
+  $display("FIGURE symbols_per_cycle %0.3f", 16.0 * (amp_beats_out - beats_before) / (clk_edge - edge_before));
+  $display("FIGURE gbaud %0.3f", 1.475 * 16.0 * (amp_beats_out - beats_before) / (clk_edge - edge_before));
+  $display("FIGURE steady_start_ns %0.1f", start_ns);
+  $display("FIGURE steady_end_ns %0.1f", $realtime);
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+  $display("FIGURE cycles %0d", clk_edge);
+endtask
+
+// Directed arithmetic vectors from the model, one slice position each
+task automatic test_arith();
+  int file;
+  string line;
+  int lines;
+  int group_count;
+  logic [7:0] noise_x;
+  logic [7:0] noise_y;
+  logic [31:0] prior;
+  logic [127:0] vector_sample;
+  logic [191:0] vector_posterior;
+  logic [191:0] vector_amplitude;
+  logic [95:0] vector_sign;
+  settings_t group_settings [$];
+  int vector_group [$];
+  logic [127:0] vector_samples [$];
+  logic [191:0] vector_posteriors [$];
+
+  file = $fopen("tests/cases/arith_vectors.hex", "r");
+  if (file == 0) begin
+    fail("cannot open tests/cases/arith_vectors.hex");
+    return;
+  end
+  lines = 0;
+  while (!$feof(file)) begin
+    settings_t settings;
+    int found;
+    void'($fgets(line, file));
+    if (line.len() < 10 || line.substr(0, 1) == "//") continue;
+    found = $sscanf(line, "%h %h %h %h %h %h %h", noise_x, noise_y, prior, vector_sample, vector_posterior, vector_amplitude, vector_sign);
+    if (found != 7) begin
+      fail($sformatf("vector line cannot be read: %s", line));
+      continue;
+    end
+    lines++;
+    settings = '{noise_x: noise_x, noise_y: noise_y, prior: prior};
+
+    // The bench's own model must agree with the file before the design is judged
+    for (int d = 0; d < 16; d++) begin
+      if (dmap_arith::amp_dimension(vector_sample[8*d +: 8], dmap_arith::noise_of(d, settings), prior) != vector_amplitude[12*d +: 12]
+          || dmap_arith::sign_dimension(vector_sample[8*d +: 8], dmap_arith::noise_of(d, settings), vector_posterior[12*d +: 12]) != vector_sign[6*d +: 6]) begin
+        fail($sformatf("testbench model and vector file disagree on line %0d, dimension %0d", lines, d));
+      end
+    end
+
+    group_count = -1;
+    foreach (group_settings[g]) if (group_settings[g] == settings) group_count = g;
+    if (group_count < 0) begin
+      group_settings.push_back(settings);
+      group_count = group_settings.size() - 1;
+    end
+    vector_group.push_back(group_count);
+    vector_samples.push_back(vector_sample);
+    vector_posteriors.push_back(vector_posterior);
+  end
+  $fclose(file);
+  if (lines == 0) fail("no vectors in tests/cases/arith_vectors.hex");
+  $display("arith: %0d vectors in %0d settings groups", lines, group_settings.size());
+
+  power_on(RESET_NS + 0.5);
+  fec.kind = POSTERIOR_GIVEN;
+  foreach (group_settings[g]) begin
+    int members [$];
+    foreach (vector_group[v]) if (vector_group[v] == g) members.push_back(v);
+    apply_settings(group_settings[g], DEFAULT_PERMUTATION);
+    wait_ring(8);
+
+    // Member m of the group sits in beat m / 4, slice m % 4; all other positions are random
+    for (int beat = 0; beat < 64; beat++) begin
+      logic [511:0] beat_samples;
+      logic [767:0] beat_posteriors;
+      beat_samples = dmap_stimulus::random_samples();
+      for (int i = 0; i < 24; i++) beat_posteriors[32*i +: 32] = $urandom;
+      for (int slice = 0; slice < 4; slice++) begin
+        int member;
+        member = 4 * beat + slice;
+        if (member < members.size()) begin
+          beat_samples[128*slice +: 128] = vector_samples[members[member]];
+          beat_posteriors[192*slice +: 192] = vector_posteriors[members[member]];
+        end
+      end
+      stimulus.push(1'b1, beat == 0, beat_samples);
+      fec.given.push_back(beat_posteriors);
+    end
+  end
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// A commit at every beat offset of the input frame, settings changing each time
+task automatic test_commit();
+  bit [63:0] covered;
+  int iterations;
+  settings_t settings;
+  power_on(RESET_NS + 0.5);
+  apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
+  streaming = 1'b1;
+  wait_clk(200);
+  covered = '0;
+  iterations = 0;
+  while (covered != '1 && iterations < 160) begin
+    int waited;
+    int offset;
+    int landed;
+    int commits_before;
+    settings = dmap_stimulus::random_settings();
+    if (iterations % 4 != 0) settings.prior = registers.staged.prior;
+    ring_post(8'h41, 8'h01, settings.noise_x);
+    ring_post(8'h41, 8'h02, settings.noise_y);
+    for (int i = 0; i < 4; i++) begin
+      if (settings.prior[8*i +: 8] != registers.staged.prior[8*i +: 8]) ring_post(8'h41, 8'(3 + i), settings.prior[8*i +: 8]);
+    end
+    ring_idle_until_sent();
+    wait_ring(4);
+
+    // Pick a ring at_edge whose commit lands on a beat offset not covered yet
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      offset = ((clk_edge + int'($floor((ring_edge_ns + 4.0 * ring_period_ns - clk_edge_ns) / clk_period_ns))) - predictor.current.start_edge) % 64;
+      waited++;
+    end while (covered[offset] && waited < 64);
+
+    // The clocks' phase drifts slowly, so a few idle beats move the frame onto offsets not reached yet
+    if (covered[offset]) stimulus.push_idle($urandom_range(1, 11));
+    commits_before = registers.commits;
+    ring_post(8'h41, 8'h09, 8'h01);
+    while (registers.commits == commits_before) @(posedge ring_clk);
+    landed = offset;
+    offset = (clk_edge - int'($ceil((clk_edge_ns - registers.last_commit_ns) / clk_period_ns)) - predictor.current.start_edge) % 64;
+    if (covered[offset]) stimulus.push_idle($urandom_range(1, 11));
+    if (iterations < 4) $display("commit %0d: aimed at beat offset %0d, landed at %0d", iterations, landed, offset);
+    covered[offset] = 1'b1;
+    iterations++;
+    wait_ring(12);
+    begin
+      logic [7:0] status;
+      int tries;
+      tries = 0;
+      do begin
+        ring_read(8'h09, status);
+        tries++;
+      end while (status[0] && tries < 20);
+    end
+  end
+  $display("commit: %0d commits cover %0d of 64 beat offsets", iterations, $countones(covered));
+  if (covered != '1) fail($sformatf("commits covered only %0d beat offsets", $countones(covered)));
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// Posteriors that echo the block's own LLRs, and saturated decisions
+task automatic test_fec_echo();
+  settings_t settings;
+  settings = dmap_stimulus::random_settings();
+  power_on(RESET_NS + 0.5);
+  apply_settings(settings, '{stride: 6'd3, offset: 6'd5});
+  wait_clk(100);
+  for (int f = 0; f < 12; f++) fec.kind_sequence.push_back((f % 3 == 2) ? POSTERIOR_DECIDED : POSTERIOR_ECHO);
+  for (int f = 0; f < 12; f++) stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// Zero overruns at full rate, then exactly one forced by a late pair
+task automatic test_overrun();
+  power_on(RESET_NS + 0.5);
+  apply_settings(dmap_stimulus::random_settings(), '{stride: 6'd5, offset: 6'd1});
+  wait_clk(100);
+  for (int f = 0; f < 24; f++) fec.lateness.push_back(0);
+  fec.lateness.push_back(22);
+  fec.lateness.push_back(22);
+  for (int f = 0; f < 30; f++) stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(0, 0, 1, 1, 0);
+endtask
+
+// Lateness at and beyond the window, short, long and gapped frames
+task automatic test_late();
+  int late [12];
+  late = '{0, 10, 22, 23, -1, -20, 22, 0, 5, 23, 0, 0};
+  power_on(RESET_NS + 0.5);
+  apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
+  wait_clk(100);
+  foreach (late[i]) fec.lateness.push_back(late[i]);
+  for (int f = 0; f < 7; f++) fec.beat_counts.push_back(64);
+  fec.beat_counts.push_back(40);
+  fec.beat_counts.push_back(70);
+  foreach (late[i]) begin
+    stimulus.push_frame(64, 0);
+    stimulus.push_idle(40);
+  end
+  drain();
+  expect_counters(4, 4, 0, 1, 0);
+
+  // Gaps in both directions, then short and long input frames
+  fec.gap_percent = 10;
+  for (int f = 0; f < 4; f++) begin
+    stimulus.push_frame(64, 15);
+    stimulus.push_idle(30);
+  end
+  drain();
+  fec.gap_percent = 0;
+  stimulus.push_frame(30, 0);
+  stimulus.push_frame(64, 0);
+  stimulus.push_frame(64, 0);
+  for (int b = 0; b < 6; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
+  stimulus.push_idle(20);
+  stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(4, 4, 0, 1, 0);
+endtask
+
+// Ring protocol, register map, latches and sensor
+task automatic test_ring();
+  logic [7:0] data;
+  logic [7:0] reply [$];
+  int value;
+  logic [7:0] defaults [11];
+  logic [7:0] patterns [4];
+  logic [7:0] unused [8];
+  bit fragment_valid [19];
+  logic [7:0] fragment_data [19];
+  defaults = '{8'hd7, 8'h20, 8'h20, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h02, 8'h00};
+  patterns = '{8'h00, 8'hff, 8'ha5, 8'h5a};
+  unused = '{8'h0f, 8'h1e, 8'h1f, 8'h20, 8'h40, 8'h7f, 8'h80, 8'hff};
+  fragment_valid = '{1, 0, 1, 1, 0, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0};
+  fragment_data = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h40, 8'h01, 8'h11, 8'h99, 8'h00, 8'h40, 8'h02, 8'h12, 8'h98, 8'h97,
+                    8'h96, 8'h00, 8'h00, 8'h00};
+  power_on(RESET_NS + 0.5);
+  wait_ring(80);
+
+  for (int a = 0; a <= 10; a++) begin
+    ring_read(8'(a), data);
+    expect_value($sformatf("reset value of 0x%02h", a), data, defaults[a]);
+  end
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED after reset", data, 1);
+  ring_read(8'h1d, data);
+  expect_value("OFFSET_APPLIED after reset", data, 0);
+
+  // Hop counts: 0 the node before, 2 the node after, 3 and up nobody
+  ring_transaction(8'h40, 8'h33, 8'h5a, reply);
+  if (reply.size() == 3) expect_value("hop 0 write command", reply[0], 8'hc0);
+  ring_transaction(8'h00, 8'h33, 8'h00, reply);
+  if (reply.size() == 3) expect_value("hop 0 read data", reply[2], 8'h5a);
+  ring_transaction(8'h42, 8'h44, 8'ha5, reply);
+  if (reply.size() == 3) expect_value("hop 2 write command", reply[0], 8'hc0);
+  ring_transaction(8'h02, 8'h44, 8'h00, reply);
+  if (reply.size() == 3) expect_value("hop 2 read data", reply[2], 8'ha5);
+  ring_transaction(8'h03, 8'h00, 8'h11, reply);
+  if (reply.size() == 3) begin
+    expect_value("hop 3 command", reply[0], 8'h00);
+    expect_value("hop 3 data", reply[2], 8'h11);
+  end
+  ring_transaction(8'h7f, 8'h01, 8'h22, reply);
+  if (reply.size() == 3) expect_value("hop 63 command", reply[0], 8'h7c);
+  ring_transaction(8'hc1, 8'h01, 8'h77, reply);
+  if (reply.size() == 3) expect_value("done packet command", reply[0], 8'hc1);
+  ring_read(8'h01, data);
+  expect_value("NOISE_X after packets not meant for it", data, 8'h20);
+
+  // Read and write registers
+  foreach (patterns[p]) begin
+    logic [7:0] pattern;
+    pattern = patterns[p];
+    for (int a = 1; a <= 8; a++) ring_write(8'(a), pattern);
+    for (int a = 1; a <= 6; a++) begin
+      ring_read(8'(a), data);
+      expect_value($sformatf("register 0x%02h", a), data, pattern);
+    end
+    ring_read(8'h07, data);
+    expect_value("PERM_STRIDE", data, {2'b00, pattern[5:1], 1'b1});
+    ring_read(8'h08, data);
+    expect_value("PERM_OFFSET", data, {2'b00, pattern[5:0]});
+  end
+  ring_write(8'h00, 8'h00);
+  ring_write(8'h0b, 8'hff);
+  ring_write(8'h10, 8'hff);
+  ring_write(8'h1c, 8'h3f);
+  ring_write(8'h0f, 8'h55);
+  ring_write(8'h1e, 8'h55);
+  ring_read(8'h00, data);
+  expect_value("ID after a write", data, 8'hd7);
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED after a write", data, 8'h01);
+  foreach (unused[i]) begin
+    ring_read(unused[i], data);
+    expect_value($sformatf("unused address 0x%02h", unused[i]), data, 8'h00);
+  end
+
+  // Fragments straight into the block: one byte, two bytes, four and six bytes
+  direct_ring = 1'b1;
+  wait_ring(4);
+  foreach (fragment_valid[i]) begin
+    tx_valid.push_back(fragment_valid[i]);
+    tx_data.push_back(fragment_data[i]);
+  end
+  ring_idle_until_sent();
+  wait_ring(4);
+  direct_ring = 1'b0;
+  ring_read_pair(8'h1a, value);
+  expect_value("CNT_FRAGMENT", value, 4);
+  ring_read(8'h01, data);
+  expect_value("NOISE_X written by an over-long run", data, 8'h11);
+  ring_read(8'h02, data);
+  expect_value("NOISE_Y written by an over-long run", data, 8'h12);
+
+  // Sensor codes, and the latch across a byte boundary
+  sensor_stim_pkg::temperature = 10'h155;
+  sensor_stim_pkg::supply = 10'h2aa;
+  ring_write(8'h0a, 8'h03);
+  wait_ring(20);
+  ring_read(8'h0a, data);
+  expect_value("SENSOR_CTRL", data, 8'h01);
+  ring_read_pair(8'h0b, value);
+  expect_value("temperature code", value, 10'h155);
+  ring_read_pair(8'h0d, value);
+  expect_value("supply code", value, 10'h2aa);
+  sensor_stim_pkg::temperature = 10'd255;
+  ring_write(8'h0a, 8'h03);
+  wait_ring(20);
+  ring_read(8'h0b, data);
+  expect_value("TEMP_LO at 255", data, 8'hff);
+  sensor_stim_pkg::temperature = 10'd256;
+  ring_write(8'h0a, 8'h03);
+  wait_ring(20);
+  ring_read(8'h0c, data);
+  expect_value("TEMP_HI from the latch taken at 255", data, 8'h00);
+  ring_read_pair(8'h0b, value);
+  expect_value("temperature code 256", value, 256);
+  ring_write(8'h0a, 8'h00);
+  wait_ring(20);
+  ring_read_pair(8'h0b, value);
+  expect_value("temperature code while disabled", value, 0);
+
+  // Counter latch across a byte boundary: 255 stray frame starts, then one more
+  for (int i = 0; i < 255; i++) fec.inject(clk_edge + 10 + i, 1'b1);
+  wait_ring(80);
+  ring_read(8'h10, data);
+  expect_value("CNT_UNMATCHED_LO at 255", data, 8'hff);
+  fec.inject(clk_edge + 10, 1'b1);
+  wait_ring(80);
+  ring_read(8'h11, data);
+  expect_value("CNT_UNMATCHED_HI from the latch taken at 255", data, 8'h00);
+  ring_read_pair(8'h10, value);
+  expect_value("CNT_UNMATCHED at 256", value, 256);
+endtask
+
+// Ring reset alone, at each byte position of a packet, with traffic running
+task automatic test_ring_reset();
+  settings_t settings;
+  logic [7:0] data;
+  int value;
+  int fall_edge;
+  real offset_ns;
+  settings = dmap_stimulus::random_settings();
+  power_on(RESET_NS + 0.5);
+  apply_settings(settings, '{stride: 6'd3, offset: 6'd2});
+  wait_clk(100);
+  streaming = 1'b1;
+  for (int position = 0; position < 6; position++) begin
+    ring_write(8'h01, 8'h40 + 8'(position));
+    wait_ring(4);
+
+    // Byte 0 of this packet is sampled by the block one ring at_edge after it is queued
+    @(posedge ring_clk);
+    #0.01;
+    ring_post(8'h41, 8'h02, 8'h60 + 8'(position));
+    fall_edge = ring_edge + 1 + position;
+    while (ring_edge < fall_edge) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+    offset_ns = 1.0 + 0.001 * $urandom_range(0, 5000);
+    #(offset_ns - 0.01);
+    ring_reset_assert();
+    while (ring_edge < fall_edge + 8) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+    tx_valid.delete();
+    tx_data.delete();
+
+    // A packet in the first ring cycle after the reset ends is discarded whole
+    ring_post(8'h41, 8'h01, 8'h99);
+    #(offset_ns - 0.01);
+    ring_reset_release();
+    ring_idle_until_sent();
+    wait_ring(8);
+    ring_read(8'h01, data);
+    expect_value("NOISE_X after a packet that met the end of a ring reset", data, 8'h20);
+    ring_read(8'h02, data);
+    expect_value("NOISE_Y after a ring reset", data, 8'h20);
+    ring_read(8'h07, data);
+    expect_value("PERM_STRIDE after a ring reset", data, 8'h01);
+    ring_read(8'h09, data);
+    expect_value("COMMIT status after a ring reset", data, 8'h02);
+    ring_read_pair(8'h1a, value);
+    expect_value("CNT_FRAGMENT after a ring reset", value, 0);
+  end
+  wait_clk(300);
+
+  // The committed defaults reach the datapath only with a commit
+  commit();
+  wait_clk(600);
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// clk reset alone: mid-traffic, with the recompute pipeline busy, and the reload
+task automatic test_clk_reset();
+  settings_t settings;
+  permutation_t permutation;
+  int held;
+  logic [7:0] data;
+  settings = dmap_stimulus::random_settings();
+  permutation = '{stride: 6'd7, offset: 6'd11};
+  power_on(RESET_NS + 0.5);
+  apply_settings(settings, permutation);
+  wait_clk(100);
+
+  // Reset in mid-traffic, with frames sent before it still coming back from the FEC
+  streaming = 1'b1;
+  while (fec.frames.size() < 5) @(posedge clk);
+  fec.holding = 1'b1;
+  while (fec.held.size() < 2) @(posedge clk);
+  while (!recompute_busy(20)) @(posedge clk);
+  clk_reset_assert();
+  streaming = 1'b1;
+  #(RESET_NS - 5 * clk_period_ns);
+  clk_reset_prepare();
+  stimulus.push_frame(64, 0);
+  #(5 * clk_period_ns);
+  clk_reset_release();
+  wait_open();
+  fec.holding = 1'b0;
+  held = fec.send_held(clk_edge + 20);
+  $display("clk_reset: %0d frames sent before the reset come back after it", held);
+  if (held == 0) fail("testbench: no frame was held back over the reset");
+  for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(held, 0, 0, 0, 0);
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED after the reload", data, permutation.stride);
+  ring_read(8'h1d, data);
+  expect_value("OFFSET_APPLIED after the reload", data, permutation.offset);
+  ring_read(8'h09, data);
+  expect_value("COMMIT status after the reload", data, 8'h02);
+
+  // Reset while the gated recompute pipeline holds beats and the input is quiet
+  for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
+  while (!recompute_busy(64)) @(posedge clk);
+  wait_clk(20);
+  clk_reset(RESET_NS);
+  stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
+  wait_open();
+
+  // Beats before the first frame start, then frames
+  for (int b = 0; b < 4; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
+  stimulus.push_idle(3);
+  for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// Both resets together at the minimum length, from a random start and during transfers
+task automatic test_both_resets();
+  settings_t settings;
+  logic [7:0] data;
+  power_on(RESET_NS);
+  for (int cycle = 0; cycle < 12; cycle++) begin
+    int commits_before;
+    settings = dmap_stimulus::random_settings();
+    streaming = 1'b1;
+    ring_post(8'h41, 8'h01, settings.noise_x);
+    ring_post(8'h41, 8'h02, settings.noise_y);
+    ring_post(8'h41, 8'h07, 8'h05);
+    commits_before = registers.commits;
+    ring_post(8'h41, 8'h09, 8'h01);
+    while (registers.commits == commits_before) @(posedge ring_clk);
+    wait_ring(cycle);
+    #(0.001 * $urandom_range(0, 7900));
+    both_resets(RESET_NS);
+    wait_open();
+    wait_ring(8);
+    ring_read(8'h01, data);
+    expect_value("NOISE_X after both resets", data, 8'h20);
+    ring_read(8'h09, data);
+    expect_value("COMMIT status after both resets", data, 8'h02);
+    stimulus.push_frame(64, 0);
+    drain();
+    settings = dmap_stimulus::random_settings();
+    apply_settings(settings, '{stride: 6'd9, offset: 6'd4});
+    wait_clk(100);
+    ring_read(8'h1c, data);
+    expect_value("PERM_APPLIED after a commit", data, 8'h09);
+    stimulus.push_frame(64, 0);
+    drain();
+  end
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// Permutation applied in a pause, and held pending through traffic
+task automatic test_perm();
+  settings_t settings;
+  logic [7:0] data;
+  settings = dmap_stimulus::random_settings();
+  power_on(RESET_NS + 0.5);
+  for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
+  drain();
+
+  apply_settings(settings, '{stride: 6'd5, offset: 6'd9});
+  wait_ring(40);
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED after a commit in a pause", data, 8'h05);
+  ring_read(8'h1d, data);
+  expect_value("OFFSET_APPLIED after a commit in a pause", data, 8'h09);
+
+  streaming = 1'b1;
+  wait_clk(400);
+  apply_settings(settings, '{stride: 6'd7, offset: 6'd3});
+  wait_ring(40);
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED while traffic runs", data, 8'h05);
+  wait_clk(300);
+  drain();
+  wait_ring(40);
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED after the pause", data, 8'h07);
+  ring_read(8'h1d, data);
+  expect_value("OFFSET_APPLIED after the pause", data, 8'h03);
+  for (int f = 0; f < 4; f++) stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+endtask
+
+// Window slot reused early through short input frames: recompute reads that meet the
+// rewrite of their address in one cycle, and reads that come after it
+task automatic test_window();
+  int lead [2];
+  lead = '{169, 164};
+  power_on(RESET_NS + 0.5);
+  apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
+  wait_clk(100);
+
+  // Frame A, three one-beat frames, then frame E in A's slot from A's k64 + lead
+  foreach (lead[i]) begin
+    stimulus.push_frame(64, 0);
+    for (int short_frame = 0; short_frame < 3; short_frame++) stimulus.push_frame(1, 0);
+    stimulus.push_idle(lead[i] - 4);
+    stimulus.push_frame(64, 0);
+    drain();
+  end
+  expect_counters(0, 0, 0, 0, 64);
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "arith": test_arith();
+    "commit": test_commit();
+    "fec_echo": test_fec_echo();
+    "overrun": test_overrun();
+    "late": test_late();
+    "ring": test_ring();
+    "ring_reset": test_ring_reset();
+    "clk_reset": test_clk_reset();
+    "both_resets": test_both_resets();
+    "perm": test_perm();
+    "window": test_window();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
