@@ -29,7 +29,11 @@ foreach place $macro_places {
     error "floorplan: [llength $found] instances of $master match $pattern"
   }
   set inst [lindex $found 0]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  if {[info exists macros_on_tracks] && $macros_on_tracks} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
   $inst setPlacementStatus FIRM
 }
 

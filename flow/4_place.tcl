@@ -14,6 +14,9 @@ global_placement -timing_driven -density $place_density
 # Chains by location, once the flops have their rough places
 scan_stitch $pnr_dir/scan_chains.txt
 
+# A buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -17,6 +17,7 @@ estimate_parasitics -placement
 
 # scan_en is left free here, so that the shift paths of the chains get their hold repair too
 unset_case_analysis [get_ports $scan_enable_port]
+restore_scan_input_hold
 
 set_dont_use $repair_dont_use
 repair_timing -setup

@@ -5,6 +5,7 @@ load_stage 5_cts
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports $scan_enable_port]
+restore_scan_input_hold
 set_dont_use $dont_use_cells
 
 global_route -congestion_report_file $pnr_dir/6_route_congestion.rpt

@@ -59,6 +59,10 @@ def components_by_name(design):
     return {component["name"]: component for component in design["components"]}
 
 
+# The placer moves a macro by less than one routing pitch to put its pins on tracks
+TRACK_SNAP = 0.05
+
+
 def check_outline(check, design, floorplan):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -78,7 +82,7 @@ def check_blocks(check, design, lefs, floorplan):
             continue
         block = found[0]
         orient = check_floorplan.DEF_ORIENT.get(block["orient"], block["orient"])
-        at_plan = abs(block["x"] - place["x"]) < 1e-3 and abs(block["y"] - place["y"]) < 1e-3
+        at_plan = abs(block["x"] - place["x"]) < TRACK_SNAP and abs(block["y"] - place["y"]) < TRACK_SNAP
         check.expect(orient == place["orient"] and at_plan and block["status"] == "FIXED",
                      f"{block['name']} {orient} at ({block['x']:.3f}, {block['y']:.3f}), {block['status']}; "
                      f"plan {place['orient']} at ({place['x']:.3f}, {place['y']:.3f})")

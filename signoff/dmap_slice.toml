@@ -65,6 +65,8 @@ model = ["views/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "ondie_sensor"
+lef = "views/ondie_sensor.lef"
+lib = { slow = "views/ondie_sensor_ss.lib", typical = "views/ondie_sensor_tt.lib", fast = "views/ondie_sensor_ff.lib" }
 model = ["views/ondie_sensor_model.sv"]
 
 [[inserted]]
@@ -72,9 +74,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func", "capture"]
-reason = "scan data moves only in shift mode, which times these pins"

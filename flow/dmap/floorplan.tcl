@@ -41,6 +41,15 @@ proc cut_rows_under {box} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
+# Keep-outs follow the sensor as placed, which the placer may have moved onto its tracks
+set placed_body [[$block findInst u_sensor] getBBox]
+set micron [$block getDbUnitsPerMicron]
+set sensor_box [list [expr {[$placed_body xMin] / double($micron)}] [expr {[$placed_body yMin] / double($micron)}] \
+  [expr {[$placed_body xMax] / double($micron)}] [expr {[$placed_body yMax] / double($micron)}]]
+lassign $sensor_box body_x0 body_y0 body_x1 body_y1
+set keepout_box [list [expr {$body_x0 - $sensor_keepout}] [expr {$body_y0 - $sensor_keepout}] \
+  [expr {$body_x1 + $sensor_keepout}] [expr {$body_y1 + $sensor_keepout}]]
+
 # Sensor: no cells within the keep-out
 odb::dbBlockage_create $block {*}[box_dbu $keepout_box]
 cut_rows_under [box_dbu $keepout_box]

@@ -26,6 +26,9 @@ set memory_halo 2.0
 set memory_gap 5.4
 set sensor_keepout 6.0
 set east_end_min 10.0
+# The reorder macros and the sensor are turned, which takes their pins off the
+# routing tracks at an exact place; the placer then moves each onto its tracks.
+set macros_on_tracks 1
 
 # Pins
 set pin_end_margin 2.0
@@ -75,3 +78,15 @@ set scan_chains {clk {32 33 34 35 36 37 38 39} ring_clk {40}}
 set scan_enable_port scan_en
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_exclude {}
+
+# Clock tree and repair behind it
+# The tree builder balances the slices' clock pins with their own insertion
+# delay from the slice's timing view, so the top's leaves land near the slices'.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_skew 30
+set hold_margin 5
+set repair_max_utilization 70
+
+# Routing and fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
