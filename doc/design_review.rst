@@ -107,8 +107,8 @@ S4  The sensor Liberty gave only serious  The Liberty gives a minimum  flat timi
     the code registers was                the code registers is met
     checked against a delay that          against it.
     no corner guarantees.
-S5  Posterior beats with gaps    serious  An accepted frame must end   test=late
-    push the window reads of an           by due + 85. At due + 86 an
+S5  Posterior beats with gaps    serious  An accepted frame must end   model unit test; no bench
+    push the window reads of an           by due + 85. At due + 86 an  run yet
     accepted frame past the               incomplete frame is dropped
     writes of frame f + 4, so             and counted as short.
     sign LLRs leave with another
@@ -162,3 +162,13 @@ X1  The east outputs were said   none     Not taken. Port budgets      flat timi
 
 R rows are the first review, S rows the second, N rows the minor findings of
 the first, and X1 the finding that was not taken.
+
+Open coverage
+=============
+
+Two of the runs named above do not exist yet. The four-state reset
+simulation (R7) and flat timing across both levels (S4, X1) are open and
+listed as pending. No bench run drives posterior gaps past due + 85 (S5); the
+rule is covered by the reference model's unit test, and the RTL was compared
+with the model on such schedules outside the bench, which is not repeatable
+from this repository.

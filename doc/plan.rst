@@ -599,5 +599,17 @@ the 100 um spine. Equal sides give w = h + 34 um, so h is 93 to 114 um, w is
 about 27,000 to 31,000 um2 for the six reorder memories (9,300 um2), the
 sensor with its keep-out (1,080 um2) and the top's 30,000 cells.
 
-These figures are placeholders. The outline follows from trial synthesis, the
-62% slice utilization, the channels, the strip and the spine.
+Trial synthesis then gave 39,342 cells and 6,449 um2 of cells per slice and
+16,347 cells at the top. The slice core is sized for 62% placed utilization
+with 10% added for repair: 110.9 um square inside a 113.0 x 113.1 um slice.
+The die follows from that outline. Its width is two slices (226.0 um), the
+11.7 um channel, the 20.7 um east strip and a 0.9 um margin, 259.3 um in all.
+Its height is two slices (226.3 um), the 104.4 um spine (two 46.8 um memories
+and a 5.4 um gap above and below each column for the M6 straps) and a 2.2 um
+margin, 332.8 um. The die is made square at the larger side on the 2.16 um
+grid: 334.8 um x 334.8 um, or 112,091 um2. The spare 75 um of width goes to the
+west end and the east strip in equal parts.
+
+A slice of the same area shaped as w = h + 34 um would give a die of about
+302 um. We kept the square slice because it routed clean first and its pin
+edge holds the 693 pins with room to spare.

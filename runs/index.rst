@@ -1,0 +1,123 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a
+record of its own where the cause and fix need more than a line. Timing is at
+SS (0.63 V, 100 C) with 5% derates and 20 ps of setup uncertainty, as the
+layout tool estimates it at each stage, unless the row says sign-off. Area is
+placed cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 9 9 9 9 8 10 22
+
+   * - Run
+     - Level and netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 01
+     - both, first synthesis
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,449 and 2,590
+     - Run 01: first synthesis of both levels
+   * - 02
+     - slice, first netlist
+     - detailed route
+     - +2.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 63% of core
+     - Run 02: first layout of the slice
+   * - 03
+     - slice, core width rounded up
+     - detailed route
+     - -2.3
+     - -5
+     - +7.3
+     - 0
+     - 342
+     - 7,769
+     - Runs 03 and 04: router violations at one window macro
+   * - 03b
+     - slice, window pins moved off the M5 tracks
+     - detailed route
+     - -6.0
+     - -60
+     - +10.7
+     - 0
+     - 368
+     - 7,720
+     - Runs 03 and 04: router violations at one window macro
+   * - 04
+     - slice, core width rounded down again
+     - detailed route
+     - +2.9
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 7,868
+     - Runs 03 and 04: router violations at one window macro
+   * - 05
+     - top, slice outline views
+     - placement
+     - -189.3
+     - -1,460
+     - -15.6 (ideal clocks)
+     - 0
+     - n/a
+     - n/a
+     - Runs 05 and 06: first placement of the top
+   * - 06
+     - top, routed slice views
+     - placement
+     - +21.9
+     - 0
+     - n/a (ideal clocks)
+     - 0
+     - n/a
+     - 65,072 with macros
+     - Runs 05 and 06: first placement of the top
+   * - 07
+     - slice, ports buffered, scan hold restored
+     - sign-off
+     - +67.5 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 0
+     - 0
+     - 6,723
+     - Run 07: the slice's whole sign-off
+   * - 08
+     - top, macros on tracks
+     - clock tree
+     - -85.8
+     - -24,253
+     - -14.9
+     - n/a
+     - n/a
+     - 65,497 with macros
+     - Run 08: first clock tree and routing attempt at the top
+   * - 09
+     - both, RTL
+     - coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run 09: coverage and mutants at both levels
