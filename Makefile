@@ -38,9 +38,11 @@ ci-slice:
 	$(SIGNOFF) run signoff/dmap_slice.toml --early build/dmap_slice/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap_slice.early
 	$(MAKE) views gds LEVEL=dmap_slice
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
 
 ci-top:
 	$(MAKE) synth-top equivalence-top
 	$(MAKE) place check-floorplan-top check-floorplan-top-broken congestion-top LEVEL=dmap
 	$(SIGNOFF) run signoff/dmap.toml --early build/dmap/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap.early
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap/synth/dmap.v
