@@ -7,8 +7,8 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR := flow
 PNR_DIR = build/$(LEVEL)/pnr
-PNR_NETLIST ?= build/$(LEVEL)/synth/$(LEVEL).v
-PNR_SDC ?= constraints/$(LEVEL)/func.sdc
+PNR_NETLIST = build/$(LEVEL)/synth/$(LEVEL).v
+PNR_SDC = constraints/$(LEVEL)/func.sdc
 export LEVEL PLATFORM_DIR FLOW_DIR PNR_DIR PNR_NETLIST PNR_SDC
 
 PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 7_finish
