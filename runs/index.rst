@@ -82,9 +82,9 @@ placed cell area without macros.
      - n/a
      - Runs 05 and 06: first placement of the top
    * - 06
-     - top, routed slice views
+     - top, routed slice views, every port buffered
      - placement
-     - +21.9
+     - +20.3
      - 0
      - n/a (ideal clocks)
      - 0

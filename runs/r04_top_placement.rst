@@ -25,7 +25,8 @@ east output registers first sat about 40 um from their pins and missed by up to
 strip beside their pins.
 
 Run 06, with the real slice views and the new bound, placed with +21.9 ps and
-no negative slack. Global routing on the placed top shows no overflow. The two
+no negative slack, and with +20.3 ps once every port got its buffer (which the
+slice's sign-off asked for, run 07). Global routing on the placed top shows no overflow. The two
 cuts that the plan named are read from the global routes:
 
 .. list-table::
