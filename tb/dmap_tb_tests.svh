@@ -540,33 +540,45 @@ endtask
 task automatic test_perm();
   settings_t settings;
   logic [7:0] data;
+  permutation_t first [2];
+  permutation_t second [2];
+
+  // Over the two rounds each offset bit, and each stride bit above bit 0, is applied both set
+  // and clear while a commit lands in traffic. Such a commit must leave the applied pair alone.
+  first = '{'{stride: 6'd5, offset: 6'd13}, '{stride: 6'd59, offset: 6'd50}};
+  second = '{'{stride: 6'd7, offset: 6'd3}, '{stride: 6'd37, offset: 6'd44}};
   settings = dmap_stimulus::random_settings();
   power_on(RESET_NS + 0.5);
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
   drain();
 
-  apply_settings(settings, '{stride: 6'd5, offset: 6'd9});
-  wait_ring(40);
-  ring_read(8'h1c, data);
-  expect_value("PERM_APPLIED after a commit in a pause", data, 8'h05);
-  ring_read(8'h1d, data);
-  expect_value("OFFSET_APPLIED after a commit in a pause", data, 8'h09);
+  foreach (first[round]) begin
+    apply_settings(settings, first[round]);
+    wait_ring(40);
+    ring_read(8'h1c, data);
+    expect_value("PERM_APPLIED after a commit in a pause", data, first[round].stride);
+    ring_read(8'h1d, data);
+    expect_value("OFFSET_APPLIED after a commit in a pause", data, first[round].offset);
 
-  streaming = 1'b1;
-  wait_clk(400);
-  apply_settings(settings, '{stride: 6'd7, offset: 6'd3});
-  wait_ring(40);
-  ring_read(8'h1c, data);
-  expect_value("PERM_APPLIED while traffic runs", data, 8'h05);
-  wait_clk(300);
-  drain();
-  wait_ring(40);
-  ring_read(8'h1c, data);
-  expect_value("PERM_APPLIED after the pause", data, 8'h07);
-  ring_read(8'h1d, data);
-  expect_value("OFFSET_APPLIED after the pause", data, 8'h03);
-  for (int f = 0; f < 4; f++) stimulus.push_frame(64, 0);
-  drain();
+    streaming = 1'b1;
+    wait_clk(400);
+    settings = dmap_stimulus::random_settings();
+    apply_settings(settings, second[round]);
+    wait_ring(40);
+    ring_read(8'h1c, data);
+    expect_value("PERM_APPLIED while traffic runs", data, first[round].stride);
+    ring_read(8'h1d, data);
+    expect_value("OFFSET_APPLIED while traffic runs", data, first[round].offset);
+    wait_clk(300);
+    drain();
+    wait_ring(40);
+    ring_read(8'h1c, data);
+    expect_value("PERM_APPLIED after the pause", data, second[round].stride);
+    ring_read(8'h1d, data);
+    expect_value("OFFSET_APPLIED after the pause", data, second[round].offset);
+    for (int f = 0; f < 4; f++) stimulus.push_frame(64, 0);
+    drain();
+  end
   expect_counters(0, 0, 0, 0, 0);
 endtask
 
