@@ -20,7 +20,7 @@ runs (``signoff run ... --only bench,mutants,coverage``).
    * - dmap
      - 99.7%
      - 99.3%
-     - 80% (miss)
+     - 80% first, 86.7% after the permutation sweep
      - 70%
 
 The slice passes both bars. Its control survivors sit in clock gate enables
@@ -30,7 +30,7 @@ cost-term ``costed`` flag's apply condition. A gate held open changes no
 output, and the cost flag's condition only matters when an apply comes in the
 cycle after the terms were loaded.
 
-The top misses the 85% bar with six survivors of thirty, among them:
+At first the top missed the 85% bar with six survivors of thirty, among them:
 
 * ``u_queue.entry`` written with its index comparison inverted or stuck at 1.
   The queue never holds more than two entries at the ports, so most wrong
@@ -40,6 +40,18 @@ The top misses the 85% bar with six survivors of thirty, among them:
 * ``u_status.u_collision.count`` saturation inverted: no run reaches 65,535.
 * A window read enable stuck at 1 in slice 2, which reads but uses nothing.
 
-These need sharper bench runs (an offset sweep in ``test=perm``, and the
-queue's entries reached through late posterior frames), which are not written
-yet. The miss stands in ``signoff/pending`` with its figure.
+The permutation run now applies two permutations in pauses and commits two
+more in traffic, so every stride and offset bit is applied both set and
+clear, and the window run (added after this draw was first scored) reaches
+the collision counter. The second score of the top is 26 of 30 (86.7%) and 70%
+in control, which passes both bars.
+
+The four survivors that remain cannot be seen at the ports. The queue's
+entries 2 and 3 are never written while read, because an entry expires 126
+cycles after its push and input frames complete at least 64 cycles apart, so
+at most two are ever outstanding. A window read enable held at 1 only reads
+during reset or scan, and nothing uses that data. The recompute gate held open
+in reset clears the same pipeline. A write gate clocked on the other edge moves
+a write half a cycle earlier, which only a colliding read could see, and the
+specification leaves that read's value undefined. The two dead queue entries
+are a design finding: the queue can be two deep.
