@@ -250,8 +250,10 @@ within 22 cycles of lateness, the window margin derived below, and takes the
 entry's slot and permutation. An entry whose window passes is retired as
 missed. A ``clk`` reset clears the queue, so frames that the FEC returns
 after a reset are dropped rather than matched to the wrong samples. The
-queue has four entries, although at most two can be live, to keep the
-retirement logic simple.
+queue has two entries. An entry expires 126 cycles after its push, and
+complete input frames push at least 64 cycles apart, so a third entry could
+never be live. An assertion in the queue checks that no push meets a full
+queue.
 
 The permutation in force changes only in a pause, when no input frame is in
 progress, the queue is empty and no posterior frame is being written. Every

@@ -22,7 +22,9 @@ module dmap_frame_queue
   output logic       missed_event
 );
 
-  localparam int DEPTH = 4;
+  // Entries expire 126 cycles after their push and complete input frames
+  // push at least 64 cycles apart, so no more than two are ever live.
+  localparam int DEPTH = 2;
 
   // The push is seen one edge after the west port sampled the 64th beat, and
   // the accept one edge after the east port sampled the frame start. The cycle
@@ -39,7 +41,7 @@ module dmap_frame_queue
   } entry_t;
 
   logic [7:0] cycle;
-  logic [2:0] count;
+  logic [1:0] count;
   entry_t     entry [DEPTH];
   entry_t     incoming;
 
@@ -50,15 +52,15 @@ module dmap_frame_queue
   logic       expired;
   logic       full;
   logic       retire;
-  logic [2:0] write_index;
+  logic [1:0] write_index;
 
-  assign head_valid = count != 3'd0;
+  assign head_valid = count != 2'd0;
   assign head_age = cycle - entry[0].due;
   assign head_open = head_valid && head_age <= WINDOW_LAST;
   assign expired = head_valid && head_age > WINDOW_LAST && !head_age[7];
-  assign full = count == 3'(DEPTH);
-  assign retire = pop || expired || (push && full);
-  assign write_index = retire ? count - 3'd1 : count;
+  assign full = count == 2'(DEPTH);
+  assign retire = pop || expired;
+  assign write_index = retire ? count - 2'd1 : count;
 
   assign head_lateness = head_age[4:0];
   assign head_slot = entry[0].slot;
@@ -74,8 +76,8 @@ module dmap_frame_queue
       missed_event <= 1'b0;
     end else begin
       cycle <= cycle + 8'd1;
-      count <= count - 3'(retire) + 3'(push);
-      missed_event <= !pop && (expired || (push && full));
+      count <= count - 2'(retire) + 2'(push);
+      missed_event <= !pop && expired;
     end
   end
 
@@ -89,7 +91,7 @@ module dmap_frame_queue
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_index == 3'(i)) begin
+      if (push && write_index == 2'(i)) begin
         entry[i] <= incoming;
       end
     end
@@ -97,5 +99,6 @@ module dmap_frame_queue
 
   // Checks
   pop_needs_open : assert property (@(posedge clk) rst_n && pop |-> head_open);
+  never_full_at_push : assert property (@(posedge clk) rst_n && push |-> !full);
 
 endmodule
