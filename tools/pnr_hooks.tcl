@@ -1,8 +1,17 @@
 # laypnr additions to the layout stages, sourced through PNR_HOOKS
 
-# Steps and reports aim at the sign-off reading of timing
+# Steps and reports aim at the sign-off reading of timing. A level whose
+# settings say that sign-off times it without crosstalk, or that its port
+# budgets are fixed times, gets the aim without those terms.
 proc hook_constraints {} {
-  set_signoff_aim
+  set aim {}
+  if {[info exists ::timing_crosstalk] && !$::timing_crosstalk} {
+    lappend aim -coupling 1
+  }
+  if {[info exists ::port_budgets_fixed] && $::port_budgets_fixed} {
+    lappend aim -ports 0
+  }
+  set_signoff_aim {*}$aim
 }
 
 # Repair on extracted wires, routing and extracting again after each round
