@@ -5,6 +5,9 @@ set_dont_use $dont_use_cells
 
 # Clock wires run on M5, whose resistance is a third of the platform's estimate
 set_wire_rc -clock -layer M5
+if {[info exists cts_script]} {
+  source $cts_script
+}
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 

@@ -103,14 +103,15 @@ proc macro_instances {master} {
 }
 
 # The functional constraints drop hold at the chain heads. Shift mode checks it
-# against a scan input that changes right at its chain's clock edge, so the
-# stages behind the clock tree put that check back for their hold repair.
+# against a scan input that changes right at the mean clock arrival of its
+# chain's registers, so the stages behind the clock tree put that check back
+# for their hold repair.
 proc restore_scan_input_hold {} {
   global scan_chains
   unset_path_exceptions -hold -from [get_ports scan_in*]
   foreach {clock chains} $scan_chains {
     foreach chain $chains {
-      set_input_delay -min 0 -clock [get_clocks $clock] -add_delay [get_ports "scan_in\\\[$chain\\\]"]
+      set_input_delay -min 0 {*}[at_mean_arrival $clock] -add_delay [get_ports "scan_in\\\[$chain\\\]"]
     }
   }
 }

@@ -65,6 +65,12 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set sensor_bump_offset 20.0
 
+# Timing
+# Sign-off times the top without crosstalk, and its port budgets are fixed
+# times from the interface, not shares of the period.
+set timing_crosstalk 0
+set port_budgets_fixed 1
+
 # Placement
 set place_script flow/dmap/place.tcl
 set place_density 0.60
@@ -85,6 +91,9 @@ set scan_exclude {}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
+set cts_script flow/dmap/cts.tcl
+set cts_trunk_buffer BUFx12_ASAP7_75t_L
+set cts_trunk_stops {{166.0 116.0} {166.0 146.0}}
 set hold_margin 5
 set repair_max_utilization 70
 
