@@ -98,3 +98,11 @@ check-floorplan-broken: $(PNR_DIR)/4_place.def
 	$(PYTHON) tests/check_floorplan_broken.py --level $(LEVEL) --def $(PNR_DIR)/4_place.def
 
 -include $(FLOW_DIR)/$(LEVEL)/level.mk
+
+# Landing rules of a routed level: constraints, macros, supplies, routes, router DRC and slack
+.PHONY: check-route check-route-broken
+check-route: $(PNR_DIR)/7_finish.odb
+	$(PYTHON) $(FLOW_DIR)/check_route.py --level $(LEVEL) --pnr-dir $(PNR_DIR)
+
+check-route-broken: $(PNR_DIR)/7_finish.odb
+	$(PYTHON) tests/check_route_broken.py --level $(LEVEL) --pnr-dir $(PNR_DIR)

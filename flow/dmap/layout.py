@@ -89,8 +89,11 @@ def plan(settings, lefs):
     column_orient = {0: "MY", 1: "R0", 2: "R0"}
     # A gap of one M6 strap period above and below the column carries the ground and power
     # straps that the M5 straps over the macros join, since no M6 strap may cross the macros.
+    # The two macros of a column stand apart by a few rows, because the router could not
+    # reach the top pin of an abutted south macro without touching the north one.
     gap = settings["memory_gap"]
-    buffer_y = {1: round(spine_low + gap, 4), 0: round(spine_low + gap + memory_height, 4)}
+    middle_gap = settings["memory_middle_gap"]
+    buffer_y = {1: round(spine_low + gap, 4), 0: round(spine_low + gap + memory_height + middle_gap, 4)}
     if buffer_y[0] + memory_height + gap > spine_high:
         raise ValueError(f"spine of {spine_high - spine_low:.2f} um cannot hold two reorder macros")
     east_end = side - settings["east_strip"] - (column_x[2] + memory_width)

@@ -24,6 +24,7 @@ set east_strip 20.736
 set memory_channel 12.096
 set memory_halo 2.0
 set memory_gap 5.4
+set memory_middle_gap 1.08
 set sensor_keepout 6.0
 set east_end_min 10.0
 # The reorder macros and the sensor are turned, which takes their pins off the
@@ -66,10 +67,9 @@ set bump_pad 16.0
 set sensor_bump_offset 20.0
 
 # Timing
-# Sign-off times the top without crosstalk, and its port budgets are fixed
-# times from the interface, not shares of the period.
-set timing_crosstalk 0
-set port_budgets_fixed 1
+# Sign-off times the top by the cell tables, without crosstalk, and its port
+# budgets are fixed times from the interface, not shares of the period.
+set timing_tables_alone 1
 
 # Placement
 set place_script flow/dmap/place.tcl

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Holds a routed level to the landing rules: constraints, macros, supplies, routes, router DRC and slack."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+STAGE_LOGS = ["1_floorplan", "2_pins", "3_pdn", "4_place", "5_cts", "6_route", "7_finish"]
+UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] (.* not found\.|.* does nothing: .*)$")
+FIGURE = re.compile(r"^(unplaced_macros|unconnected_supply_pins|unrouted_nets|wiring_faults|unconstrained_endpoints) (\d+)$")
+SLACK = re.compile(r"^worst slack (max|min) (-?[\d.]+)$")
+SETUP_WARNING = re.compile(r"^Warning: There (is|are) \d+ .*$")
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        print(("ok    " if condition else "FAIL  ") + message)
+        if not condition:
+            self.failures.append(message)
+
+
+def read_lines(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(f"{path} is missing")
+    with open(path) as handle:
+        return handle.read().splitlines()
+
+
+def pending_keys(path):
+    keys = []
+    for line in read_lines(path):
+        if line.strip() and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, level, check):
+    found = []
+    for key in keys:
+        parts = key.split(":")
+        if len(parts) >= 2 and fnmatch.fnmatchcase(level, parts[0]) and parts[1] == check:
+            found.append(key)
+    return found
+
+
+def check_constraints(check, pnr_dir):
+    unmatched = []
+    for stage in STAGE_LOGS:
+        for line in read_lines(os.path.join(pnr_dir, f"{stage}.log")):
+            if UNMATCHED.match(line):
+                unmatched.append(f"{stage}: {line}")
+    for line in sorted(set(unmatched))[:10]:
+        print("      " + line)
+    check.expect(not unmatched, f"{len(unmatched)} constraint lines that match nothing")
+
+
+def check_figures(check, pnr_dir):
+    lines = read_lines(os.path.join(pnr_dir, "7_finish_checks.rpt"))
+    figures = {}
+    warnings = []
+    for line in lines:
+        match = FIGURE.match(line)
+        if match:
+            figures[match.group(1)] = int(match.group(2))
+        elif SETUP_WARNING.match(line.strip()):
+            warnings.append(line.strip())
+    for name in ["unplaced_macros", "unconnected_supply_pins", "unrouted_nets", "wiring_faults", "unconstrained_endpoints"]:
+        check.expect(name in figures, f"figure {name} is reported")
+        if name in figures:
+            check.expect(figures[name] == 0, f"{figures[name]} {name.replace('_', ' ')}")
+    for line in warnings:
+        print("      " + line)
+    check.expect(not warnings, f"constraint setup: {len(warnings)} warnings (unclocked, several clocks, loops)")
+
+
+def check_slack(check, pnr_dir, level, keys):
+    slack = {}
+    for line in read_lines(os.path.join(pnr_dir, "6_route.rpt")):
+        match = SLACK.match(line.strip())
+        if match and match.group(1) not in slack:
+            slack[match.group(1)] = float(match.group(2))
+    for side, name in [("max", "setup"), ("min", "hold")]:
+        check.expect(side in slack, f"routed {name} slack is reported")
+        if side not in slack:
+            continue
+        waived = listed(keys, level, "slack")
+        message = f"routed {name} slack {slack[side]:+.2f} ps"
+        if slack[side] < 0 and waived:
+            print(f"open  {message}, listed as {waived[0]}")
+        else:
+            check.expect(slack[side] >= 0, message)
+
+
+def check_drc(check, pnr_dir, level, keys):
+    lines = read_lines(os.path.join(pnr_dir, "6_route_drc.rpt"))
+    count = sum(1 for line in lines if line.startswith("violation type:"))
+    waived = listed(keys, level, "drc")
+    if count and waived:
+        print(f"open  {count} router DRC violations, listed as {waived[0]}")
+    else:
+        check.expect(count == 0, f"{count} router DRC violations")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--pnr-dir", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    check = Check()
+    try:
+        keys = pending_keys(args.pending)
+        check_constraints(check, args.pnr_dir)
+        check_figures(check, args.pnr_dir)
+        check_slack(check, args.pnr_dir, args.level, keys)
+        check_drc(check, args.pnr_dir, args.level, keys)
+    except (OSError, ValueError) as error:
+        check.expect(False, str(error))
+    if check.failures:
+        print(f"ROUTE CHECK FAIL: {len(check.failures)} of the landing rules broken")
+        return 1
+    print("ROUTE CHECK PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

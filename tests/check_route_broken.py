@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Shows that the routed-level check fails on broken copies of a level's reports and passes on the reports themselves."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import tempfile
+
+CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_route.py")
+REPORTS = ["1_floorplan.log", "2_pins.log", "3_pdn.log", "4_place.log", "5_cts.log", "6_route.log", "7_finish.log",
+           "6_route.rpt", "6_route_drc.rpt", "7_finish_checks.rpt"]
+
+
+def edit(name, change):
+    def apply(folder):
+        path = os.path.join(folder, name)
+        with open(path) as handle:
+            text = handle.read()
+        with open(path, "w") as handle:
+            handle.write(change(text))
+    return apply
+
+
+def remove(name):
+    return lambda folder: os.remove(os.path.join(folder, name))
+
+
+BREAKS = {
+    "negative setup slack": edit("6_route.rpt", lambda text: re.sub(r"worst slack max \S+", "worst slack max -3.10",
+                                                                      text, count=1)),
+    "negative hold slack": edit("6_route.rpt", lambda text: re.sub(r"worst slack min \S+", "worst slack min -0.40",
+                                                                     text, count=1)),
+    "router DRC violation": edit("6_route_drc.rpt", lambda text: text + "violation type: Short\n"
+                                 "\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n"),
+    "unrouted net": edit("7_finish_checks.rpt", lambda text: re.sub(r"unrouted_nets \d+", "unrouted_nets 1", text)),
+    "unconnected supply pin": edit("7_finish_checks.rpt",
+                                   lambda text: re.sub(r"unconnected_supply_pins \d+", "unconnected_supply_pins 2",
+                                                       text)),
+    "unplaced macro": edit("7_finish_checks.rpt", lambda text: re.sub(r"unplaced_macros \d+", "unplaced_macros 1",
+                                                                      text)),
+    "unconstrained endpoint": edit("7_finish_checks.rpt",
+                                   lambda text: re.sub(r"unconstrained_endpoints \d+", "unconstrained_endpoints 1",
+                                                       text)),
+    "constraint that matches nothing": edit("4_place.log", lambda text: text +
+                                            "[WARNING STA-0366] port 'nosuch_port' not found.\n"),
+    "missing DRC report": remove("6_route_drc.rpt"),
+    "figure missing": edit("7_finish_checks.rpt", lambda text: re.sub(r"wiring_faults \d+\n", "", text)),
+}
+
+
+def run(level, folder, pending):
+    result = subprocess.run([sys.executable, CHECKER, "--level", level, "--pnr-dir", folder, "--pending", pending],
+                            capture_output=True, text=True)
+    return result.returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--pnr-dir", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    failures = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        pending = os.path.join(scratch, "pending")
+        shutil.copy(args.pending, pending)
+        original = os.path.join(scratch, "original")
+        os.makedirs(original)
+        for name in REPORTS:
+            shutil.copy(os.path.join(args.pnr_dir, name), original)
+        status = run(args.level, original, pending)
+        print(f"{'ok  ' if status == 0 else 'FAIL'}  the level's own reports pass (exit {status})")
+        failures += status != 0
+
+        for label, damage in BREAKS.items():
+            broken = os.path.join(scratch, label.replace(" ", "_"))
+            shutil.copytree(original, broken)
+            damage(broken)
+            status = run(args.level, broken, pending)
+            print(f"{'ok  ' if status == 1 else 'FAIL'}  {label}: check exits {status}")
+            failures += status != 1
+
+        # A pending row for the level's slack lets a negative figure through, and nothing else
+        with open(pending, "a") as handle:
+            handle.write(f"{args.level}:slack             listed for this test only\n")
+        broken = os.path.join(scratch, "listed_slack")
+        shutil.copytree(original, broken)
+        BREAKS["negative setup slack"](broken)
+        status = run(args.level, broken, pending)
+        print(f"{'ok  ' if status == 0 else 'FAIL'}  negative setup slack under a pending row: check exits {status}")
+        failures += status != 0
+
+    print("ROUTE CHECK BROKEN " + ("PASS" if failures == 0 else "FAIL"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
