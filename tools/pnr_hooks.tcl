@@ -1,17 +1,15 @@
 # laypnr additions to the layout stages, sourced through PNR_HOOKS
 
-# Steps and reports aim at the sign-off reading of timing. A level whose
-# settings say that sign-off times it without crosstalk, or that its port
-# budgets are fixed times, gets the aim without those terms.
+# Steps and reports aim at the sign-off reading of timing. A level that sign-off
+# times by the cell tables alone gets the aim of the tables, with no stacked
+# inputs, crosstalk or noise cures, and with its port budgets as fixed times.
 proc hook_constraints {} {
-  set aim {}
-  if {[info exists ::timing_crosstalk] && !$::timing_crosstalk} {
-    lappend aim -coupling 1
+  if {[info exists ::timing_tables_alone] && $::timing_tables_alone} {
+    set_signoff_aim -placed
+    set_signoff_parts -noise_cures 0
+  } else {
+    set_signoff_aim
   }
-  if {[info exists ::port_budgets_fixed] && $::port_budgets_fixed} {
-    lappend aim -ports 0
-  }
-  set_signoff_aim {*}$aim
 }
 
 # Repair on extracted wires, routing and extracting again after each round
