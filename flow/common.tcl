@@ -26,8 +26,10 @@ if {[info exists ::env(PNR_CORNER)]} {
   set corner $::env(PNR_CORNER)
 }
 
+# A level that names several corners is timed at all of them, so that hold is
+# repaired at FF while setup is repaired at SS. Its macro views come per corner.
 proc read_libraries {} {
-  global platform_dir extra_lefs extra_libs corner
+  global platform_dir extra_lefs corner corners
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach flavor {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
@@ -40,17 +42,34 @@ proc read_libraries {} {
     }
   }
 
+  if {[info exists corners] && ![info exists ::env(PNR_CORNER)]} {
+    define_corners {*}$corners
+    foreach name $corners {
+      read_corner_libraries $name -corner $name
+    }
+  } else {
+    read_corner_libraries $corner
+  }
+}
+
+proc read_corner_libraries {name args} {
+  global platform_dir
   foreach flavor {RVT LVT SLVT} {
     foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
-      lassign [split $group _] name issue
-      read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${name}_${flavor}_${corner}_nldm_$issue
+      lassign [split $group _] part issue
+      read_liberty {*}$args $platform_dir/lib/NLDM/asap7sc7p5t_${part}_${flavor}_${name}_nldm_$issue
     }
   }
-  foreach lib $extra_libs {
+  if {[info exists ::extra_libs_$name]} {
+    set libs [set ::extra_libs_$name]
+  } else {
+    set libs $::extra_libs
+  }
+  foreach lib $libs {
     if {[file exists $lib]} {
-      read_liberty $lib
+      read_liberty {*}$args $lib
     } else {
-      read_liberty $platform_dir/$lib
+      read_liberty {*}$args $::platform_dir/$lib
     }
   }
 }
@@ -105,13 +124,20 @@ proc macro_instances {master} {
 # The functional constraints drop hold at the chain heads. Shift mode checks it
 # against a scan input that changes right at the mean clock arrival of its
 # chain's registers, so the stages behind the clock tree put that check back
-# for their hold repair.
+# for their hold repair. The same goes for reset ports that shift mode times
+# as inputs of their clock.
 proc restore_scan_input_hold {} {
   global scan_chains
   unset_path_exceptions -hold -from [get_ports scan_in*]
   foreach {clock chains} $scan_chains {
     foreach chain $chains {
       set_input_delay -min 0 {*}[at_mean_arrival $clock] -add_delay [get_ports "scan_in\\\[$chain\\\]"]
+    }
+  }
+  if {[info exists ::shift_timed_resets]} {
+    foreach {clock port} $::shift_timed_resets {
+      unset_path_exceptions -hold -from [get_ports $port]
+      set_input_delay -min 0 {*}[at_mean_arrival $clock] -add_delay [get_ports $port]
     }
   }
 }

@@ -48,11 +48,12 @@ $(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_route.odb
 $(PNR_DIR)/%.stamp: FORCE | $(PNR_DIR)
 	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $(STAGE_INPUTS_$*)
 
-# The placed DEF comes with the stage's database
-$(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb
-$(PNR_DIR)/5_cts.def: $(PNR_DIR)/5_cts.odb
-$(PNR_DIR)/6_route.def: $(PNR_DIR)/6_route.odb
-$(PNR_DIR)/7_finish.def $(PNR_DIR)/7_finish.v $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/7_finish.odb
+# The DEF and netlist come with the stage's database. The empty recipes make
+# make read their dates again, so that what follows them is redone in the same run.
+$(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb ;
+$(PNR_DIR)/5_cts.def: $(PNR_DIR)/5_cts.odb ;
+$(PNR_DIR)/6_route.def: $(PNR_DIR)/6_route.odb ;
+$(PNR_DIR)/7_finish.def $(PNR_DIR)/7_finish.v $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/7_finish.odb ;
 
 $(PNR_DIR)/7_finish.gds: $(PNR_DIR)/7_finish.def $(FLOW_DIR)/merge_gds.py
 	$(PYTHON) $(FLOW_DIR)/merge_gds.py --level $(LEVEL) --def $< --out $@

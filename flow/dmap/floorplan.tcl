@@ -56,8 +56,9 @@ cut_rows_under [box_dbu $keepout_box]
 
 # Sensor: no foreign wire on M1 to M4 over body and keep-out. The body carries its own
 # obstructions, so the blockage covers the ring around it; an obstruction over the body itself
-# fails the placement check. The sensor's own nets reach its south pins on M3 and M4 through
-# one opening in the ring below the pins.
+# fails the placement check. The sensor's own nets reach its south pins on M3 through one
+# opening in the ring below the pins. M4 stays closed there, or other nets cross the ring
+# along it.
 set sensor [$block findInst u_sensor]
 set pin_low [dbu [lindex $sensor_box 2]]
 set pin_high [dbu [lindex $sensor_box 0]]
@@ -75,7 +76,7 @@ foreach name $sensor_blocked_layers {
   odb::dbObstruction_create $block $layer $keep_x0 $keep_y0 $body_x0 $keep_y1
   odb::dbObstruction_create $block $layer $body_x1 $keep_y0 $keep_x1 $keep_y1
   odb::dbObstruction_create $block $layer $body_x0 $body_y1 $body_x1 $keep_y1
-  if {$name in {M3 M4}} {
+  if {$name eq "M3"} {
     odb::dbObstruction_create $block $layer $body_x0 $keep_y0 $opening_x0 $body_y0
     odb::dbObstruction_create $block $layer $opening_x1 $keep_y0 $body_x1 $body_y0
   } else {

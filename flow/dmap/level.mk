@@ -4,22 +4,26 @@ SLICE_VIEWS_DIR = build/dmap_slice/views
 SLICE_PNR_DIR = build/dmap_slice/pnr
 TOP_SLICE_DIR = $(PNR_DIR)/slice
 
-# The slice's own abstract and slow Liberty once they exist, else an outline made from the
-# slice's floorplan and pin table
-$(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib &: \
-    $(wildcard $(SLICE_VIEWS_DIR)/dmap_slice.lef $(SLICE_VIEWS_DIR)/dmap_slice_SS.lib \
+# The slice's own abstract and Liberty once they exist, else an outline made from the
+# slice's floorplan and pin table, whose one timing view then serves both corners
+$(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib $(TOP_SLICE_DIR)/dmap_slice_FF.lib &: \
+    $(wildcard $(SLICE_VIEWS_DIR)/dmap_slice.lef $(SLICE_VIEWS_DIR)/dmap_slice_SS.lib $(SLICE_VIEWS_DIR)/dmap_slice_FF.lib \
       $(SLICE_PNR_DIR)/floorplan.json $(SLICE_PNR_DIR)/pins.csv) $(FLOW_DIR)/dmap/slice_outline.py
 	mkdir -p $(TOP_SLICE_DIR)
-	if [ -f $(SLICE_VIEWS_DIR)/dmap_slice.lef ] && [ -f $(SLICE_VIEWS_DIR)/dmap_slice_SS.lib ]; then \
-	  cp $(SLICE_VIEWS_DIR)/dmap_slice.lef $(SLICE_VIEWS_DIR)/dmap_slice_SS.lib $(TOP_SLICE_DIR)/; \
+	if [ -f $(SLICE_VIEWS_DIR)/dmap_slice.lef ] && [ -f $(SLICE_VIEWS_DIR)/dmap_slice_SS.lib ] \
+	    && [ -f $(SLICE_VIEWS_DIR)/dmap_slice_FF.lib ]; then \
+	  cp $(SLICE_VIEWS_DIR)/dmap_slice.lef $(SLICE_VIEWS_DIR)/dmap_slice_SS.lib $(SLICE_VIEWS_DIR)/dmap_slice_FF.lib \
+	    $(TOP_SLICE_DIR)/; \
 	else \
 	  $(PYTHON) $(FLOW_DIR)/dmap/slice_outline.py --floorplan $(SLICE_PNR_DIR)/floorplan.json \
 	    --pins $(SLICE_PNR_DIR)/pins.csv --netlist build/dmap_slice/synth/dmap_slice.v \
 	    --lef $(TOP_SLICE_DIR)/dmap_slice.lef --lib $(TOP_SLICE_DIR)/dmap_slice_SS.lib; \
+	  cp $(TOP_SLICE_DIR)/dmap_slice_SS.lib $(TOP_SLICE_DIR)/dmap_slice_FF.lib; \
 	fi
 
 $(PNR_DIR)/floorplan.tcl: $(TOP_SLICE_DIR)/dmap_slice.lef
-STAGE_INPUTS_1_floorplan += $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib
+STAGE_INPUTS_1_floorplan += $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib \
+  $(TOP_SLICE_DIR)/dmap_slice_FF.lib
 
 .PHONY: check-floorplan-top check-floorplan-top-broken congestion-top picture-top
 check-floorplan-top: $(PNR_DIR)/4_place.def

@@ -5,7 +5,10 @@
 set design dmap
 set sdc_file constraints/dmap/func.sdc
 set extra_lefs {lef/fakeram7_64x256.lef views/ondie_sensor.lef build/dmap/pnr/slice/dmap_slice.lef}
-set extra_libs {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ss.lib build/dmap/pnr/slice/dmap_slice_SS.lib}
+# Setup is repaired at SS and hold at FF; the reorder macros have a typical view only
+set corners {SS FF}
+set extra_libs_SS {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ss.lib build/dmap/pnr/slice/dmap_slice_SS.lib}
+set extra_libs_FF {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ff.lib build/dmap/pnr/slice/dmap_slice_FF.lib}
 
 # Slice views as the top reads them: the slice's own, or an outline until those exist
 set slice_lef build/dmap/pnr/slice/dmap_slice.lef
@@ -84,6 +87,8 @@ set scan_chains {clk {32 33 34 35 36 37 38 39} ring_clk {40}}
 set scan_enable_port scan_en
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_exclude {}
+# Shift mode times the reset ports as inputs of their clocks
+set shift_timed_resets {clk rst_n ring_clk ring_rst_n}
 
 # Clock tree and repair behind it
 # The tree builder balances the slices' clock pins with their own insertion
