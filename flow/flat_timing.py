@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+"""Reads the flat timing sessions of a level and judges them."""
+
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+SESSIONS = (("SS", "setup"), ("FF", "hold"))
+CLASSES = ("all", "inside", "top", "crossing")
+CLASS_NAMES = {"all": "all", "inside": "inside a block", "top": "top only", "crossing": "crossing"}
+MESSAGE = re.compile(r"^\[(WARNING|ERROR) ([A-Z]+-\d+)\]\s*(.*)$")
+REQUIRED_KEYS = ("top", "mode", "corner", "check", "instances", "groups", "worst", "unconstrained",
+                 "max_delay_only", "partial_drivers", "references", "sensor", "sensor_pins", "top_spef",
+                 "complete")
+
+
+def picoseconds(value, width=9):
+    if value is None:
+        return f"{'-':>{width}}"
+    return f"{value:>{width}.1f}"
+
+
+def read_log(path):
+    """Every warning and error of a session, by code, with its first text."""
+    found = {}
+    if not path.is_file():
+        return None
+    for line in path.read_text(errors="replace").splitlines():
+        match = MESSAGE.match(line)
+        if match:
+            kind, code, text = match.groups()
+            entry = found.setdefault(code, [kind, 0, text])
+            entry[1] += 1
+        elif line.startswith("Error:"):
+            entry = found.setdefault("Tcl", ["ERROR", 0, line])
+            entry[1] += 1
+    return found
+
+
+def read_session(folder, mode, corner, check, allowed, problems):
+    label = f"{mode} {check} at {corner}"
+    summary_path = folder / f"{mode}_{corner}.json"
+    log_path = folder / f"{mode}_{corner}.log"
+
+    status_path = folder / f"{mode}_{corner}.status"
+    status = status_path.read_text().strip() if status_path.is_file() else None
+    if status != "0":
+        problems.append(f"{label}: the session ended with status {status or 'unknown'}")
+
+    messages = read_log(log_path)
+    if messages is None:
+        problems.append(f"{label}: no log {log_path}")
+    else:
+        for code, (kind, count, text) in sorted(messages.items()):
+            if code not in allowed:
+                problems.append(f"{label}: {kind.lower()} {code} x{count}: {text}")
+
+    if not summary_path.is_file():
+        problems.append(f"{label}: no summary {summary_path}, so the session did not finish")
+        return None
+    try:
+        summary = json.loads(summary_path.read_text())
+    except json.JSONDecodeError as error:
+        problems.append(f"{label}: summary {summary_path} can't be read ({error})")
+        return None
+    missing = [key for key in REQUIRED_KEYS if key not in summary]
+    if missing or summary.get("complete") is not True:
+        problems.append(f"{label}: summary {summary_path} is incomplete (missing {', '.join(missing) or 'end'})")
+        return None
+    if (summary["mode"], summary["corner"], summary["check"]) != (mode, corner, check):
+        problems.append(f"{label}: summary {summary_path} is of {summary['mode']} {summary['check']} "
+                        f"at {summary['corner']}")
+        return None
+
+    if not summary["top_spef"]:
+        problems.append(f"{label}: the top was timed without parasitics")
+    if summary["partial_drivers"] is None or summary["partial_drivers"] > 0:
+        problems.append(f"{label}: {summary['partial_drivers']} drivers have parasitics on part of their net")
+    for name in summary["unconstrained"]:
+        problems.append(f"{label}: unconstrained endpoint {name}")
+    figures = summary["groups"]["all"]
+    if figures["endpoints"] == 0:
+        problems.append(f"{label}: no endpoint was timed")
+    if figures["failing"] > 0:
+        problems.append(f"{label}: {figures['failing']} endpoints fail, WNS {figures['wns']:.1f} ps, "
+                        f"TNS {figures['tns']:.1f} ps")
+    return summary
+
+
+def print_table(sessions):
+    print(f"{'Mode':<8} {'Check':<6} {'Corner':<6} {'Paths':<15} {'WNS (ps)':>9} {'TNS (ps)':>10} "
+          f"{'Failing':>8} {'Endpoints':>10}")
+    for (mode, corner, check), summary in sessions.items():
+        if summary is None:
+            print(f"{mode:<8} {check:<6} {corner:<6} {'no result':<15}")
+            continue
+        first = True
+        for name in CLASSES:
+            figures = summary["groups"][name]
+            if name != "all" and figures["endpoints"] == 0:
+                continue
+            lead = f"{mode:<8} {check:<6} {corner:<6}" if first else " " * 22
+            print(f"{lead} {CLASS_NAMES[name]:<15} {picoseconds(figures['wns'])} {picoseconds(figures['tns'], 10)} "
+                  f"{figures['failing']:>8} {figures['endpoints']:>10}")
+            first = False
+        instances = summary["instances"]
+        if instances:
+            parts = [f"{name} {picoseconds(summary['groups'][name]['wns'], 0)}" for name in instances]
+            print(" " * 23 + "inside WNS: " + ", ".join(parts))
+    print()
+
+
+def print_worst(sessions, count):
+    for (mode, corner, check), summary in sessions.items():
+        if summary is None:
+            continue
+        print(f"Worst {check} paths, {mode} at {corner}")
+        for path in summary["worst"][:count]:
+            print(f"  {picoseconds(path['slack'])}  {path['class']:<8} {path['start']} -> {path['end']}")
+        print()
+
+
+def print_references(sessions):
+    seen = set()
+    lines = []
+    for (mode, corner, check), summary in sessions.items():
+        if summary is None:
+            continue
+        for reference in summary["references"]:
+            key = (mode, corner, reference["clock"])
+            if key in seen or reference["mean_all"] is None:
+                continue
+            seen.add(key)
+            own = reference["mean_top"]
+            shift = "" if own is None else f", {reference['mean_all'] - own:+.1f} ps from the top's own"
+            lines.append(f"  {mode:<8} {corner:<3} {reference['clock']:<9} mean {reference['mean_all']:.1f} ps over "
+                         f"{reference['registers_all']} registers; top's own {picoseconds(own, 0).strip()} ps over "
+                         f"{reference['registers_top']}{shift}")
+    if lines:
+        print("Mean clock arrival that the port budgets count from")
+        print("\n".join(lines))
+        print()
+
+
+def judge_sensor(sessions, sensor, problems):
+    table = {}
+    columns = []
+    notes = []
+    for (mode, corner, check), summary in sessions.items():
+        label = f"{mode} {check}"
+        columns.append(label)
+        if summary is None:
+            problems.append(f"{label} at {corner}: sensor pins not timed, the session has no result")
+            continue
+        if summary["sensor"] != sensor:
+            problems.append(f"{label} at {corner}: the session timed sensor '{summary['sensor']}', not {sensor}")
+            continue
+        if not summary["sensor_pins"]:
+            problems.append(f"{label} at {corner}: {sensor} has no data pins")
+        for entry in summary["sensor_pins"]:
+            constant = entry.get("constant", "")
+            if entry["slack"] is None and constant:
+                table.setdefault(entry["pin"], {})[label] = f"const {constant}"
+                notes.append(f"{label} at {corner}: {entry['pin']} is held at {constant} by case analysis, "
+                             "so no path reaches it")
+                continue
+            table.setdefault(entry["pin"], {})[label] = entry["slack"]
+            if entry["slack"] is None:
+                problems.append(f"{label} at {corner}: {entry['pin']} ({entry['direction']}) is on no timed path")
+            elif entry["slack"] < 0:
+                problems.append(f"{label} at {corner}: {entry['pin']} misses by {-entry['slack']:.1f} ps "
+                                f"({entry['start']} -> {entry['end']})")
+
+    if not table:
+        print(f"No pin of {sensor} was timed")
+        print()
+        return
+    print(f"Worst slack (ps) at each pin of {sensor}")
+    print(f"{'Pin':<26}" + "".join(f"{label:>15}" for label in columns))
+    for pin in sorted(table, key=natural_key):
+        cells = []
+        for label in columns:
+            value = table[pin].get(label)
+            if isinstance(value, str):
+                text = value
+            elif value is None:
+                text = "untimed" if label in table[pin] else "-"
+            else:
+                text = f"{value:.1f}"
+            cells.append(f"{text:>15}")
+        print(f"{pin:<26}" + "".join(cells))
+    print()
+    for note in notes:
+        print(f"Note: {note}")
+    if notes:
+        print()
+
+
+def natural_key(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, type=pathlib.Path, help="folder of the sessions' files")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--sensor", default="", help="sensor instance whose pins must be timed")
+    parser.add_argument("--paths", type=int, default=5, help="worst paths listed per session")
+    parser.add_argument("--allow-message", action="append", default=[],
+                        help="code of a warning that the sessions give on purpose")
+    args = parser.parse_args()
+
+    problems = []
+    sessions = {}
+    for mode in args.modes:
+        for corner, check in SESSIONS:
+            sessions[(mode, corner, check)] = read_session(args.dir, mode, corner, check, set(args.allow_message),
+                                                           problems)
+
+    top = args.top
+    tops = {summary["top"] for summary in sessions.values() if summary}
+    blocks = {(summary["block"], tuple(summary["instances"])) for summary in sessions.values() if summary}
+    if tops - {top} or len(blocks) > 1:
+        problems.append(f"the sessions timed other designs: {sorted(tops)} {sorted(blocks)}")
+    block, instances = next(iter(blocks), ("", ()))
+    if instances:
+        print(f"Flat timing of {top} with {block} as {', '.join(instances)}")
+    elif blocks:
+        print(f"Flat timing of {top}, one level")
+    else:
+        print(f"Flat timing of {top}")
+    print()
+    print_table(sessions)
+    print_worst(sessions, args.paths)
+    if instances:
+        print_references(sessions)
+
+    sensor_problems = []
+    if args.sensor:
+        judge_sensor(sessions, args.sensor, sensor_problems)
+
+    for problem in problems:
+        print(f"FAIL  {problem}")
+    for problem in sensor_problems:
+        print(f"FAIL  sensor: {problem}")
+    if problems or sensor_problems:
+        print()
+    print(f"FLAT TIMING {'FAIL' if problems else 'PASS'}: {top}, {len(args.modes)} modes, "
+          f"{len(problems)} problems")
+    if args.sensor:
+        print(f"SENSOR TIMING {'FAIL' if sensor_problems else 'PASS'}: {args.sensor}, "
+              f"{len(sensor_problems)} problems")
+    else:
+        print(f"SENSOR TIMING not run: no sensor instance named for {top}")
+    sys.exit(1 if problems or sensor_problems else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""Shows that the flat timing check fails on broken copies of its inputs."""
+
+import argparse
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+
+def cut_clock_period(sdc):
+    return re.sub(r"(create_clock -name clk -period )[0-9.]+", r"\g<1>500", sdc, count=1)
+
+
+def drop_post_input_delays(sdc):
+    # The top names post_* on lines of its own, the slice in a list of spine inputs.
+    sdc = re.sub(r"^set_input_delay .*\[get_ports post_\*\]\n", "", sdc, flags=re.M)
+    return re.sub(r"(get_ports \{[^}]*?)post_\* ", r"\1", sdc)
+
+
+def free_sensor_enable(sensor):
+    def breaker(sdc):
+        return sdc + f"\n# broken: the sensor's enable is left untimed\nset_false_path -to [get_pins {sensor}/enable]\n"
+    return breaker
+
+
+def scale_capacitance(source, target, factor):
+    in_caps = False
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("*CAP"):
+                in_caps = True
+            elif line.startswith("*"):
+                in_caps = False
+            elif in_caps and line.strip():
+                fields = line.split()
+                fields[-1] = f"{float(fields[-1]) * factor:.6g}"
+                line = " ".join(fields) + "\n"
+            writer.write(line)
+
+
+def cut_short(source, target, share):
+    lines = open(source).readlines()
+    with open(target, "w") as writer:
+        writer.writelines(lines[:int(len(lines) * share)])
+
+
+def run_check(command, folder, overrides, old_files):
+    arguments = list(command) + [f"--old-file={path}" for path in old_files]
+    arguments += [f"FLAT_DIR={folder}"] + [f"{name}={value}" for name, value in overrides.items()]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    (folder / "check.txt").write_text(output)
+    failures = [line.strip() for line in output.splitlines() if line.startswith("FAIL")]
+    return result.returncode, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True, type=pathlib.Path)
+    parser.add_argument("--sdc", required=True, type=pathlib.Path, help="func constraints of the top")
+    parser.add_argument("--spef-variable", required=True, help="make variable that names the block's SPEF")
+    parser.add_argument("--spef", required=True, type=pathlib.Path)
+    parser.add_argument("--sensor", default="")
+    parser.add_argument("command", nargs=argparse.REMAINDER, help="-- and the command that runs the check")
+    args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    if not command:
+        sys.exit("no command given after --")
+
+    shutil.rmtree(args.out, ignore_errors=True)
+    args.out.mkdir(parents=True)
+
+    # A case is caught only by a failure of its own kind that the inputs as
+    # they are do not show already, so the cases still tell while the design
+    # itself fails.
+    status, known = run_check(command, args.out / "inputs", {}, [])
+    if status == 0:
+        print("inputs as they are: pass")
+    else:
+        print(f"inputs as they are: FAIL ({len(known)} lines), and the cases must fail otherwise")
+        for line in known[:5]:
+            print(f"  {line}")
+
+    sdc_cases = {
+        "clk period cut to 500 ps": (cut_clock_period, "endpoints fail"),
+        "input delays of post_* dropped": (drop_post_input_delays, "unconstrained endpoint"),
+    }
+    if args.sensor:
+        sdc_cases["sensor enable left untimed"] = (free_sensor_enable(args.sensor), "is on no timed path")
+    spef_cases = {
+        "block capacitance scaled by 4": (lambda target: scale_capacitance(args.spef, target, 4.0), "endpoints fail"),
+        "block SPEF cut short": (lambda target: cut_short(args.spef, target, 0.4), "spef"),
+    }
+
+    failed = 0
+    total = len(sdc_cases) + len(spef_cases)
+    for name, (breaker, expected) in list(sdc_cases.items()) + list(spef_cases.items()):
+        folder = args.out / re.sub(r"\W+", "_", name)
+        folder.mkdir()
+        overrides = {}
+        old_files = []
+        if name in sdc_cases:
+            sdc_dir = folder / "sdc"
+            shutil.copytree(args.sdc.parent, sdc_dir)
+            text = args.sdc.read_text()
+            broken = breaker(text)
+            if broken == text:
+                print(f"{name}: the constraints could not be broken this way")
+                failed += 1
+                continue
+            (sdc_dir / args.sdc.name).write_text(broken)
+            overrides["FLAT_SDC_DIR"] = sdc_dir
+        else:
+            spef = folder / "block.spef"
+            breaker(spef)
+            overrides[args.spef_variable] = spef
+            old_files.append(spef)
+
+        status, failures = run_check(command, folder, overrides, old_files)
+        for path in old_files:
+            path.unlink()
+        caught = [line for line in failures if expected.lower() in line.lower() and line not in known]
+        if status == 0:
+            print(f"{name}: NOT caught")
+            failed += 1
+        elif not caught:
+            print(f"{name}: failed, but not for the expected reason ({failures[0] if failures else 'no FAIL line'})")
+            failed += 1
+        else:
+            print(f"{name}: caught ({caught[0]})")
+    print(f"{total - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
