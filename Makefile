@@ -12,11 +12,14 @@ help:
 	@echo "equivalence-slice equivalence-top   netlist against RTL"
 	@echo "bench bench-fourstate       testbench runs"
 	@echo "floorplan pins pdn place   layout stages (LEVEL=dmap_slice or dmap)"
+	@echo "check-route scan-shift flat-timing reset-fourstate latency ir-sum   the project's own checks"
 	@echo "ci                      the landing check that .ci/run calls"
+	@echo "signoff                 every level to GDS, the sign-off command and the own checks"
 
 # Landing check
-# Function checks of both levels, then each level's flow as far as it goes,
-# its placed database held to the floorplan and constraint targets.
+# Function checks of both levels, then each level's flow at full size through
+# detailed routing, its databases held to the floorplan, routing and constraint
+# rules, its last netlist proved equal to the RTL and its chains shifted.
 CI_OUT := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -31,18 +34,54 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run signoff/dmap_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_slice.function
 	$(SIGNOFF) run signoff/dmap.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap.function
+	$(MAKE) reset-fourstate reset-fourstate-broken latency latency-broken
 
 ci-slice:
-	$(MAKE) synth-slice equivalence-slice
+	$(MAKE) synth-slice
 	$(MAKE) finish check-floorplan check-floorplan-broken LEVEL=dmap_slice
 	$(SIGNOFF) run signoff/dmap_slice.toml --early build/dmap_slice/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap_slice.early
-	$(MAKE) views gds LEVEL=dmap_slice
+	$(MAKE) views gds check-route check-route-broken LEVEL=dmap_slice
+	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=build/dmap_slice/pnr/7_finish.v
+	$(MAKE) scan-shift scan-shift-broken LEVEL=dmap_slice
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
 
 ci-top:
-	$(MAKE) synth-top equivalence-top
+	$(MAKE) synth-top
 	$(MAKE) place check-floorplan-top check-floorplan-top-broken congestion-top LEVEL=dmap
 	$(SIGNOFF) run signoff/dmap.toml --early build/dmap/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap.early
-	$(PYTHON) flow/check_slvt.py --netlist build/dmap/synth/dmap.v
+	$(MAKE) gds check-route check-route-broken check-floorplan-top-routed LEVEL=dmap
+	$(MAKE) equivalence-top EQ_NETLIST_dmap=build/dmap/pnr/7_finish.v
+	$(MAKE) scan-shift LEVEL=dmap
+	$(MAKE) flat-timing flat-timing-broken
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v
+
+# Whole sign-off
+# Every level from the committed files to GDS, the sign-off command on each,
+# then the checks of the project's own that it does not make. Runs outside CI.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice:
+	$(MAKE) synth-slice
+	$(MAKE) views gds LEVEL=dmap_slice
+	$(SIGNOFF) run signoff/dmap_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap_slice
+
+signoff-top: signoff-slice
+	$(MAKE) synth-top
+	$(MAKE) gds LEVEL=dmap
+	$(SIGNOFF) run signoff/dmap.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap
+
+own-checks:
+	$(MAKE) check-route LEVEL=dmap_slice
+	$(MAKE) check-route check-floorplan-top-routed LEVEL=dmap
+	$(MAKE) scan-shift LEVEL=dmap_slice
+	$(MAKE) scan-shift LEVEL=dmap
+	$(MAKE) reset-fourstate latency flat-timing
+	$(MAKE) ir-sum SLICE_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_slice TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v

@@ -14,7 +14,7 @@ set index 0
 foreach stop $cts_trunk_stops {
   lassign $stop x y
   set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$index]
-  set net [odb::dbNet_create $block clk_trunk_$index]
+  set net [odb::dbNet_create $block clk_trunk_wire_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $upstream
   [$buffer findITerm Y] connect $net
@@ -33,16 +33,4 @@ foreach buffer [get_cells clk_trunk_*] {
 }
 set_dont_touch [get_cells clk_trunk_*]
 
-# Trees below the trunk, on ring_clk, and behind every clock gate, so that gated
-# branches are balanced too
-set cts_nets [list [$upstream getName] ring_clk]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend cts_nets [$gated getName]
-  }
-}
-puts "cts: trunk of [llength $cts_trunk_stops] buffers, trees on [llength $cts_nets] nets"
+puts "cts: trunk of [llength $cts_trunk_stops] buffers to [llength $sinks] sinks"

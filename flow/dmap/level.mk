@@ -25,9 +25,13 @@ $(PNR_DIR)/floorplan.tcl: $(TOP_SLICE_DIR)/dmap_slice.lef
 STAGE_INPUTS_1_floorplan += $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib \
   $(TOP_SLICE_DIR)/dmap_slice_FF.lib
 
-.PHONY: check-floorplan-top check-floorplan-top-broken congestion-top picture-top
+.PHONY: check-floorplan-top check-floorplan-top-routed check-floorplan-top-broken congestion-top picture-top
 check-floorplan-top: $(PNR_DIR)/4_place.def
 	$(PYTHON) $(FLOW_DIR)/check_floorplan_top.py --def $(PNR_DIR)/4_place.def --floorplan $(PNR_DIR)/floorplan.json
+
+# The same rules on the routed top, where wires over the sensor keep-out show
+check-floorplan-top-routed: $(PNR_DIR)/7_finish.def
+	$(PYTHON) $(FLOW_DIR)/check_floorplan_top.py --def $(PNR_DIR)/7_finish.def --floorplan $(PNR_DIR)/floorplan.json
 
 picture-top: $(PNR_DIR)/4_place.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/4_place.def IMAGE_FILE=$(PNR_DIR)/4_place.png \
