@@ -17,3 +17,11 @@ proc hook_after_route {} {
   global platform_dir hold_margin
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 }
+
+# ECO on the routed database: repair against the level's ECO margins, routing and
+# extracting again only where cells changed
+proc hook_eco {} {
+  global platform_dir eco_setup_margin eco_hold_margin
+  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+}
