@@ -11,7 +11,7 @@ PNR_NETLIST = build/$(LEVEL)/synth/$(LEVEL).v
 PNR_SDC = constraints/$(LEVEL)/func.sdc
 export LEVEL PLATFORM_DIR FLOW_DIR PNR_DIR PNR_NETLIST PNR_SDC
 
-PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 7_finish
+PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 7_finish
 FLOW_COMMON := $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) $(PNR_HOOKS)
 FLOW_PYTHON := $(FLOW_DIR)/physical.py $(FLOW_DIR)/$(LEVEL)/settings.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.py)
 FLOORPLAN_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/floorplan.py) $(FLOW_DIR)/floorplan.py)
@@ -25,7 +25,8 @@ STAGE_INPUTS_3_pdn = $(PNR_DIR)/2_pins.odb $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.tcl
 STAGE_INPUTS_4_place = $(PNR_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/4_place.tcl
 STAGE_INPUTS_5_cts = $(PNR_DIR)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/5_cts.tcl
 STAGE_INPUTS_6_route = $(PNR_DIR)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/6_route.tcl $(PNR_HOOKS)
-STAGE_INPUTS_7_finish = $(PNR_DIR)/6_route.odb $(FLOW_COMMON) $(FLOW_DIR)/7_finish.tcl
+STAGE_INPUTS_6_eco = $(PNR_DIR)/6_route.odb $(FLOW_COMMON) $(FLOW_DIR)/6_eco.tcl
+STAGE_INPUTS_7_finish = $(PNR_DIR)/6_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/7_finish.tcl
 
 $(PNR_DIR):
 	mkdir -p $@
@@ -43,7 +44,8 @@ $(PNR_DIR)/3_pdn.stamp: $(PNR_DIR)/2_pins.odb
 $(PNR_DIR)/4_place.stamp: $(PNR_DIR)/3_pdn.odb
 $(PNR_DIR)/5_cts.stamp: $(PNR_DIR)/4_place.odb
 $(PNR_DIR)/6_route.stamp: $(PNR_DIR)/5_cts.odb
-$(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/6_eco.stamp: $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_eco.odb
 
 $(PNR_DIR)/%.stamp: FORCE | $(PNR_DIR)
 	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $(STAGE_INPUTS_$*)
@@ -53,6 +55,7 @@ $(PNR_DIR)/%.stamp: FORCE | $(PNR_DIR)
 $(PNR_DIR)/4_place.def: $(PNR_DIR)/4_place.odb ;
 $(PNR_DIR)/5_cts.def: $(PNR_DIR)/5_cts.odb ;
 $(PNR_DIR)/6_route.def: $(PNR_DIR)/6_route.odb ;
+$(PNR_DIR)/6_eco.def: $(PNR_DIR)/6_eco.odb ;
 $(PNR_DIR)/7_finish.def $(PNR_DIR)/7_finish.v $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/7_finish.odb ;
 
 $(PNR_DIR)/7_finish.gds: $(PNR_DIR)/7_finish.def $(FLOW_DIR)/merge_gds.py
@@ -68,13 +71,14 @@ $(VIEWS_DIR):
 $(VIEWS_DIR)/$(LEVEL).lef: $(PNR_DIR)/$(LEVEL).lef | $(VIEWS_DIR)
 	cp $< $@
 
-.PHONY: floorplan pins pdn place cts route finish gds views place-slice place-top check-floorplan picture FORCE
+.PHONY: floorplan pins pdn place cts route eco finish gds views place-slice place-top check-floorplan picture FORCE
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pins: $(PNR_DIR)/2_pins.odb
 pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
+eco: $(PNR_DIR)/6_eco.odb
 finish: $(PNR_DIR)/7_finish.odb
 gds: $(PNR_DIR)/7_finish.gds
 views: $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)

@@ -53,6 +53,10 @@ set cts_max_skew 30
 set hold_margin 5
 set repair_max_utilization 65
 
+# ECO on the routed database, against sign-off's reading
+set eco_setup_margin 0
+set eco_hold_margin 5
+
 # Routing and fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
