@@ -517,9 +517,12 @@ height, the M4 and M6 tracks outside the keep-out and the M6 tracks over it
 give about 3,000 horizontal tracks, so the center is at about 40%.
 
 The tighter cut is at the easternmost memory column, where about 1,090 wires
-cross over the macros on M6 alone (about 1,460 tracks over 93.6 um). No M6
-straps run over the memory columns, and M5 reaches their M4 power pins. We
-read the first congestion map at that cut.
+cross over the macros on M6 alone (about 1,460 tracks over 93.6 um). Over
+the memory columns the M6 straps run at twice the spine's pitch (a pair every
+10.8 um), which takes 5% of those tracks. With no M6 straps there, the M5
+straps alone fed the macros from the gaps beside the column and the macros
+dropped 70 mV; with the full pitch the router left 1,753 violations at the
+easternmost column (Run 13). We read the first congestion map at that cut.
 
 Layers
 ------
@@ -547,6 +550,16 @@ and VSS. The top grid is an M8 and M9 mesh that drops to the slices' M6 power
 pins and, in the spine and strip, to M5 and M6 straps over the M1 and M2
 rails. A slice's grid uses the M1 and M2 rails and M5 and M6 straps, with the
 M6 straps as its pins.
+
+The top's mesh has 0.544 um M7 straps and 2 um M8 and M9 straps, each net
+every 10 um. The sensor's supply pins are small M3 pins on its south edge,
+so each is reached by a stub of the pin's width under four M4 landings, and
+six M5 straps. ``VDD_SNS`` then runs on four M6 bars over the sensor's south
+edge to stacks under its two bumps, and the sensor's ground on four M6 bars
+in the keep-out's south ring and an M8 bar that joins the main M7 and M9
+ground straps. Every shape stays under the kit's largest widths (480 nm on M4
+and M5, 640 nm on M6 and M7, 2 um on M8 and M9). About half of the sensor's
+drop is in its own pin and stub, which the grid cannot shorten.
 
 The IR-drop limit of 2.5% is shared out as 0.5% inside a slice (3.2 mV at
 0.63 V) and 2.0% at the top (12.6 mV), on ``VDD`` and ``VDD_SNS`` alike. A
@@ -606,11 +619,14 @@ Trial synthesis then gave 39,342 cells and 6,449 um2 of cells per slice and
 with 10% added for repair: 110.9 um square inside a 113.0 x 113.1 um slice.
 The die follows from that outline. Its width is two slices (226.0 um), the
 11.7 um channel, the 20.7 um east strip and a 0.9 um margin, 259.3 um in all.
-Its height is two slices (226.3 um), the 104.4 um spine (two 46.8 um memories
-and a 5.4 um gap above and below each column for the M6 straps) and a 2.2 um
-margin, 332.8 um. The die is made square at the larger side on the 2.16 um
-grid: 334.8 um x 334.8 um, or 112,091 um2. The spare 75 um of width goes to the
-west end and the east strip in equal parts.
+Its height is two slices (226.3 um), the 105.5 um spine (two 46.8 um memories
+1.08 um apart, and a 5.4 um gap above and below each column for the M6 straps)
+and a 2.2 um margin, 333.9 um. The die is made square at the larger side on
+the 2.16 um grid: 334.8 um x 334.8 um, or 112,091 um2. The spare 75 um of
+width goes to the west end and the east strip in equal parts, and the spare
+0.9 um of height to the spine, which is 106.4 um tall. The two memories of a
+column stand apart because the router could not reach the top pin of the
+lower one beside the upper one's obstruction (Run 10).
 
 A slice of the same area shaped as w = h + 34 um would give a die of about
 302 um. We kept the square slice because it routed clean first and its pin

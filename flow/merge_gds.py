@@ -9,6 +9,11 @@ import klayout.db as db
 import physical
 
 
+# A macro's view lies in the project (or its build) where such a file exists, else in the kit
+def project_or_kit(path, kit):
+    return os.path.abspath(path) if os.path.exists(path) else os.path.join(kit, path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -23,11 +28,12 @@ def main():
     technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = [os.path.join(kit, path) for path in
-                        ["lef/asap7_tech_1x_201209.lef"] + physical.KIT_LEFS + settings["extra_lefs"]]
+    config.lef_files = [os.path.join(kit, path) for path in ["lef/asap7_tech_1x_201209.lef"] + physical.KIT_LEFS]
+    config.lef_files += [project_or_kit(path, kit) for path in settings["extra_lefs"]]
     config.read_lef_with_def = False
     config.macro_layout_files = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds")
                                  for flavor in ("R", "L", "SL")]
+    config.macro_layout_files += [os.path.abspath(path) for path in settings.get("extra_gds", [])]
 
     layout = db.Layout()
     layout.read(args.def_file, options)

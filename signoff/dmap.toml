@@ -65,6 +65,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses both reset synchronizers; the tester holds the resets released in capture, and shift mode times them as synchronous inputs"
 
+# Scan inputs of the slices
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "capture"]
+reason = "the slices' chain heads take scan_in only while scan_en shifts; in functional and capture modes their scan flops load D, so these pins are never sampled"
+
 # Configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"

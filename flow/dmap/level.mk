@@ -22,10 +22,11 @@ $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib $(TOP_SLICE_D
 	fi
 
 $(PNR_DIR)/floorplan.tcl: $(TOP_SLICE_DIR)/dmap_slice.lef
+$(PNR_DIR)/7_finish.gds: $(SLICE_PNR_DIR)/7_finish.gds
 STAGE_INPUTS_1_floorplan += $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib \
   $(TOP_SLICE_DIR)/dmap_slice_FF.lib
 
-.PHONY: check-floorplan-top check-floorplan-top-routed check-floorplan-top-broken congestion-top picture-top
+.PHONY: check-floorplan-top check-floorplan-top-routed check-floorplan-top-broken congestion-top picture-top picture-top-routed
 check-floorplan-top: $(PNR_DIR)/4_place.def
 	$(PYTHON) $(FLOW_DIR)/check_floorplan_top.py --def $(PNR_DIR)/4_place.def --floorplan $(PNR_DIR)/floorplan.json
 
@@ -36,6 +37,10 @@ check-floorplan-top-routed: $(PNR_DIR)/7_finish.def
 picture-top: $(PNR_DIR)/4_place.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/4_place.def IMAGE_FILE=$(PNR_DIR)/4_place.png \
 	  openroad -no_splash -exit $(FLOW_DIR)/dmap/picture.tcl
+
+picture-top-routed: $(PNR_DIR)/7_finish.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PNR_DIR)/7_finish.def IMAGE_FILE=$(PNR_DIR)/7_finish.png \
+	  PICTURE_HIDDEN="M1 M8 M9 V1 V7 V8" openroad -no_splash -exit $(FLOW_DIR)/dmap/picture.tcl
 
 congestion-top: $(PNR_DIR)/4_place.odb
 	$(PNR_RUN) $(PNR_DIR)/congestion.log $(FLOW_DIR)/dmap/congestion.tcl

@@ -7,6 +7,8 @@ set sdc_file constraints/dmap/func.sdc
 set extra_lefs {lef/fakeram7_64x256.lef views/ondie_sensor.lef build/dmap/pnr/slice/dmap_slice.lef}
 # Setup is repaired at SS and hold at FF; the reorder macros have a typical view only
 set corners {SS FF}
+# The slices' own layout goes into the top's GDS in place of their abstract
+set extra_gds {build/dmap_slice/pnr/7_finish.gds}
 set extra_libs_SS {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ss.lib build/dmap/pnr/slice/dmap_slice_SS.lib}
 set extra_libs_FF {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ff.lib build/dmap/pnr/slice/dmap_slice_FF.lib}
 
@@ -61,9 +63,9 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 1.35
 set m7_strap_width 0.544
 set m7_strap_pitch 10.0
-set m8_strap_width 1.6
+set m8_strap_width 2.0
 set m8_strap_pitch 10.0
-set m9_strap_width 1.6
+set m9_strap_width 2.0
 set m9_strap_pitch 10.0
 set bump_pitch 50.0
 set bump_pad 16.0
@@ -101,6 +103,10 @@ set cts_trunk_buffer BUFx12_ASAP7_75t_L
 set cts_trunk_stops {{166.0 116.0} {166.0 146.0}}
 set hold_margin 5
 set repair_max_utilization 70
+
+# ECO on the routed database, against sign-off's reading
+set eco_setup_margin 0
+set eco_hold_margin 5
 
 # Routing and fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
