@@ -166,9 +166,10 @@ the first, and X1 the finding that was not taken.
 Open coverage
 =============
 
-Two of the runs named above do not exist yet. The four-state reset
-simulation (R7) and flat timing across both levels (S4, X1) are open and
-listed as pending. No bench run drives posterior gaps past due + 85 (S5); the
+The four-state reset simulation (R7) and flat timing across both levels
+(S4, X1) now run in the landing check (Run 11); the reset simulation starts
+from idle inputs, so it does not show that the minimum reset length is
+needed. No bench run drives posterior gaps past due + 85 (S5); the
 rule is covered by the reference model's unit test, and the RTL was compared
 with the model on such schedules outside the bench, which is not repeatable
 from this repository.

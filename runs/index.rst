@@ -121,3 +121,43 @@ placed cell area without macros.
      - n/a
      - n/a
      - Run 09: coverage and mutants at both levels
+   * - 10
+     - top, trunk, table timing, SS and FF
+     - detailed route
+     - +4.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 65,099 with macros
+     - Run 10: the top through clock tree and routing to GDS
+   * - 11
+     - both, routed (10j)
+     - own checks
+     - +1.8 (flat)
+     - 0
+     - +5.0 (flat, FF)
+     - n/a
+     - 0
+     - n/a
+     - Run 11: the project's own checks on the routed levels
+   * - 12
+     - top, RTL
+     - RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run 12: the last RTL change and the freeze
+   * - 13
+     - both, grid and merge repaired
+     - sign-off (top: IR drop fails with the slices' power)
+     - slice +61.3, top +7.4 (sign-off)
+     - 0
+     - slice +4.4, top +1.0 (sign-off)
+     - 0
+     - 0
+     - slice 6,652, top 4,230
+     - Run 13: whole sign-off of both levels
