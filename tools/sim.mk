@@ -48,3 +48,65 @@ bench-fourstate:
 	  verdict=$$(grep -v '^$$' $(BENCH_BUILD)/poppy.$$name.log | tail -1); \
 	  printf '%-40s %s\n' $$name "$$verdict"; \
 	done; test $$failed = 0
+
+# Reset runs of the bench
+# The crossing sweeps run in both simulators, and the reset tests once more in
+# Poppy with one part in two states from a random start. The bench ends with
+# $finish whatever its verdict, so these runs are judged by the verdict line.
+BENCH_RESET_RUNS ?= +test=config_reset +test=status_reset
+BENCH_RESET_RTL ?= rtl
+BENCH_RANDOM_RUNS ?= +test=both_resets +test=clk_reset +test=ring_reset
+BENCH_RANDOM_MODULES ?= dmap dmap_slice
+BENCH_RANDOM_SEEDS ?= 1 2 3
+
+BENCH_POPPY = poppy sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy_cache \
+  --timescale 1ns/1ps -I. -Itb -I$(BENCH_RESET_RTL) +define+DMAP_TB_PROBES --top dmap_tb tb/sensor_stim_pkg.sv \
+  $(patsubst rtl/%,$(BENCH_RESET_RTL)/%,$(RTL_FILES)) $(VIEW_MODELS) $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) \
+  +period_ns=$(CLK_PERIOD_NS)
+
+.PHONY: bench-reset bench-reset-fourstate bench-random
+
+# status_reset watches the status crossing, which the sign-off bench may not,
+# so these runs take a second binary built with DMAP_TB_PROBES
+$(BENCH_BUILD)/probes/bench: $(BENCH_BUILD)/obj/bench
+	mkdir -p $(BENCH_BUILD)/probes
+	verilator $(VERILATOR_FLAGS) -DDMAP_TB_PROBES --Mdir $(BENCH_BUILD)/probes tb/sensor_stim_pkg.sv $(RTL_FILES) $(VIEW_MODELS) \
+	  $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) > $(BENCH_BUILD)/probes.log 2>&1 || (tail -30 $(BENCH_BUILD)/probes.log; false)
+
+bench-reset: $(BENCH_BUILD)/probes/bench
+	@failed=0; for run in $(BENCH_RESET_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_BUILD)/run.$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BUILD)/probes/bench +verilator+seed+1 $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v '^- \|^FIGURE \|^$$' $$log | tail -1); \
+	  printf '%-44s %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-reset-fourstate || failed=1; \
+	test $$failed = 0
+
+bench-reset-fourstate:
+	@mkdir -p $(BENCH_BUILD)
+	@failed=0; for run in $(BENCH_RESET_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_BUILD)/fourstate.$$name.log; \
+	  start=$$(date +%s.%N); status=0; \
+	  $(BENCH_POPPY) $$args > $$log 2>&1 || status=$$?; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	  printf 'fourstate %-34s %6.2f s  exit %s  %s\n' $$name $$(echo "$$end - $$start" | bc) $$status "$${verdict:-no verdict}"; \
+	  [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; test $$failed = 0
+
+bench-random:
+	@mkdir -p $(BENCH_BUILD)
+	@failed=0; for module in $(BENCH_RANDOM_MODULES); do for seed in $(BENCH_RANDOM_SEEDS); do for run in $(BENCH_RANDOM_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'),$$module,random$$seed; \
+	  log=$(BENCH_BUILD)/random.$$name.log; \
+	  start=$$(date +%s.%N); status=0; \
+	  $(BENCH_POPPY) $$args --two-state=random:$$seed --two-state-module $$module > $$log 2>&1 || status=$$?; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	  printf 'random %-40s %6.2f s  exit %s  %s\n' $$name $$(echo "$$end - $$start" | bc) $$status "$${verdict:-no verdict}"; \
+	  [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; done; done; test $$failed = 0
