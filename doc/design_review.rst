@@ -88,10 +88,10 @@ S1  Loading the recompute noise  serious  The scale is loaded at edge  test=comm
     different scales that beat
     is wrong.
 S2  A clk reset between the ring serious  Only request and acknowledge test=both_resets,
-    side's sampling of the                are reset. Held data is not, test=clk_reset
-    status request and its data           and a side loads new held
-    capture can change the held           data only after its reset
-    data, and the ring side               has been released for the
+    side's sampling of the                are reset. Held data is not, test=clk_reset,
+    status request and its data           and a side loads new held    test=config_reset,
+    capture can change the held           data only after its reset    test=status_reset (in part,
+    data, and the ring side               has been released for the    see Reset coverage)
     reads a torn snapshot. A              minimum reset length.
     ring reset can do the same
     to the configuration.
@@ -163,13 +163,101 @@ X1  The east outputs were said   none     Not taken. Port budgets      flat timi
 R rows are the first review, S rows the second, N rows the minor findings of
 the first, and X1 the finding that was not taken.
 
+Reset coverage
+==============
+
+Every reset case of the Sanetsch-DMAP interface (section Resets) and the runs
+that cover it are listed below. Every reset in them lasts the minimum length.
+The reset simulations are named by their phase and inputs, and the design
+plan (section Reset tests) describes each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Covered by
+     - Result
+   * - ``rst_n`` alone
+     - test=clk_reset; the ``clk`` resets of test=config_reset and
+       test=status_reset; reset simulation of the top, phase clk_alone
+     - pass
+   * - ``ring_rst_n`` alone
+     - test=ring_reset; the ring resets of test=config_reset and
+       test=status_reset; reset simulation of the top, phase ring_alone
+     - pass
+   * - Both together
+     - test=both_resets; both resets in test=config_reset and
+       test=status_reset; reset simulation of the top, phase power_up
+     - pass
+   * - The slice's ``rst_n``
+     - reset simulation of the slice, phases power_up and in_traffic; in the
+       bench only as part of the top's ``clk`` reset
+     - pass
+   * - In mid-traffic
+     - test=clk_reset, test=ring_reset, test=both_resets; the later phases
+       of the reset simulations with unknown inputs
+     - pass
+   * - At the minimum length
+     - every run in this table (64 ns in the bench, 95 ``clk``, 8 ring or 16
+       slice edges in the reset simulations)
+     - pass
+   * - From an unknown start
+     - reset simulations of both levels, power_up phases
+     - pass
+   * - Inputs at 0, 1 and X while a reset is low
+     - reset simulations with unknown inputs, every phase, both levels
+     - pass
+   * - From a random start
+     - test=both_resets in Verilator (``+verilator+rand+reset+2``); reset
+       simulations from a random start; test=both_resets, test=clk_reset
+       and test=ring_reset with the top or the slices in two states from a
+       random start (seeds 1 to 3)
+     - pass
+   * - Every cycle of a configuration transfer
+     - test=config_reset: each kind of reset at all 189 ``clk`` edges from
+       four ring edges before the ``COMMIT`` data byte to twelve after it,
+       when ``COMMIT`` reads idle; test=both_resets at 12 ring-cycle offsets
+     - pass; after a ring reset the set landed whole 164 times and not at
+       all 25 times (165 and 24 in four states)
+   * - Every cycle of a status snapshot
+     - test=status_reset: each kind of reset at all 95 ``clk`` edges of one
+       snapshot period (64.0 ns) after a capture
+     - pass
+   * - During the reload that follows a ``clk`` reset
+     - none
+     - not run
+
+The checks were seen to fail. The reset simulations fail at both levels in
+every run on a copy whose slice ``amp_valid`` has no reset, and in the runs
+with unknown inputs they also catch it in the later phases, which the idle
+runs do not. test=config_reset fails on a copy that keeps a waiting
+``COMMIT`` through a ring reset (the clk side then applies the reset values),
+which the other reset tests of the bench pass. test=status_reset fails on a
+copy whose configuration request flop has no reset, which already breaks the
+start-up. ``make reset-fourstate-broken`` repeats these three.
+
+Three limits remain. A torn snapshot or set (S2) cannot show in a
+zero-delay simulation, because a register takes all its bits at one edge.
+Copies without the minimum-length wait of either crossing pass every reset
+test of the bench (the sweeps at every third edge), so S2 rests on the design
+and the sign-off crossing check. The four-state runs do not catch a
+``ring_out_valid`` without reset, because the ring node's parser leaves its
+unknown state at the first ring edge. Of six random starts tried on such a
+copy, only seed 1 catches it. Finally, the interface gives the minimum as
+64 ns and as 95 ``clk`` periods, which are 64.4 ns, so the bench's 64 ns
+pulses are sampled by 94 or 95 ``clk`` edges. Every run passes either way.
+
 Open coverage
 =============
 
 The four-state reset simulation (R7) and flat timing across both levels
-(S4, X1) now run in the landing check (Run 11); the reset simulation starts
-from idle inputs, so it does not show that the minimum reset length is
-needed. No bench run drives posterior gaps past due + 85 (S5); the
+(S4, X1) now run in the landing check (Run 11), and the reset simulation
+there also runs with unknown inputs. The random starts and the two crossing
+tests are not part of the landing check or of the sign-off bench runs. Every
+reset in these runs lasts the minimum length, so none of them shows that the
+minimum is needed.
+No bench run drives posterior gaps past due + 85 (S5); the
 rule is covered by the reference model's unit test, and the RTL was compared
 with the model on such schedules outside the bench, which is not repeatable
 from this repository.

@@ -471,6 +471,78 @@ first global placement, so the RTL ties the top's own ``scan_out`` bits to 0.
 In ``test_mode`` the reset synchronizers are bypassed, so the test equipment
 drives the resets directly.
 
+Reset tests
+-----------
+
+Every reset is tested at its minimum length with both clocks running. The
+bench holds a pin low for 64 ns, which 94 or 95 ``clk`` edges sample. The
+reset simulations hold it for exactly 95 ``clk`` edges or 8 ``ring_clk``
+edges, and 16 edges at the slice, and fail if the count differs.
+
+The reset simulations judge the ports only. After each release no control
+output may be unknown, and the valids of every domain that was reset must
+stay low while the inputs are idle. The control outputs are the valids and
+frame starts, ``ring_out_valid``, the slice's ``err_collision`` and
+``scan_out``. A data output counts only while its valid is high. At the top
+a run has three phases (both resets from power-up, then ``rst_n`` alone, then
+``ring_rst_n`` alone), and at the slice two (its reset from power-up, then
+once more).
+
+.. list-table:: Reset runs
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Content
+   * - Reset simulation, idle inputs
+     - Every register starts unknown and every input stays idle.
+   * - Reset simulation, unknown inputs
+     - While a reset is low, every data and valid input of its domain takes
+       0, 1 or X at random in each cycle, and it goes idle when the pin
+       rises. Between the phases the inputs carry random known traffic, so
+       the later resets come in mid-traffic. ``scan_en`` and ``test_mode``
+       stay low.
+   * - Reset simulation, random start
+     - The run with unknown inputs, with the level itself in two states from
+       a random start, for seeds 1 to 3.
+   * - ``test=clk_reset``, ``test=ring_reset``, ``test=both_resets``
+     - A ``clk`` reset in mid-traffic with the recompute pipeline busy, a
+       ring reset at each byte of a packet with traffic running, and both
+       resets at 12 ring-cycle offsets after a ``COMMIT``. They run once
+       more with the top or the slices in two states from a random start,
+       for seeds 1 to 3.
+   * - ``test=config_reset``
+     - A ``COMMIT`` of a new set and permutation, met by a ``clk`` reset, a
+       ring reset or both at every ``clk`` edge from four ring edges before
+       the one that samples the ``COMMIT`` data byte to twelve ring edges
+       after it. Two reads of ``COMMIT`` bound that span: bit 0 must read 1
+       four ring edges after the data byte and 0 twelve edges after it. The
+       applied permutation must then be the committed one after a ``clk``
+       reset, the reset value after both, and after a ring reset either the
+       whole new set or the whole old one. The next frame's LLRs are checked
+       against the same set.
+   * - ``test=status_reset``
+     - A count in ``CNT_UNMATCHED`` (0x0124 or more) and an applied
+       permutation (stride 63, offset 42) are held still, one more stray
+       posterior frame start marks the next snapshot, and a ``clk`` reset, a
+       ring reset or both falls at every ``clk`` edge of the following
+       snapshot period. Each value read back must be the one from before or
+       from after the reset, must not return to the old value once the new
+       one was read, and must end on the new one.
+
+The configuration test times its resets from the ring edge that samples the
+``COMMIT`` data byte, which the ports show. The status test times them from a
+change of the status crossing's snapshot output inside the block. The
+sign-off bench must not look inside the design, so that watch is compiled
+only with the define ``DMAP_TB_PROBES``, and without it test=status_reset
+fails at once. A ``+sweep_step=N`` plusarg takes every Nth ``clk`` edge only,
+for short runs.
+``make reset-fourstate`` and ``make reset-random`` run the reset simulations,
+``make bench-reset`` runs the crossing tests in Verilator and in four states,
+``make bench-random`` the random starts of the bench, and ``make
+reset-fourstate-broken`` shows that these checks fail on copies of the RTL
+that lose a reset.
+
 
 Floorplan
 =========

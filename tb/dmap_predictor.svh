@@ -94,10 +94,12 @@ class dmap_predictor;
     applied_change_ns = now_ns + 1.0e6;
   endfunction
 
-  // Ports open with the committed set loaded again
+  // Ports open with the committed set loaded again. The reload also carries
+  // any COMMIT executed since the reset fell, so nothing stays pending.
   function void reopen(real rise_ns, settings_t settings, permutation_t permutation);
     history.restart(settings);
     applied = permutation;
+    pending = 0;
     configured = 1;
     foreach (counter_change_ns[i]) counter_change_ns[i] = rise_ns + OPENING_NS + SNAPSHOT_AGE_NS;
     configured_change_ns = rise_ns + OPENING_NS + SNAPSHOT_AGE_NS;

@@ -73,6 +73,7 @@ module dmap_tb;
 
   string test_name = "workload";
   int seed = 1;
+  int sweep_step = 1;
   int errors = 0;
   int amp_checked = 0;
   int sign_checked = 0;
@@ -434,8 +435,8 @@ module dmap_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // Stage only what differs, then commit and wait out the transfer
-  task automatic apply_settings(settings_t settings, permutation_t permutation);
+  // Stage only what differs
+  task automatic stage_settings(settings_t settings, permutation_t permutation);
     if (registers.staged.noise_x != settings.noise_x) ring_post(8'h41, 8'h01, settings.noise_x);
     if (registers.staged.noise_y != settings.noise_y) ring_post(8'h41, 8'h02, settings.noise_y);
     for (int i = 0; i < 4; i++) begin
@@ -445,6 +446,11 @@ module dmap_tb;
     if (registers.staged_permutation.offset != permutation.offset) ring_post(8'h41, 8'h08, {2'b00, permutation.offset});
     ring_idle_until_sent();
     wait_ring(6);
+  endtask
+
+  // Stage, commit and wait out the transfer
+  task automatic apply_settings(settings_t settings, permutation_t permutation);
+    stage_settings(settings, permutation);
     commit();
   endtask
 
@@ -563,6 +569,20 @@ module dmap_tb;
     wait_ring(8);
   endtask
 
+  // Status crossing, watched only to time resets against the ring side's captures
+  // The sign-off bench must not reach inside the design, and its netlist runs
+  // have no such signal, so the watch is compiled only with DMAP_TB_PROBES.
+  int snapshot_changes = 0;
+  bit snapshot_recording = 1'b0;
+  real snapshot_times [$];
+
+`ifdef DMAP_TB_PROBES
+  always @(dut.u_control.u_status_crossing.snapshot) begin
+    snapshot_changes++;
+    if (snapshot_recording) snapshot_times.push_back($realtime);
+  end
+`endif
+
   `include "tb/dmap_tb_tests.svh"
 
   initial begin
@@ -570,6 +590,7 @@ module dmap_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    void'($value$plusargs("sweep_step=%d", sweep_step));
     void'($urandom(seed));
     predictor = new();
     fec = new();

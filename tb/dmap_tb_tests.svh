@@ -5,6 +5,7 @@ function automatic real watchdog_ns();
     "arith": return 200000.0;
     "commit": return 150000.0;
     "ring": return 60000.0;
+    "config_reset", "status_reset": return 3000000.0;
     default: return 60000.0;
   endcase
 endfunction
@@ -602,6 +603,361 @@ task automatic test_window();
   expect_counters(0, 0, 0, 0, 64);
 endtask
 
+// Resets aimed at the crossings
+typedef enum int {RESET_CLK, RESET_RING, RESET_BOTH} reset_kind_t;
+
+localparam int COMMIT_LEAD_EDGES = 4;
+localparam int COMMIT_TAIL_EDGES = 12;
+
+function automatic string reset_kind_name(reset_kind_t kind);
+  case (kind)
+    RESET_CLK: return "clk reset";
+    RESET_RING: return "ring reset";
+    default: return "both resets";
+  endcase
+endfunction
+
+// Called just after a clk edge. The pin falls 0.1 ns later, so the next clk edge is the first to see it.
+task automatic aimed_reset(reset_kind_t kind);
+  case (kind)
+    RESET_CLK: clk_reset(RESET_NS);
+    RESET_RING: begin
+      #0.1;
+      ring_reset_assert();
+      #(RESET_NS);
+      ring_reset_release();
+    end
+    default: both_resets(RESET_NS);
+  endcase
+endtask
+
+function automatic settings_t fresh_settings(settings_t avoid);
+  settings_t value;
+  bit same;
+  do begin
+    value = dmap_stimulus::random_settings();
+    same = value.noise_x == avoid.noise_x || value.noise_y == avoid.noise_y;
+    for (int i = 0; i < 4; i++) same = same || value.prior[8*i +: 8] == avoid.prior[8*i +: 8];
+  end while (same);
+  return value;
+endfunction
+
+// Never the reset value, so that a set reloaded from reset cannot pass for it
+function automatic permutation_t fresh_permutation(permutation_t avoid);
+  permutation_t value;
+  do begin
+    value.stride = 6'(2 * $urandom_range(1, 31) + 1);
+    value.offset = 6'($urandom_range(1, 63));
+  end while (value.stride == avoid.stride || value.offset == avoid.offset);
+  return value;
+endfunction
+
+task automatic read_permutation(output permutation_t value);
+  logic [7:0] data;
+  ring_read(8'h1c, data);
+  value.stride = data[5:0];
+  ring_read(8'h1d, data);
+  value.offset = data[5:0];
+endtask
+
+// Posted just after a ring edge behind a few idle cycles, so that the data byte is sampled a
+// fixed number of ring edges later and a reset can be aimed at the ring cycles before it
+task automatic post_aimed(logic [7:0] command, logic [7:0] address, logic [7:0] data, output real post_ns);
+  @(posedge ring_clk);
+  #0.01;
+  post_ns = ring_edge_ns;
+  for (int i = 0; i < COMMIT_LEAD_EDGES; i++) begin
+    tx_valid.push_back(1'b0);
+    tx_data.push_back(8'h00);
+  end
+  ring_post(command, address, data);
+endtask
+
+task automatic post_commit(output real post_ns);
+  post_aimed(8'h41, 8'h09, 8'h01, post_ns);
+endtask
+
+// Each reset in every clk cycle of a configuration transfer, from four ring edges before the COMMIT
+// data byte, which a ring reset may still let through, to twelve after it, when the transfer is idle
+task automatic test_config_reset();
+  reset_kind_t kinds [3];
+  settings_t old_settings;
+  settings_t new_settings;
+  permutation_t old_permutation;
+  permutation_t new_permutation;
+  permutation_t read_back;
+  real post_ns;
+  real commit_ns;
+  real aim_error_ns;
+  int commit_delay;
+  int span;
+  int runs [3];
+  int landed;
+  int dropped;
+
+  kinds = '{RESET_CLK, RESET_RING, RESET_BOTH};
+  power_on(RESET_NS + 0.5);
+  old_settings = DEFAULT_SETTINGS;
+  old_permutation = DEFAULT_PERMUTATION;
+
+  // Where the data byte lands. Two reads of COMMIT follow, one right behind it that must find
+  // the transfer busy and one aimed at the end of the sweep that must find it idle.
+  new_settings = fresh_settings(old_settings);
+  new_permutation = fresh_permutation(old_permutation);
+  stage_settings(new_settings, new_permutation);
+  rx_packets.delete();
+  begin
+    int commits_before;
+    commits_before = registers.commits;
+    post_commit(post_ns);
+    ring_post(8'h01, 8'h09, 8'h5a);
+    while (registers.commits == commits_before) @(posedge ring_clk);
+  end
+  commit_ns = registers.last_commit_ns;
+  commit_delay = int'((commit_ns - post_ns) / ring_period_ns);
+  while ($realtime < commit_ns + (COMMIT_TAIL_EDGES - commit_delay - 1) * ring_period_ns - 0.005) @(posedge ring_clk);
+  post_aimed(8'h01, 8'h09, 8'h5a, post_ns);
+  aim_error_ns = post_ns + commit_delay * ring_period_ns - (commit_ns + COMMIT_TAIL_EDGES * ring_period_ns);
+  if (aim_error_ns > 0.001 || aim_error_ns < -0.001) fail("testbench: COMMIT read not aimed at the end of the sweep");
+  begin
+    logic [7:0] status [$];
+    for (int waited = 0; waited < 40 && status.size() < 2; waited++) begin
+      @(posedge ring_clk);
+      status.delete();
+      foreach (rx_packets[i]) begin
+        if (rx_packets[i].size() == 3 && rx_packets[i][0] == 8'h80 && rx_packets[i][1] == 8'h09) status.push_back(rx_packets[i][2]);
+      end
+    end
+    if (status.size() < 2) begin
+      fail("testbench: the reads of COMMIT did not come back");
+    end else begin
+      if (!status[0][0]) fail("testbench: COMMIT not busy four ring edges after its data byte");
+      if (status[1][0]) fail($sformatf("testbench: COMMIT still busy %0d ring edges after its data byte", COMMIT_TAIL_EDGES));
+    end
+  end
+  span = int'($ceil((COMMIT_LEAD_EDGES + COMMIT_TAIL_EDGES) * ring_period_ns / clk_period_ns));
+  $display("config_reset: data byte sampled %0d ring edges after the post, COMMIT idle %0d ring edges after it, %0d clk edges to sweep",
+           commit_delay, COMMIT_TAIL_EDGES, span);
+  wait_ring(20);
+  stimulus.push_frame(64, 0);
+  drain();
+  old_settings = new_settings;
+  old_permutation = new_permutation;
+
+  landed = 0;
+  dropped = 0;
+  foreach (kinds[k]) begin
+    runs[k] = 0;
+    for (int offset = 0; offset < span; offset += sweep_step) begin
+      int commits_before;
+      real aim_ns;
+      new_settings = fresh_settings(old_settings);
+      new_permutation = fresh_permutation(old_permutation);
+      stage_settings(new_settings, new_permutation);
+      commits_before = registers.commits;
+      post_commit(post_ns);
+      repeat (commit_delay - COMMIT_LEAD_EDGES) @(posedge ring_clk);
+      aim_ns = $realtime + COMMIT_LEAD_EDGES * ring_period_ns;
+      repeat (offset) @(posedge clk);
+      aimed_reset(kinds[k]);
+
+      // The reference executes no packet once it sees the ring reset, which may be before the data byte
+      if (registers.commits == commits_before && kinds[k] == RESET_CLK) fail("testbench: COMMIT not executed");
+      if (registers.commits != commits_before && (registers.last_commit_ns < aim_ns - 0.001
+          || registers.last_commit_ns > aim_ns + 0.001)) begin
+        fail($sformatf("testbench: COMMIT sampled at %0.3f ns, aimed at %0.3f ns", registers.last_commit_ns, aim_ns));
+      end
+      runs[k]++;
+
+      case (kinds[k])
+        RESET_CLK: begin
+          wait_open();
+          wait_ring(80);
+          read_permutation(read_back);
+          if (read_back != new_permutation) begin
+            fail($sformatf("clk reset %0d clk edges into a transfer: applied %0d/%0d, committed %0d/%0d", offset,
+                           read_back.stride, read_back.offset, new_permutation.stride, new_permutation.offset));
+          end
+          old_settings = new_settings;
+          old_permutation = new_permutation;
+        end
+
+        // The whole set or none of it. The applied permutation tells which, and the next frame's LLRs confirm it.
+        RESET_RING: begin
+          predictor.pending = 0;
+          predictor.applied_change_ns = 1.0e9;
+          wait_ring(100);
+          read_permutation(read_back);
+          if (read_back == new_permutation) begin
+            landed++;
+            old_settings = new_settings;
+            old_permutation = new_permutation;
+          end else if (read_back == old_permutation) begin
+            dropped++;
+          end else begin
+            fail($sformatf("ring reset %0d clk edges into a transfer: applied %0d/%0d, neither %0d/%0d before nor %0d/%0d after",
+                           offset, read_back.stride, read_back.offset, old_permutation.stride, old_permutation.offset,
+                           new_permutation.stride, new_permutation.offset));
+          end
+          predictor.applied = old_permutation;
+          predictor.applied_change_ns = $realtime - 1000.0;
+          predictor.history.restart(old_settings);
+        end
+
+        default: begin
+          wait_open();
+          wait_ring(80);
+          read_permutation(read_back);
+          if (read_back != DEFAULT_PERMUTATION) begin
+            fail($sformatf("both resets %0d clk edges into a transfer: applied %0d/%0d, not the reset value", offset,
+                           read_back.stride, read_back.offset));
+          end
+          old_settings = DEFAULT_SETTINGS;
+          old_permutation = DEFAULT_PERMUTATION;
+        end
+      endcase
+
+      stimulus.push_frame(64, 0);
+      drain();
+    end
+  end
+
+  foreach (kinds[k]) begin
+    $display("config_reset: %s at %0d of %0d clk edges around the transfer", reset_kind_name(kinds[k]), runs[k], span);
+  end
+  $display("config_reset: after a ring reset the set landed whole %0d times and not at all %0d times", landed, dropped);
+  if (sweep_step != 1) $display("config_reset: every %0d clk edges only (+sweep_step)", sweep_step);
+endtask
+
+// Each reset in every clk cycle of a status snapshot, timed from the ring side's capture of the one
+// before. The counter and the applied permutation must read as before or after the reset, never a mix.
+task automatic test_status_reset();
+  reset_kind_t kinds [3];
+  settings_t settings;
+  permutation_t held_permutation;
+  real shortest_ns;
+  real longest_ns;
+  int capture_cycles;
+  int span;
+  int runs [3];
+
+  kinds = '{RESET_CLK, RESET_RING, RESET_BOTH};
+  held_permutation = '{stride: 6'd63, offset: 6'd42};
+  settings = dmap_stimulus::random_settings();
+`ifndef DMAP_TB_PROBES
+  fail("status_reset times its resets from the status crossing, which needs a build with DMAP_TB_PROBES");
+  return;
+`endif
+  power_on(RESET_NS + 0.5);
+  apply_settings(settings, held_permutation);
+  wait_ring(40);
+
+  // A stray posterior frame start in every cycle changes every snapshot, which shows the capture period
+  snapshot_times.delete();
+  snapshot_recording = 1'b1;
+  for (int i = 0; i < 1200; i++) fec.inject(clk_edge + 10 + i, 1'b1);
+  wait_clk(1230);
+  snapshot_recording = 1'b0;
+  shortest_ns = 1.0e9;
+  longest_ns = 0.0;
+  for (int i = 2; i < snapshot_times.size(); i++) begin
+    if (snapshot_times[i] - snapshot_times[i - 1] < shortest_ns) shortest_ns = snapshot_times[i] - snapshot_times[i - 1];
+    if (snapshot_times[i] - snapshot_times[i - 1] > longest_ns) longest_ns = snapshot_times[i] - snapshot_times[i - 1];
+  end
+  if (snapshot_times.size() < 6) begin
+    fail($sformatf("testbench: %0d snapshot captures in 1200 cycles of changing counts", snapshot_times.size()));
+    return;
+  end
+  span = int'($ceil(longest_ns / clk_period_ns));
+  capture_cycles = int'($ceil(longest_ns / ring_period_ns));
+  $display("status_reset: a capture every %0.1f to %0.1f ns, %0d clk edges to sweep", shortest_ns, longest_ns, span);
+
+  foreach (kinds[k]) begin
+    runs[k] = 0;
+    for (int offset = 0; offset < span; offset += sweep_step) begin
+      int changes_before;
+      int old_count;
+      int new_count;
+      int release_edge;
+      int count;
+      bit seen_new;
+      int marker_edge;
+      permutation_t read_back;
+
+      // Counts with both bytes set, then quiet, then one more stray frame start to mark a capture
+      if (registers.committed_permutation != held_permutation || predictor.applied != held_permutation) begin
+        apply_settings(settings, held_permutation);
+        wait_ring(40);
+      end
+      if (predictor.counter[0] < 'h100) begin
+        count = 'h123 - predictor.counter[0];
+        for (int i = 0; i < count; i++) fec.inject(clk_edge + 10 + i, 1'b1);
+        wait_clk(count + 20);
+      end
+      wait_ring(2 * capture_cycles + 8);
+      changes_before = snapshot_changes;
+      marker_edge = ring_edge;
+      fec.inject(clk_edge + 4, 1'b1);
+      while (snapshot_changes == changes_before && ring_edge < marker_edge + 4 * capture_cycles + 32) begin
+        @(snapshot_changes or posedge ring_clk);
+      end
+      if (snapshot_changes == changes_before) begin
+        fail($sformatf("testbench: no snapshot capture after the marker (%s, offset %0d)", reset_kind_name(kinds[k]), offset));
+        continue;
+      end
+      old_count = predictor.counter[0];
+      new_count = kinds[k] == RESET_RING ? old_count : 0;
+
+      repeat (offset) @(posedge clk);
+      aimed_reset(kinds[k]);
+      release_edge = ring_edge;
+      if (kinds[k] != RESET_CLK) wait_ring(8);
+      runs[k]++;
+
+      // Reads until well past the first fresh snapshot, the last of them giving the final values
+      seen_new = 1'b0;
+      for (int round = 0; round == 0 || ring_edge < release_edge + 110; round++) begin
+        ring_read_pair(8'h10, count);
+        read_permutation(read_back);
+        if (count != old_count && count != new_count) begin
+          fail($sformatf("%s %0d clk edges after a capture: CNT_UNMATCHED read 0x%04h, neither 0x%04h before nor 0x%04h after",
+                         reset_kind_name(kinds[k]), offset, count, old_count, new_count));
+        end else if (count == old_count && seen_new && old_count != new_count) begin
+          fail($sformatf("%s %0d clk edges after a capture: CNT_UNMATCHED went back to 0x%04h", reset_kind_name(kinds[k]),
+                         offset, count));
+        end
+        if (count == new_count && old_count != new_count) seen_new = 1'b1;
+        if (read_back.stride != held_permutation.stride
+            && (kinds[k] == RESET_RING || read_back.stride != DEFAULT_PERMUTATION.stride)) begin
+          fail($sformatf("%s %0d clk edges after a capture: PERM_APPLIED read %0d", reset_kind_name(kinds[k]), offset,
+                         read_back.stride));
+        end
+        if (read_back.offset != held_permutation.offset
+            && (kinds[k] == RESET_RING || read_back.offset != DEFAULT_PERMUTATION.offset)) begin
+          fail($sformatf("%s %0d clk edges after a capture: OFFSET_APPLIED read %0d", reset_kind_name(kinds[k]), offset,
+                         read_back.offset));
+        end
+      end
+      if (count != new_count) begin
+        fail($sformatf("%s %0d clk edges after a capture: CNT_UNMATCHED still 0x%04h, expected 0x%04h", reset_kind_name(kinds[k]),
+                       offset, count, new_count));
+      end
+      if (read_back != (kinds[k] == RESET_BOTH ? DEFAULT_PERMUTATION : held_permutation)) begin
+        fail($sformatf("%s %0d clk edges after a capture: applied permutation still %0d/%0d", reset_kind_name(kinds[k]), offset,
+                       read_back.stride, read_back.offset));
+      end
+
+      stimulus.push_frame(64, 0);
+      drain();
+    end
+  end
+
+  foreach (kinds[k]) begin
+    $display("status_reset: %s at %0d of %0d clk edges after a capture", reset_kind_name(kinds[k]), runs[k], span);
+  end
+  if (sweep_step != 1) $display("status_reset: every %0d clk edges only (+sweep_step)", sweep_step);
+endtask
+
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
@@ -616,6 +972,8 @@ task automatic run_test();
     "both_resets": test_both_resets();
     "perm": test_perm();
     "window": test_window();
+    "config_reset": test_config_reset();
+    "status_reset": test_status_reset();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask

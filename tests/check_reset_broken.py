@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shows that the four-state reset check passes on the RTL and fails on a copy whose slice amp_valid has no reset."""
+"""Shows that the reset checks pass on the RTL and fail on copies that lose a reset."""
 
 import argparse
 import os
@@ -9,45 +9,86 @@ import subprocess
 import sys
 
 LEVELS = ("dmap", "dmap_slice")
+SEEDS = ("1", "2", "3")
+RUNS = ("idle", "unknown") + tuple(f"random{seed}" for seed in SEEDS)
 RESET_MAKE = os.path.join("tools", "reset.mk")
+SIM_MAKE = os.path.join("tools", "sim.mk")
 
-# The slice output stage's amp_valid loses its reset. It then holds an
-# unknown value through the reset and is loaded only after release, which is
-# what a forgotten reset looks like at both levels.
+# The slice output stage's amp_valid loses its reset. It then holds its
+# start value through the reset and is loaded only after release, which is
+# what a forgotten reset looks like at both levels: unknown in four states,
+# high after a random start in two.
 BROKEN_FILE = "dmap_slice.sv"
 BROKEN_LINE = "      amp_valid <= 1'b0;\n"
 BROKEN_GROUP = "amp_valid/amp_frame_start"
 
+# The crossing sweeps of the bench, thinned to every seventh clk edge. The
+# first copy keeps a waiting COMMIT through a ring reset, which then sends the
+# reset values to the clk side. Only the configuration sweep meets a ring reset
+# in the one or two ring cycles that a COMMIT waits. The second copy leaves the
+# configuration request without reset, which already breaks the start-up.
+SWEEPS = ("config_reset", "status_reset")
+SWEEP_STEP = 7
+SWEEP_COPIES = (
+    {"name": "commit_pending", "file": "dmap_crossing_config.sv",
+     "old": "      commit_pending <= 1'b0;\n    end else if (commit) begin\n",
+     "new": "    end else if (commit) begin\n", "tests": ("config_reset",)},
+    {"name": "request", "file": "dmap_crossing_config.sv",
+     "old": "    if (!ring_rst_n) begin\n      request <= 1'b0;\n    end else if (start) begin\n",
+     "new": "    if (start) begin\n", "tests": ("status_reset",)},
+)
+BENCH_VERDICT = re.compile(r"^BENCH (PASS|FAIL.*)$", re.M)
+
 VERDICT = re.compile(r"^RESET (PASS|FAIL)$", re.M)
-GROUP = re.compile(r"^control (\S+)\s+(pass|FAIL)\s+(.*)$", re.M)
+GROUP = re.compile(r"^control (\S+)\s+(\S+)\s+(pass|FAIL)\s+(.*)$", re.M)
 
 
-def run_level(level, rtl, build):
-    command = ["make", "--no-print-directory", "-f", RESET_MAKE, f"reset-fourstate-{level}",
-               f"RESET_RTL={rtl}", f"RESET_BUILD={build}"]
+def run_checks(rtl, build):
+    command = ["make", "--no-print-directory", "-k", "-f", RESET_MAKE, "reset-fourstate", "reset-random",
+               f"RESET_RTL={rtl}", f"RESET_BUILD={build}", f"RESET_SEEDS={' '.join(SEEDS)}"]
     result = subprocess.run(command, capture_output=True, text=True)
-    summary = result.stdout.strip().splitlines()
-    print(f"  {summary[0] if summary else level + ': no output'}")
-    log_path = os.path.join(build, level, "sim.log")
-    text = open(log_path).read() if os.path.exists(log_path) else ""
-    verdicts = VERDICT.findall(text)
-    groups = {name: (verdict, detail) for name, verdict, detail in GROUP.findall(text)}
-    return result.returncode, verdicts[-1] if verdicts else None, groups
+    for line in result.stdout.splitlines():
+        if line.split(" ")[0] in LEVELS:
+            print(f"  {line}")
+    outcomes = {}
+    for level in LEVELS:
+        for run in RUNS:
+            log_path = os.path.join(build, level, f"{run}.log")
+            text = open(log_path).read() if os.path.exists(log_path) else ""
+            verdicts = VERDICT.findall(text)
+            groups = {(phase, name): (verdict, detail) for phase, name, verdict, detail in GROUP.findall(text)}
+            outcomes[level, run] = (verdicts[-1] if verdicts else None, groups)
+    return result.returncode, outcomes
 
 
-def break_copy(rtl, copy):
+def run_sweeps(rtl, build):
+    runs = " ".join(f"+test={test}~+sweep_step={SWEEP_STEP}" for test in SWEEPS)
+    command = ["make", "--no-print-directory", "-f", SIM_MAKE, "bench-reset-fourstate", f"BENCH_RESET_RTL={rtl}",
+               f"BENCH_BUILD={build}", f"BENCH_RESET_RUNS={runs}"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    for line in result.stdout.splitlines():
+        if line.startswith("fourstate "):
+            print(f"  {line}")
+    verdicts = {}
+    for test in SWEEPS:
+        log_path = os.path.join(build, f"fourstate.test={test},sweep_step={SWEEP_STEP}.log")
+        found = BENCH_VERDICT.findall(open(log_path).read()) if os.path.exists(log_path) else []
+        verdicts[test] = found[-1] if found else None
+    return result.returncode, verdicts
+
+
+def break_copy(rtl, copy, name, old, new):
     if os.path.exists(copy):
         shutil.rmtree(copy)
     shutil.copytree(rtl, copy)
-    path = os.path.join(copy, BROKEN_FILE)
-    lines = open(path).readlines()
-    matches = [number for number, line in enumerate(lines) if line == BROKEN_LINE]
-    if len(matches) != 1:
-        sys.exit(f"expected the line {BROKEN_LINE.strip()!r} once in {BROKEN_FILE}, found it {len(matches)} times")
-    del lines[matches[0]]
+    path = os.path.join(copy, name)
+    text = open(path).read()
+    if text.count(old) != 1:
+        sys.exit(f"expected {old.strip()!r} once in {name}, found it {text.count(old)} times")
+    line = text[:text.index(old)].count("\n") + 1
     with open(path, "w") as handle:
-        handle.writelines(lines)
-    return matches[0] + 1
+        handle.write(text.replace(old, new))
+    return line
 
 
 def main():
@@ -58,22 +99,57 @@ def main():
     failed = 0
 
     print("RTL as it is:")
-    for level in LEVELS:
-        status, verdict, _ = run_level(level, args.rtl, args.build)
-        if status != 0 or verdict != "PASS":
-            print(f"  {level}: the RTL itself does not pass (exit {status}, verdict {verdict})")
+    status, outcomes = run_checks(args.rtl, args.build)
+    for (level, run), (verdict, _) in outcomes.items():
+        if verdict != "PASS":
+            print(f"  {level} {run}: the RTL itself does not pass (verdict {verdict})")
             failed += 1
+    if status != 0 and failed == 0:
+        print(f"  make exited {status} although every run passed")
+        failed += 1
 
-    copy = os.path.join(args.build, "broken", "rtl")
-    line = break_copy(args.rtl, copy)
+    build = os.path.join(args.build, "broken")
+    copy = os.path.join(build, "rtl")
+    line = break_copy(args.rtl, copy, BROKEN_FILE, BROKEN_LINE, "")
     print(f"copy with the reset of amp_valid removed ({BROKEN_FILE} line {line}):")
-    for level in LEVELS:
-        status, verdict, groups = run_level(level, copy, os.path.join(args.build, "broken"))
-        group_verdict, detail = groups.get(BROKEN_GROUP, (None, ""))
-        if status != 0 and verdict == "FAIL" and group_verdict == "FAIL":
-            print(f"  {level}: caught, {BROKEN_GROUP} {detail}")
+    status, outcomes = run_checks(copy, build)
+    for (level, run), (verdict, groups) in outcomes.items():
+        caught = [phase for (phase, name), (group_verdict, _) in groups.items()
+                  if name == BROKEN_GROUP and group_verdict == "FAIL"]
+        if verdict == "FAIL" and caught:
+            print(f"  {level} {run}: caught in {', '.join(caught)}, {BROKEN_GROUP} {groups[caught[0], BROKEN_GROUP][1]}")
         else:
-            print(f"  {level}: NOT caught (exit {status}, verdict {verdict}, {BROKEN_GROUP} {group_verdict})")
+            print(f"  {level} {run}: NOT caught (verdict {verdict}, {BROKEN_GROUP} failing in no phase)")
+            failed += 1
+    if status == 0:
+        print("  make exited 0 on the broken copy")
+        failed += 1
+
+    print(f"crossing sweeps of the bench, every {SWEEP_STEP}th clk edge, RTL as it is:")
+    status, verdicts = run_sweeps(args.rtl, os.path.join(args.build, "bench"))
+    for test, verdict in verdicts.items():
+        if verdict != "PASS":
+            print(f"  {test}: the RTL itself does not pass (verdict {verdict})")
+            failed += 1
+    if status != 0 and all(verdict == "PASS" for verdict in verdicts.values()):
+        print(f"  make exited {status} although every run passed")
+        failed += 1
+
+    for broken in SWEEP_COPIES:
+        build = os.path.join(args.build, f"broken_{broken['name']}")
+        copy = os.path.join(build, "rtl")
+        line = break_copy(args.rtl, copy, broken["file"], broken["old"], broken["new"])
+        print(f"copy with the reset of {broken['name']} removed ({broken['file']} line {line}):")
+        status, verdicts = run_sweeps(copy, os.path.join(build, "bench"))
+        for test in broken["tests"]:
+            verdict = verdicts[test]
+            if verdict is not None and verdict.startswith("FAIL"):
+                print(f"  {test}: caught, BENCH {verdict}")
+            else:
+                print(f"  {test}: NOT caught (verdict {verdict})")
+                failed += 1
+        if status == 0:
+            print("  make exited 0 on the broken copy")
             failed += 1
 
     print("reset check broken: " + ("as expected" if failed == 0 else f"{failed} problems"))
