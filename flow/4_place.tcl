@@ -16,6 +16,9 @@ scan_stitch $pnr_dir/scan_chains.txt
 
 # A buffer on every port, so that no port meets logic directly
 buffer_ports -inputs -outputs
+if {[info procs hold_port_buffers] ne {}} {
+  hold_port_buffers
+}
 
 estimate_parasitics -placement
 repair_design
@@ -51,4 +54,7 @@ report_to 4_place.rpt report_check_types -max_slew -max_capacitance -max_fanout 
 report_to 4_place.rpt report_net -connections $scan_enable_port
 
 # Congestion estimate from a global route that may overflow
+if {[info exists global_route_script]} {
+  source $global_route_script
+}
 global_route -allow_congestion -congestion_report_file $pnr_dir/4_place_congestion.rpt -verbose

@@ -8,7 +8,11 @@ set_wire_rc -clock -layer M5
 if {[info exists cts_script]} {
   source $cts_script
 }
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set cts_options {}
+if {[info exists cts_buffer_distance]} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean arrival of the tree, so the constraints are read again
@@ -23,7 +27,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 restore_scan_input_hold
 
 set_dont_use $repair_dont_use
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 restore_scan_input_hold
 set_dont_use $dont_use_cells
 
+if {[info exists global_route_script]} {
+  source $global_route_script
+}
 global_route -congestion_report_file $pnr_dir/6_route_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -24,6 +27,19 @@ filler_placement $fill_cells
 global_connect
 
 detailed_route -output_drc $pnr_dir/6_route_drc.rpt
+
+# A route that leaves a few violations, most often at a macro's pins beside its supply
+# rails, gets new starts with other seeds on the nets that are still unsound
+proc router_violations {} {
+  set handle [open $::pnr_dir/6_route_drc.rpt]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+for {set seed 1} {$seed <= $route_retries && [router_violations] > 0} {incr seed} {
+  puts "route: [router_violations] violations left, new start with seed $seed"
+  detailed_route -output_drc $pnr_dir/6_route_drc.rpt -or_seed $seed
+}
 run_hook after_route
 check_placement -verbose
 

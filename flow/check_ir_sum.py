@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Adds the static IR drop of the slice and of the top on each supply net and holds the sum to the chip's limit."""
+"""Adds the static IR drop of the slice and of the top on each supply net and holds the sum to the chip's limit.
+
+The limit is shared out as 0.3% inside a slice and 2.2% at the top. The sensor's ground is
+reported at the sensor's own pins as well, since its two VDD_SNS bumps displace VDD bumps only.
+"""
 
 import argparse
 import csv
@@ -11,6 +15,9 @@ import sys
 from dataclasses import dataclass
 
 LIMIT_PCT = 2.5
+SLICE_SHARE_PCT = 0.3
+TOP_SHARE_PCT = 2.2
+SENSOR = "u_sensor"
 SLICE_NETS = "VDD,VSS"
 TOP_NETS = "VDD,VSS,VDD_SNS"
 
@@ -57,7 +64,7 @@ def read_log(path):
     return log_value(text, "Supply voltage", path), log_value(text, "Worstcase IR drop", path)
 
 
-def worst_row(path, supply_v):
+def worst_row(path, supply_v, only=None):
     """The largest distance of any pin's voltage from the supply, with the pin it was found at."""
     if not path.is_file():
         raise InputError(f"{path}: missing")
@@ -77,11 +84,13 @@ def worst_row(path, supply_v):
                 raise InputError(f"{path}:{line}: Voltage {row['Voltage']!r} is not a number") from None
             if not math.isfinite(voltage):
                 raise InputError(f"{path}:{line}: Voltage {row['Voltage']!r} is not a number")
+            if only is not None and row["Instance"].replace("\\", "") != only:
+                continue
             drop = abs(voltage - supply_v)
             if worst is None or drop > worst[0]:
                 worst = (drop, row["Instance"].replace("\\", ""), f"({row['X location']}, {row['Y location']})")
     if worst is None:
-        raise InputError(f"{path}: no voltage rows")
+        raise InputError(f"{path}: no voltage rows" + (f" of {only}" if only else ""))
     return worst
 
 
@@ -98,7 +107,7 @@ def read_figure(folder):
     return float(figure)
 
 
-def read_level(folder, required):
+def read_level(folder, required, sensor=False):
     """Every net the level must have, and any other net its ir/ folder holds."""
     folder = pathlib.Path(folder)
     ir = folder / "ir"
@@ -130,6 +139,12 @@ def read_level(folder, required):
         base_v = supply_v if supply_v > 0 else reference_v
         drops[net] = Drop(net, supply_v, base_v, drop_v, 100 * drop_v / base_v, instance, location, note)
 
+    if sensor:
+        supply_v, _ = supplies["VSS"]
+        drop_v, instance, location = worst_row(ir / "VSS.voltage.csv", supply_v, only=SENSOR)
+        drops["VSS at sensor"] = Drop("VSS at sensor", supply_v, reference_v, drop_v, 100 * drop_v / reference_v,
+                                      instance, location)
+
     figure = read_figure(folder)
     worst = max(drop.share_pct for drop in drops.values())
     if worst < figure - REPORT_SLACK_PCT:
@@ -153,6 +168,8 @@ def main():
     parser.add_argument("--slice-dir", required=True, help="sign-off run folder of dmap_slice")
     parser.add_argument("--top-dir", required=True, help="sign-off run folder of dmap")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="limit on the sum, in percent of the supply")
+    parser.add_argument("--slice-share", type=float, default=SLICE_SHARE_PCT, help="the slice's share of the limit")
+    parser.add_argument("--top-share", type=float, default=TOP_SHARE_PCT, help="the top's share of the limit")
     parser.add_argument("--slice-nets", type=net_list, default=net_list(SLICE_NETS))
     parser.add_argument("--top-nets", type=net_list, default=net_list(TOP_NETS))
     args = parser.parse_args()
@@ -160,23 +177,31 @@ def main():
     # Both levels
     try:
         slice_drops, slice_figure = read_level(args.slice_dir, args.slice_nets)
-        top_drops, top_figure = read_level(args.top_dir, args.top_nets)
+        top_drops, top_figure = read_level(args.top_dir, args.top_nets, sensor="VDD_SNS" in args.top_nets)
     except (InputError, OSError) as error:
         print(f"IR SUM FAIL: {error}")
         return 1
 
     # Sum per net
-    print(f"Static IR drop, slice plus top, limit {args.limit:g}% of the supply\n")
-    print(f"{'Net':<9}{'Slice mV':>10}{'Slice %':>9}{'Top mV':>9}{'Top %':>8}{'Sum %':>8}  Result")
+    print(f"Static IR drop, slice plus top, limit {args.limit:g}% of the supply "
+          f"(slice {args.slice_share:g}%, top {args.top_share:g}%)\n")
+    print(f"{'Net':<14}{'Slice mV':>10}{'Slice %':>9}{'Top mV':>9}{'Top %':>8}{'Sum %':>8}  Result")
     over = []
     nets = list(dict.fromkeys(args.top_nets + args.slice_nets + sorted(top_drops) + sorted(slice_drops)))
     for net in nets:
         inner, outer = slice_drops.get(net), top_drops.get(net)
         total = sum(drop.share_pct for drop in (inner, outer) if drop)
-        result = "pass" if total <= args.limit else "FAIL"
+        faults = []
         if total > args.limit:
-            over.append(net)
-        print(f"{net:<9}{cell(inner and inner.drop_v * 1e3, 10)}{cell(inner and inner.share_pct, 9)}"
+            faults.append(f"sum over {args.limit:g}%")
+        if inner and inner.share_pct > args.slice_share:
+            faults.append(f"slice over {args.slice_share:g}%")
+        if outer and outer.share_pct > args.top_share:
+            faults.append(f"top over {args.top_share:g}%")
+        result = "FAIL" if faults else "pass"
+        if faults:
+            over.append(f"{net} ({', '.join(faults)})")
+        print(f"{net:<14}{cell(inner and inner.drop_v * 1e3, 10)}{cell(inner and inner.share_pct, 9)}"
               f"{cell(outer and outer.drop_v * 1e3, 9)}{cell(outer and outer.share_pct, 8)}{total:>8.3f}  {result}")
 
     # Where and against what
@@ -195,7 +220,7 @@ def main():
             print(f"{net} is analysed at the {level} only, so its sum is the {level}'s drop alone.")
 
     if over:
-        print(f"\nIR SUM FAIL: {', '.join(over)} over {args.limit:g}%")
+        print(f"\nIR SUM FAIL: {'; '.join(over)}")
         return 1
     print(f"\nIR SUM PASS: every net within {args.limit:g}%")
     return 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sizes the core of a level from its netlist and places its macros by the level's own plan."""
+"""Sizes the core of a level by its own outline rule and places its macros by its own plan."""
 
 import argparse
 import json
@@ -47,20 +47,6 @@ def tap_area(settings, lefs, width, height):
     return rows * per_row * tap_width * tap_height
 
 
-def size_core(settings, lefs, fixed_area):
-    """Finds a core of the level's aspect ratio whose utilization meets the target."""
-    target = settings["target_utilization"]
-    aspect = settings["aspect_ratio"]
-    area = fixed_area / target
-    for _ in range(20):
-        width = math.sqrt(area / aspect)
-        height = width * aspect
-        area = (fixed_area + tap_area(settings, lefs, width, height)) / target
-    width = physical.snap(math.sqrt(area / aspect), physical.SITE_WIDTH, "down")
-    rows = math.ceil(area / width / physical.ROW_HEIGHT)
-    return width, round(rows * physical.ROW_HEIGHT, 4), rows
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -78,11 +64,8 @@ def main():
     cells, count, swapped, macros = cell_areas(args.netlist, settings["design"], lefs,
                                                 settings["scan_swap_map"])
     macro_area = sum(lefs[master][0] * lefs[master][1] * len(names) for master, names in macros.items())
-    if hasattr(layout, "outline"):
-        width, height = layout.outline(cells, macro_area, lefs, settings)
-        rows = round(height / physical.ROW_HEIGHT)
-    else:
-        width, height, rows = size_core(settings, lefs, cells * settings["area_growth"] + macro_area)
+    width, height = layout.outline(cells, macro_area, lefs, settings)
+    rows = round(height / physical.ROW_HEIGHT)
     taps = tap_area(settings, lefs, width, height)
     margin = settings["core_margin"]
     core = {"lx": margin, "ly": margin, "ux": round(margin + width, 4), "uy": round(margin + height, 4)}

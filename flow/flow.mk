@@ -68,8 +68,9 @@ VIEW_CORNERS := SS TT FF
 $(VIEWS_DIR):
 	mkdir -p $@
 
+# A level may rewrite its abstract on the way (VIEW_LEF_SCRIPT, from its level.mk)
 $(VIEWS_DIR)/$(LEVEL).lef: $(PNR_DIR)/$(LEVEL).lef | $(VIEWS_DIR)
-	cp $< $@
+	$(if $(VIEW_LEF_SCRIPT),$(VIEW_LEF_SCRIPT),cp $< $@)
 
 .PHONY: floorplan pins pdn place cts route eco finish gds views place-slice place-top check-floorplan picture FORCE
 floorplan: $(PNR_DIR)/1_floorplan.odb

@@ -1,10 +1,13 @@
 # Sanetsch-DMAP top level: the specification's limits
 kind = "block"
 kit = "asap7"
+# Ceiling on cells: twice the estimate of 30,000 at the top, since synthesis
+# settings alone move the count by half
 cells = 60000
 
+# Share of the 2.5% static IR-drop limit at the top; a slice holds 0.3%
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -97,3 +100,11 @@ min = 16
 [[goal]]
 figure = "bench_gbaud"
 min = 23.6
+
+# Square die from the 62% slice utilization: two slices of about
+# 130.5 x 94 um of core on each side of the 105.5 um spine, with the
+# 11.7 um channel and the 20.7 um east strip, about 300 to 302 um square;
+# the bound holds one more 2.16 um grid step, not a square slice
+[[goal]]
+figure = "die_area_um2"
+max = 93000

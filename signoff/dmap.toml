@@ -88,6 +88,6 @@ reason = "held data, loaded only while its handshake is idle and copied on the s
 # Bump feed points, written by the top floorplan script from the bump array and checked
 # against the M9 wires by the top floorplan check
 [power]
-sources.VDD = [["M9", 17.4, 10.4], ["M9", 17.4, 15.067], ["M9", 17.4, 19.733], ["M9", 17.4, 24.4], ["M9", 67.4, 10.4], ["M9", 67.4, 15.067], ["M9", 67.4, 19.733], ["M9", 67.4, 24.4], ["M9", 117.4, 10.4], ["M9", 117.4, 15.067], ["M9", 117.4, 19.733], ["M9", 117.4, 24.4], ["M9", 167.4, 10.4], ["M9", 167.4, 15.067], ["M9", 167.4, 19.733], ["M9", 167.4, 24.4], ["M9", 217.4, 10.4], ["M9", 217.4, 15.067], ["M9", 217.4, 19.733], ["M9", 217.4, 24.4], ["M9", 267.4, 10.4], ["M9", 267.4, 15.067], ["M9", 267.4, 19.733], ["M9", 267.4, 24.4], ["M9", 317.4, 10.4], ["M9", 317.4, 15.067], ["M9", 317.4, 19.733], ["M9", 317.4, 24.4], ["M9", 17.4, 60.4], ["M9", 17.4, 65.067], ["M9", 17.4, 69.733], ["M9", 17.4, 74.4], ["M9", 67.4, 60.4], ["M9", 67.4, 65.067], ["M9", 67.4, 69.733], ["M9", 67.4, 74.4], ["M9", 117.4, 60.4], ["M9", 117.4, 65.067], ["M9", 117.4, 69.733], ["M9", 117.4, 74.4], ["M9", 167.4, 60.4], ["M9", 167.4, 65.067], ["M9", 167.4, 69.733], ["M9", 167.4, 74.4], ["M9", 217.4, 60.4], ["M9", 217.4, 65.067], ["M9", 217.4, 69.733], ["M9", 217.4, 74.4], ["M9", 267.4, 60.4], ["M9", 267.4, 65.067], ["M9", 267.4, 69.733], ["M9", 267.4, 74.4], ["M9", 317.4, 60.4], ["M9", 317.4, 65.067], ["M9", 317.4, 69.733], ["M9", 317.4, 74.4], ["M9", 17.4, 110.4], ["M9", 17.4, 115.067], ["M9", 17.4, 119.733], ["M9", 17.4, 124.4], ["M9", 67.4, 110.4], ["M9", 67.4, 115.067], ["M9", 67.4, 119.733], ["M9", 67.4, 124.4], ["M9", 117.4, 110.4], ["M9", 117.4, 115.067], ["M9", 117.4, 119.733], ["M9", 117.4, 124.4], ["M9", 167.4, 110.4], ["M9", 167.4, 115.067], ["M9", 167.4, 119.733], ["M9", 167.4, 124.4], ["M9", 217.4, 110.4], ["M9", 217.4, 115.067], ["M9", 217.4, 119.733], ["M9", 217.4, 124.4], ["M9", 267.4, 110.4], ["M9", 267.4, 115.067], ["M9", 267.4, 119.733], ["M9", 267.4, 124.4], ["M9", 317.4, 110.4], ["M9", 317.4, 115.067], ["M9", 317.4, 119.733], ["M9", 317.4, 124.4], ["M9", 17.4, 160.4], ["M9", 17.4, 165.067], ["M9", 17.4, 169.733], ["M9", 17.4, 174.4], ["M9", 67.4, 160.4], ["M9", 67.4, 165.067], ["M9", 67.4, 169.733], ["M9", 67.4, 174.4], ["M9", 117.4, 160.4], ["M9", 117.4, 165.067], ["M9", 117.4, 169.733], ["M9", 117.4, 174.4], ["M9", 217.4, 160.4], ["M9", 217.4, 165.067], ["M9", 217.4, 169.733], ["M9", 217.4, 174.4], ["M9", 267.4, 160.4], ["M9", 267.4, 165.067], ["M9", 267.4, 169.733], ["M9", 267.4, 174.4], ["M9", 317.4, 160.4], ["M9", 317.4, 165.067], ["M9", 317.4, 169.733], ["M9", 317.4, 174.4], ["M9", 17.4, 210.4], ["M9", 17.4, 215.067], ["M9", 17.4, 219.733], ["M9", 17.4, 224.4], ["M9", 67.4, 210.4], ["M9", 67.4, 215.067], ["M9", 67.4, 219.733], ["M9", 67.4, 224.4], ["M9", 117.4, 210.4], ["M9", 117.4, 215.067], ["M9", 117.4, 219.733], ["M9", 117.4, 224.4], ["M9", 167.4, 210.4], ["M9", 167.4, 215.067], ["M9", 167.4, 219.733], ["M9", 167.4, 224.4], ["M9", 217.4, 210.4], ["M9", 217.4, 215.067], ["M9", 217.4, 219.733], ["M9", 217.4, 224.4], ["M9", 267.4, 210.4], ["M9", 267.4, 215.067], ["M9", 267.4, 219.733], ["M9", 267.4, 224.4], ["M9", 317.4, 210.4], ["M9", 317.4, 215.067], ["M9", 317.4, 219.733], ["M9", 317.4, 224.4], ["M9", 17.4, 260.4], ["M9", 17.4, 265.067], ["M9", 17.4, 269.733], ["M9", 17.4, 274.4], ["M9", 67.4, 260.4], ["M9", 67.4, 265.067], ["M9", 67.4, 269.733], ["M9", 67.4, 274.4], ["M9", 117.4, 260.4], ["M9", 117.4, 265.067], ["M9", 117.4, 269.733], ["M9", 117.4, 274.4], ["M9", 167.4, 260.4], ["M9", 167.4, 265.067], ["M9", 167.4, 269.733], ["M9", 167.4, 274.4], ["M9", 217.4, 260.4], ["M9", 217.4, 265.067], ["M9", 217.4, 269.733], ["M9", 217.4, 274.4], ["M9", 267.4, 260.4], ["M9", 267.4, 265.067], ["M9", 267.4, 269.733], ["M9", 267.4, 274.4], ["M9", 317.4, 260.4], ["M9", 317.4, 265.067], ["M9", 317.4, 269.733], ["M9", 317.4, 274.4], ["M9", 17.4, 310.4], ["M9", 17.4, 315.067], ["M9", 17.4, 319.733], ["M9", 17.4, 324.4], ["M9", 67.4, 310.4], ["M9", 67.4, 315.067], ["M9", 67.4, 319.733], ["M9", 67.4, 324.4], ["M9", 117.4, 310.4], ["M9", 117.4, 315.067], ["M9", 117.4, 319.733], ["M9", 117.4, 324.4], ["M9", 167.4, 310.4], ["M9", 167.4, 315.067], ["M9", 167.4, 319.733], ["M9", 167.4, 324.4], ["M9", 217.4, 310.4], ["M9", 217.4, 315.067], ["M9", 217.4, 319.733], ["M9", 217.4, 324.4], ["M9", 267.4, 310.4], ["M9", 267.4, 315.067], ["M9", 267.4, 319.733], ["M9", 267.4, 324.4], ["M9", 317.4, 310.4], ["M9", 317.4, 315.067], ["M9", 317.4, 319.733], ["M9", 317.4, 324.4]]
-sources.VSS = [["M9", 42.4, 35.4], ["M9", 42.4, 40.067], ["M9", 42.4, 44.733], ["M9", 42.4, 49.4], ["M9", 92.4, 35.4], ["M9", 92.4, 40.067], ["M9", 92.4, 44.733], ["M9", 92.4, 49.4], ["M9", 142.4, 35.4], ["M9", 142.4, 40.067], ["M9", 142.4, 44.733], ["M9", 142.4, 49.4], ["M9", 192.4, 35.4], ["M9", 192.4, 40.067], ["M9", 192.4, 44.733], ["M9", 192.4, 49.4], ["M9", 242.4, 35.4], ["M9", 242.4, 40.067], ["M9", 242.4, 44.733], ["M9", 242.4, 49.4], ["M9", 292.4, 35.4], ["M9", 292.4, 40.067], ["M9", 292.4, 44.733], ["M9", 292.4, 49.4], ["M9", 42.4, 85.4], ["M9", 42.4, 90.067], ["M9", 42.4, 94.733], ["M9", 42.4, 99.4], ["M9", 92.4, 85.4], ["M9", 92.4, 90.067], ["M9", 92.4, 94.733], ["M9", 92.4, 99.4], ["M9", 142.4, 85.4], ["M9", 142.4, 90.067], ["M9", 142.4, 94.733], ["M9", 142.4, 99.4], ["M9", 192.4, 85.4], ["M9", 192.4, 90.067], ["M9", 192.4, 94.733], ["M9", 192.4, 99.4], ["M9", 242.4, 85.4], ["M9", 242.4, 90.067], ["M9", 242.4, 94.733], ["M9", 242.4, 99.4], ["M9", 292.4, 85.4], ["M9", 292.4, 90.067], ["M9", 292.4, 94.733], ["M9", 292.4, 99.4], ["M9", 42.4, 135.4], ["M9", 42.4, 140.067], ["M9", 42.4, 144.733], ["M9", 42.4, 149.4], ["M9", 92.4, 135.4], ["M9", 92.4, 140.067], ["M9", 92.4, 144.733], ["M9", 92.4, 149.4], ["M9", 142.4, 135.4], ["M9", 142.4, 140.067], ["M9", 142.4, 144.733], ["M9", 142.4, 149.4], ["M9", 192.4, 135.4], ["M9", 192.4, 140.067], ["M9", 192.4, 144.733], ["M9", 192.4, 149.4], ["M9", 242.4, 135.4], ["M9", 242.4, 140.067], ["M9", 242.4, 144.733], ["M9", 242.4, 149.4], ["M9", 292.4, 135.4], ["M9", 292.4, 140.067], ["M9", 292.4, 144.733], ["M9", 292.4, 149.4], ["M9", 42.4, 185.4], ["M9", 42.4, 190.067], ["M9", 42.4, 194.733], ["M9", 42.4, 199.4], ["M9", 92.4, 185.4], ["M9", 92.4, 190.067], ["M9", 92.4, 194.733], ["M9", 92.4, 199.4], ["M9", 142.4, 185.4], ["M9", 142.4, 190.067], ["M9", 142.4, 194.733], ["M9", 142.4, 199.4], ["M9", 192.4, 185.4], ["M9", 192.4, 190.067], ["M9", 192.4, 194.733], ["M9", 192.4, 199.4], ["M9", 242.4, 185.4], ["M9", 242.4, 190.067], ["M9", 242.4, 194.733], ["M9", 242.4, 199.4], ["M9", 292.4, 185.4], ["M9", 292.4, 190.067], ["M9", 292.4, 194.733], ["M9", 292.4, 199.4], ["M9", 42.4, 235.4], ["M9", 42.4, 240.067], ["M9", 42.4, 244.733], ["M9", 42.4, 249.4], ["M9", 92.4, 235.4], ["M9", 92.4, 240.067], ["M9", 92.4, 244.733], ["M9", 92.4, 249.4], ["M9", 142.4, 235.4], ["M9", 142.4, 240.067], ["M9", 142.4, 244.733], ["M9", 142.4, 249.4], ["M9", 192.4, 235.4], ["M9", 192.4, 240.067], ["M9", 192.4, 244.733], ["M9", 192.4, 249.4], ["M9", 242.4, 235.4], ["M9", 242.4, 240.067], ["M9", 242.4, 244.733], ["M9", 242.4, 249.4], ["M9", 292.4, 235.4], ["M9", 292.4, 240.067], ["M9", 292.4, 244.733], ["M9", 292.4, 249.4], ["M9", 42.4, 285.4], ["M9", 42.4, 290.067], ["M9", 42.4, 294.733], ["M9", 42.4, 299.4], ["M9", 92.4, 285.4], ["M9", 92.4, 290.067], ["M9", 92.4, 294.733], ["M9", 92.4, 299.4], ["M9", 142.4, 285.4], ["M9", 142.4, 290.067], ["M9", 142.4, 294.733], ["M9", 142.4, 299.4], ["M9", 192.4, 285.4], ["M9", 192.4, 290.067], ["M9", 192.4, 294.733], ["M9", 192.4, 299.4], ["M9", 242.4, 285.4], ["M9", 242.4, 290.067], ["M9", 242.4, 294.733], ["M9", 242.4, 299.4], ["M9", 292.4, 285.4], ["M9", 292.4, 290.067], ["M9", 292.4, 294.733], ["M9", 292.4, 299.4]]
-sources.VDD_SNS = [["M9", 147.4, 160.4], ["M9", 147.4, 165.067], ["M9", 147.4, 169.733], ["M9", 147.4, 174.4], ["M9", 187.4, 160.4], ["M9", 187.4, 165.067], ["M9", 187.4, 169.733], ["M9", 187.4, 174.4]]
+sources.VSS = [["M9", 25.12, 18.12], ["M9", 25.12, 22.787], ["M9", 25.12, 27.453], ["M9", 25.12, 32.12], ["M9", 75.12, 18.12], ["M9", 75.12, 22.787], ["M9", 75.12, 27.453], ["M9", 75.12, 32.12], ["M9", 125.12, 18.12], ["M9", 125.12, 22.787], ["M9", 125.12, 27.453], ["M9", 125.12, 32.12], ["M9", 175.12, 18.12], ["M9", 175.12, 22.787], ["M9", 175.12, 27.453], ["M9", 175.12, 32.12], ["M9", 225.12, 18.12], ["M9", 225.12, 22.787], ["M9", 225.12, 27.453], ["M9", 225.12, 32.12], ["M9", 275.12, 18.12], ["M9", 275.12, 22.787], ["M9", 275.12, 27.453], ["M9", 275.12, 32.12], ["M9", 25.12, 68.12], ["M9", 25.12, 72.787], ["M9", 25.12, 77.453], ["M9", 25.12, 82.12], ["M9", 75.12, 68.12], ["M9", 75.12, 72.787], ["M9", 75.12, 77.453], ["M9", 75.12, 82.12], ["M9", 125.12, 68.12], ["M9", 125.12, 72.787], ["M9", 125.12, 77.453], ["M9", 125.12, 82.12], ["M9", 175.12, 68.12], ["M9", 175.12, 72.787], ["M9", 175.12, 77.453], ["M9", 175.12, 82.12], ["M9", 225.12, 68.12], ["M9", 225.12, 72.787], ["M9", 225.12, 77.453], ["M9", 225.12, 82.12], ["M9", 275.12, 68.12], ["M9", 275.12, 72.787], ["M9", 275.12, 77.453], ["M9", 275.12, 82.12], ["M9", 25.12, 118.12], ["M9", 25.12, 122.787], ["M9", 25.12, 127.453], ["M9", 25.12, 132.12], ["M9", 75.12, 118.12], ["M9", 75.12, 122.787], ["M9", 75.12, 127.453], ["M9", 75.12, 132.12], ["M9", 125.12, 118.12], ["M9", 125.12, 122.787], ["M9", 125.12, 127.453], ["M9", 125.12, 132.12], ["M9", 175.12, 118.12], ["M9", 175.12, 122.787], ["M9", 175.12, 127.453], ["M9", 175.12, 132.12], ["M9", 225.12, 118.12], ["M9", 225.12, 122.787], ["M9", 225.12, 127.453], ["M9", 225.12, 132.12], ["M9", 275.12, 118.12], ["M9", 275.12, 122.787], ["M9", 275.12, 127.453], ["M9", 275.12, 132.12], ["M9", 25.12, 168.12], ["M9", 25.12, 172.787], ["M9", 25.12, 177.453], ["M9", 25.12, 182.12], ["M9", 75.12, 168.12], ["M9", 75.12, 172.787], ["M9", 75.12, 177.453], ["M9", 75.12, 182.12], ["M9", 125.12, 168.12], ["M9", 125.12, 172.787], ["M9", 125.12, 177.453], ["M9", 125.12, 182.12], ["M9", 175.12, 168.12], ["M9", 175.12, 172.787], ["M9", 175.12, 177.453], ["M9", 175.12, 182.12], ["M9", 225.12, 168.12], ["M9", 225.12, 172.787], ["M9", 225.12, 177.453], ["M9", 225.12, 182.12], ["M9", 275.12, 168.12], ["M9", 275.12, 172.787], ["M9", 275.12, 177.453], ["M9", 275.12, 182.12], ["M9", 25.12, 218.12], ["M9", 25.12, 222.787], ["M9", 25.12, 227.453], ["M9", 25.12, 232.12], ["M9", 75.12, 218.12], ["M9", 75.12, 222.787], ["M9", 75.12, 227.453], ["M9", 75.12, 232.12], ["M9", 125.12, 218.12], ["M9", 125.12, 222.787], ["M9", 125.12, 227.453], ["M9", 125.12, 232.12], ["M9", 175.12, 218.12], ["M9", 175.12, 222.787], ["M9", 175.12, 227.453], ["M9", 175.12, 232.12], ["M9", 225.12, 218.12], ["M9", 225.12, 222.787], ["M9", 225.12, 227.453], ["M9", 225.12, 232.12], ["M9", 275.12, 218.12], ["M9", 275.12, 222.787], ["M9", 275.12, 227.453], ["M9", 275.12, 232.12], ["M9", 25.12, 268.12], ["M9", 25.12, 272.787], ["M9", 25.12, 277.453], ["M9", 25.12, 282.12], ["M9", 75.12, 268.12], ["M9", 75.12, 272.787], ["M9", 75.12, 277.453], ["M9", 75.12, 282.12], ["M9", 125.12, 268.12], ["M9", 125.12, 272.787], ["M9", 125.12, 277.453], ["M9", 125.12, 282.12], ["M9", 175.12, 268.12], ["M9", 175.12, 272.787], ["M9", 175.12, 277.453], ["M9", 175.12, 282.12], ["M9", 225.12, 268.12], ["M9", 225.12, 272.787], ["M9", 225.12, 277.453], ["M9", 225.12, 282.12], ["M9", 275.12, 268.12], ["M9", 275.12, 272.787], ["M9", 275.12, 277.453], ["M9", 275.12, 282.12]]
+sources.VDD = [["M9", 50.12, 43.12], ["M9", 50.12, 47.787], ["M9", 50.12, 52.453], ["M9", 50.12, 57.12], ["M9", 100.12, 43.12], ["M9", 100.12, 47.787], ["M9", 100.12, 52.453], ["M9", 100.12, 57.12], ["M9", 150.12, 43.12], ["M9", 150.12, 47.787], ["M9", 150.12, 52.453], ["M9", 150.12, 57.12], ["M9", 200.12, 43.12], ["M9", 200.12, 47.787], ["M9", 200.12, 52.453], ["M9", 200.12, 57.12], ["M9", 250.12, 43.12], ["M9", 250.12, 47.787], ["M9", 250.12, 52.453], ["M9", 250.12, 57.12], ["M9", 50.12, 93.12], ["M9", 50.12, 97.787], ["M9", 50.12, 102.453], ["M9", 50.12, 107.12], ["M9", 100.12, 93.12], ["M9", 100.12, 97.787], ["M9", 100.12, 102.453], ["M9", 100.12, 107.12], ["M9", 150.12, 93.12], ["M9", 150.12, 97.787], ["M9", 150.12, 102.453], ["M9", 150.12, 107.12], ["M9", 200.12, 93.12], ["M9", 200.12, 97.787], ["M9", 200.12, 102.453], ["M9", 200.12, 107.12], ["M9", 250.12, 93.12], ["M9", 250.12, 97.787], ["M9", 250.12, 102.453], ["M9", 250.12, 107.12], ["M9", 50.12, 143.12], ["M9", 50.12, 147.787], ["M9", 50.12, 152.453], ["M9", 50.12, 157.12], ["M9", 100.12, 143.12], ["M9", 100.12, 147.787], ["M9", 100.12, 152.453], ["M9", 100.12, 157.12], ["M9", 200.12, 143.12], ["M9", 200.12, 147.787], ["M9", 200.12, 152.453], ["M9", 200.12, 157.12], ["M9", 250.12, 143.12], ["M9", 250.12, 147.787], ["M9", 250.12, 152.453], ["M9", 250.12, 157.12], ["M9", 50.12, 193.12], ["M9", 50.12, 197.787], ["M9", 50.12, 202.453], ["M9", 50.12, 207.12], ["M9", 100.12, 193.12], ["M9", 100.12, 197.787], ["M9", 100.12, 202.453], ["M9", 100.12, 207.12], ["M9", 150.12, 193.12], ["M9", 150.12, 197.787], ["M9", 150.12, 202.453], ["M9", 150.12, 207.12], ["M9", 200.12, 193.12], ["M9", 200.12, 197.787], ["M9", 200.12, 202.453], ["M9", 200.12, 207.12], ["M9", 250.12, 193.12], ["M9", 250.12, 197.787], ["M9", 250.12, 202.453], ["M9", 250.12, 207.12], ["M9", 50.12, 243.12], ["M9", 50.12, 247.787], ["M9", 50.12, 252.453], ["M9", 50.12, 257.12], ["M9", 100.12, 243.12], ["M9", 100.12, 247.787], ["M9", 100.12, 252.453], ["M9", 100.12, 257.12], ["M9", 150.12, 243.12], ["M9", 150.12, 247.787], ["M9", 150.12, 252.453], ["M9", 150.12, 257.12], ["M9", 200.12, 243.12], ["M9", 200.12, 247.787], ["M9", 200.12, 252.453], ["M9", 200.12, 257.12], ["M9", 250.12, 243.12], ["M9", 250.12, 247.787], ["M9", 250.12, 252.453], ["M9", 250.12, 257.12]]
+sources.VDD_SNS = [["M9", 130.12, 143.12], ["M9", 130.12, 147.787], ["M9", 130.12, 152.453], ["M9", 130.12, 157.12], ["M9", 170.12, 143.12], ["M9", 170.12, 147.787], ["M9", 170.12, 152.453], ["M9", 170.12, 157.12]]

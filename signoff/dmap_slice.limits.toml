@@ -1,10 +1,13 @@
 # Sanetsch-DMAP slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
+# Ceiling on cells: twice the estimate of 62,000 per slice, since synthesis
+# settings alone move the count by half
 cells = 124000
 
+# Share of the 2.5% static IR-drop limit inside a slice; the top holds 2.2%
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M6"

@@ -27,3 +27,16 @@ def test_slvt_share_without_cells_cannot_pass(tmp_path):
     empty.write_text("module empty; endmodule\n")
     result = run_check("flow/check_slvt.py", "--netlist", str(empty))
     assert result.returncode == 2
+
+
+def test_slice_feed_points_equal_to_the_landings_pass():
+    result = run_check("flow/dmap_slice/landings.py", "--sources", "tests/cases/landings_built.toml",
+                       "--compare", "tests/cases/landings_built.toml")
+    assert result.returncode == 0
+
+
+def test_slice_feed_point_off_its_landing_fails():
+    result = run_check("flow/dmap_slice/landings.py", "--sources", "tests/cases/landings_built.toml",
+                       "--compare", "tests/cases/landings_config_moved.toml")
+    assert result.returncode == 1
+    assert "VSS feed points" in result.stdout and "1 missing, 1 extra" in result.stdout

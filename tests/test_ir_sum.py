@@ -10,7 +10,7 @@ SUPPLY = 0.63
 HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage\n"
 
 
-def write_level(folder, drops_mv, figure=None):
+def write_level(folder, drops_mv, figure=None, sensor_mv=None):
     """A run folder as the sign-off command leaves it, with the worst pin of each net at the given drop."""
     ir = folder / "ir"
     ir.mkdir(parents=True)
@@ -19,6 +19,8 @@ def write_level(folder, drops_mv, figure=None):
         supply = 0.0 if net == "VSS" else SUPPLY
         sign = 1 if net == "VSS" else -1
         rows = [("u_logic", 0.1 * drop_mv), ("u_macro", drop_mv), ("FILLER_0_1", 0.5 * drop_mv)]
+        if net == "VSS" and "VDD_SNS" in drops_mv:
+            rows.append(("u_sensor", sensor_mv if sensor_mv is not None else 0.4 * drop_mv))
         lines = [f"{name},{net},M1,{index + 1.5:.4f},2.0000,{supply + sign * mv * 1e-3:.6f}\n"
                  for index, (name, mv) in enumerate(rows)]
         (ir / f"{net}.voltage.csv").write_text(HEADER + "".join(lines))
@@ -61,7 +63,7 @@ def test_sum_over_limit_fails(tmp_path):
     top_dir = write_level(tmp_path / "top", {"VDD": 12.8, "VSS": 9.0, "VDD_SNS": 4.0})
     result = run_sum(slice_dir, top_dir)
     assert result.returncode == 1
-    assert "IR SUM FAIL: VDD over 2.5%" in result.stdout
+    assert "IR SUM FAIL: VDD (sum over 2.5%" in result.stdout
 
 
 def test_sensor_rail_over_limit_fails(tmp_path):
@@ -69,7 +71,7 @@ def test_sensor_rail_over_limit_fails(tmp_path):
     top_dir = write_level(tmp_path / "top", {"VDD": 9.0, "VSS": 9.0, "VDD_SNS": 16.0})
     result = run_sum(slice_dir, top_dir)
     assert result.returncode == 1
-    assert "IR SUM FAIL: VDD_SNS over 2.5%" in result.stdout
+    assert "VDD_SNS (sum over 2.5%, top over 2.2%)" in result.stdout
 
 
 def test_missing_sensor_rail_fails(tmp_path):
@@ -157,7 +159,7 @@ def test_log_above_voltage_file_counts(tmp_path):
     result = run_sum(slice_dir, top_dir)
     assert result.returncode == 1
     assert "the log's 15 mV is taken" in result.stdout
-    assert "IR SUM FAIL: VDD over 2.5%" in result.stdout
+    assert "IR SUM FAIL: VDD (sum over 2.5%" in result.stdout
 
 
 def test_report_above_voltage_files_fails(tmp_path):
@@ -181,3 +183,35 @@ def test_slice_as_both_levels_without_sensor_rail(tmp_path):
     result = run_sum(slice_dir, slice_dir, "--top-nets", "VDD,VSS")
     assert result.returncode == 0, result.stdout
     assert "0.422" in result.stdout
+
+
+def test_sensor_ground_is_reported_apart(tmp_path):
+    slice_dir, top_dir = good_pair(tmp_path)
+    result = run_sum(slice_dir, top_dir)
+    sensor = next(line for line in result.stdout.splitlines() if line.startswith("VSS at sensor"))
+    assert sensor.split()[-2:] == [f"{100 * 0.4 * 9.8e-3 / SUPPLY:.3f}", "pass"]
+
+
+def test_missing_sensor_ground_fails(tmp_path):
+    slice_dir, top_dir = good_pair(tmp_path)
+    path = top_dir / "ir" / "VSS.voltage.csv"
+    path.write_text("".join(line for line in path.read_text().splitlines(True) if not line.startswith("u_sensor")))
+    result = run_sum(slice_dir, top_dir)
+    assert result.returncode == 1
+    assert "no voltage rows of u_sensor" in result.stdout
+
+
+def test_top_over_its_share_fails_under_the_sum(tmp_path):
+    slice_dir = write_level(tmp_path / "slice", {"VDD": 0.6, "VSS": 0.6})
+    top_dir = write_level(tmp_path / "top", {"VDD": 14.5, "VSS": 9.8, "VDD_SNS": 4.2})
+    result = run_sum(slice_dir, top_dir)
+    assert result.returncode == 1
+    assert "IR SUM FAIL: VDD (top over 2.2%)" in result.stdout
+
+
+def test_slice_over_its_share_fails_under_the_sum(tmp_path):
+    slice_dir = write_level(tmp_path / "slice", {"VDD": 2.5, "VSS": 0.6})
+    top_dir = write_level(tmp_path / "top", {"VDD": 9.0, "VSS": 9.8, "VDD_SNS": 4.2})
+    result = run_sum(slice_dir, top_dir)
+    assert result.returncode == 1
+    assert "IR SUM FAIL: VDD (slice over 0.3%)" in result.stdout

@@ -94,7 +94,8 @@ def main():
     sensor_pin_span = [round(sensor["x"] + min(low for low, _ in edges), 4),
                        round(sensor["x"] + max(high for _, high in edges), 4)]
 
-    bump_origin, bump_list = layout.bumps(settings, geometry)
+    power_bump, bump_list = layout.bumps(settings, geometry)
+    landing = layout.landing_grid(settings, geometry)
     sources = layout.source_points(settings, bump_list)
 
     summary = dict(geometry)
@@ -107,7 +108,8 @@ def main():
         "cell_utilization": round(cells / free_area, 4),
         "macros": [{"pattern": p, "master": m, "x": x, "y": y, "orient": o} for p, m, x, y, o in places],
         "sensor_pin_span": sensor_pin_span,
-        "bump_origin": bump_origin,
+        "power_bump": power_bump,
+        "landing_grid": landing,
         "bumps": [{"net": net, "x": x, "y": y} for net, x, y in bump_list],
     })
     with open(args.out + ".json", "w") as handle:
@@ -136,7 +138,9 @@ def main():
             handle.write(f"  {{{x} {min(bottoms)} {round(x + memory_width, 4)} "
                          f"{round(max(bottoms) + memory_height, 4)}}}\n")
         handle.write("}\n")
-        handle.write(f"set bump_origin {bump_origin}\n")
+        handle.write(f"set power_bump {{{power_bump[0]} {power_bump[1]}}}\n")
+        handle.write(f"set m7_landing_pitch {landing['pitch']}\n")
+        handle.write(f"set m7_first_power_x {landing['first_power_x']}\n")
         sensor_bumps = " ".join(f"{{{x} {y}}}" for net, x, y in bump_list if net == "VDD_SNS")
         handle.write(f"set sensor_bumps {{{sensor_bumps}}}\n")
     with open(args.out + "_power_sources.toml", "w") as handle:

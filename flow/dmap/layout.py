@@ -39,6 +39,12 @@ def slice_outline(settings, lefs):
     return width, height, settings["slice_lef"]
 
 
+def spine_height(settings, lefs):
+    """Height of a memory column: two reorder macros, the gap between them and a strap gap above and below."""
+    _, memory_height, _ = lefs[REORDER]
+    return round(2 * memory_height + settings["memory_middle_gap"] + 2 * settings["memory_gap"], 4)
+
+
 def plan(settings, lefs):
     """Returns the top's die, core, blocks, regions and bumps in um."""
     slice_width, slice_height, outline_source = slice_outline(settings, lefs)
@@ -48,7 +54,7 @@ def plan(settings, lefs):
 
     # Square die: the wider of the two stacks sets the side, the spine or strip takes the rest
     width_needed = margin_x + 2 * slice_width + channel + settings["east_strip"]
-    height_needed = 2 * margin_y + 2 * slice_height + settings["spine_height"]
+    height_needed = 2 * margin_y + 2 * slice_height + spine_height(settings, lefs)
     side = snap_up(max(width_needed, height_needed), DIE_GRID)
     spine_low = margin_y + slice_height
     spine_high = side - margin_y - slice_height
@@ -130,32 +136,65 @@ def plan(settings, lefs):
 def bumps(settings, geometry):
     """Staggered VDD/VSS bumps on the M9 straps, and the two VDD_SNS bumps beside the sensor.
 
-    VDD bumps take the even rows and VSS bumps the odd rows, shifted by half the pitch, so that
-    each VDD bump has four VSS neighbours. With the M9 straps at a tenth of the bump pitch,
-    power first, every bump column lies on a strap of its own net.
+    The array is laid out from the die center, which is a VDD position, in steps of half
+    the pitch: VDD bumps take the even rows and VSS bumps the odd rows, shifted by half the
+    pitch, so that each VDD bump has four VSS neighbours. The two VDD_SNS bumps then displace
+    only the VDD bump at the center, and the VSS bumps around the sensor stay.
     """
     pitch = settings["bump_pitch"]
     half = pitch / 2
     side = geometry["side"]
     edge = settings["bump_pad"] / 2 + 2.0
-    count = int((side - 2 * edge) / half)
-    origin = round((side - count * half) / 2, 3)
-    sensor_x, sensor_y = geometry["center"]
+    center_x, center_y = geometry["center"]
+    reach = int(min(center_x, center_y, side - center_x, side - center_y) - edge) // int(half)
     offset = settings["sensor_bump_offset"]
-    sensor_bumps = [(round(sensor_x - offset, 3), round(sensor_y, 3)),
-                    (round(sensor_x + offset, 3), round(sensor_y, 3))]
+    sensor_bumps = [(round(center_x - offset, 3), round(center_y, 3)),
+                    (round(center_x + offset, 3), round(center_y, 3))]
     placed = []
-    for row in range(count + 1):
-        for column in range(count + 1):
+    for row in range(-reach, reach + 1):
+        for column in range(-reach, reach + 1):
             if (row + column) % 2:
                 continue
-            x = round(origin + column * half, 3)
-            y = round(origin + row * half, 3)
+            x = round(center_x + column * half, 3)
+            y = round(center_y + row * half, 3)
             if min(math.hypot(x - sx, y - sy) for sx, sy in sensor_bumps) < half:
                 continue
             placed.append(("VDD" if row % 2 == 0 else "VSS", x, y))
     placed.extend(("VDD_SNS", x, y) for x, y in sensor_bumps)
-    return origin, placed
+    return [round(center_x, 3), round(center_y, 3)], placed
+
+
+def landing_grid(settings, geometry):
+    """Vertical M7 supply straps that fall at the same places over every slice.
+
+    The same-net pitch divides the distance between the west and east slices exactly, in
+    whole nanometers and with an exact half pitch, and is the nearest such pitch not above
+    the strap pitch of the settings. Power straps lie at the offset from each slice's west
+    edge, ground straps half a pitch east of them.
+    """
+    distance = round((geometry["slices"][2]["x"] - geometry["slices"][0]["x"]) * 1000)
+    count = math.ceil(distance / (settings["m7_strap_pitch"] * 1000))
+    while distance % count or (distance // count) % 2:
+        count += 1
+    pitch = distance / count / 1000
+    offset = round(pitch / 4, 3)
+    return {"pitch": round(pitch, 4), "slice_offset": offset,
+            "first_power_x": round(geometry["slices"][0]["x"] + offset, 4)}
+
+
+def slice_landings(grid, slice_width, margin, length):
+    """Middles of the landing segments across a slice, per net, in the slice's own coordinates."""
+    pitch = grid["pitch"]
+    landings = {}
+    for net, start in (("VDD", grid["slice_offset"]), ("VSS", grid["slice_offset"] + pitch / 2)):
+        points = []
+        x = start
+        while x + length / 2 <= slice_width - margin:
+            if x - length / 2 >= margin:
+                points.append(round(x, 4))
+            x += pitch
+        landings[net] = points
+    return landings
 
 
 def source_points(settings, bump_list):

@@ -78,23 +78,28 @@ foreach bump $sensor_bumps {
   }
 }
 
-# Main grid. M9 power straps run through the VDD bump columns and ground straps through the
-# VSS columns, half a strap pitch over.
+# Main grid. A stripe's offset runs from the core's edge to the stripe's middle. The M7
+# straps fall on the slices' landing segments, power first. M8 and M9
+# power straps run through the VDD bump rows and columns, and ground straps through the VSS
+# rows and columns, half a strap pitch over.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -nets {VDD VSS} -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -nets {VDD VSS} -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_offset \
   -starts_with GROUND
-set m7_offset [expr {fmod($bump_origin - $core_x0 - $m7_strap_width / 2 + 2.5, $m7_strap_pitch)}]
-add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width $m7_strap_width -pitch $m7_strap_pitch -offset $m7_offset \
-  -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -starts_with POWER
-set m8_offset [expr {fmod($bump_origin - $core_y0 - $m8_strap_width / 2, $m8_strap_pitch)}]
-add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_offset \
-  -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
-set m9_offset [expr {fmod($bump_origin - $core_x0 - $m9_strap_width / 2, $m9_strap_pitch)}]
-add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset \
-  -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}] -starts_with POWER
+set m7_offset [expr {fmod($m7_first_power_x - $core_x0, $m7_landing_pitch)}]
+add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width $m7_strap_width -pitch $m7_landing_pitch -offset $m7_offset \
+  -spacing [expr {$m7_landing_pitch / 2 - $m7_strap_width}] -starts_with POWER
+lassign $power_bump power_bump_x power_bump_y
+set m8_pitch [expr {round($bump_pitch / $m8_straps_per_bump * 1000) / 1000.0}]
+set m8_offset [expr {fmod($power_bump_y - $core_y0, $m8_pitch)}]
+add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_strap_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [expr {$m8_pitch / 2 - $m8_strap_width}] -starts_with POWER
+set m9_pitch [expr {round($bump_pitch / $m9_straps_per_bump * 1000) / 1000.0}]
+set m9_offset [expr {fmod($power_bump_x - $core_x0, $m9_pitch)}]
+add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m9_strap_width -pitch $m9_pitch -offset $m9_offset \
+  -spacing [expr {$m9_pitch / 2 - $m9_strap_width}] -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -106,3 +106,38 @@ set middle_y [expr {([lindex $spine_box 1] + [lindex $spine_box 3]) / 2}]
 set east_box [list [expr {$core_x1 - $east_strip}] [expr {$middle_y - $east_pin_span / 2 - $east_strip}] \
   $core_x1 [expr {$middle_y + $east_pin_span / 2 + $east_strip}]]
 hold_in_region east_ports $east_box [port_registers {^(amp|sign|post)_}]
+
+# The port buffers join their registers in the strip. Left to the legalizer they land in the
+# spine's east end, and every east port then crosses the strip's edge twice (1,595 more nets
+# over the spine's 5,157 horizontal tracks there, and global routing overflowed).
+# The LLR outputs keep no port buffer: their budget leaves 218 ps from the mean clock
+# arrival to the pin, less the clock's derates, and the buffer took 45 ps of it.
+proc hold_port_buffers {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup east_ports]
+  set held 0
+  set output_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(amp|sign|post)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![is_repeater $inst] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend output_buffers [$inst getName]
+      } else {
+        $group addInst $inst
+        incr held
+      }
+    }
+  }
+  puts "place: $held port buffers held in east_ports"
+  if {[llength $output_buffers] == 0} {
+    error "place: no buffer on the LLR outputs to take out"
+  }
+  remove_buffers {*}$output_buffers
+  puts "place: [llength $output_buffers] buffers taken off the LLR outputs"
+}

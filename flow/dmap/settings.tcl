@@ -11,6 +11,8 @@ set corners {SS FF}
 set extra_gds {build/dmap_slice/pnr/7_finish.gds}
 set extra_libs_SS {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ss.lib build/dmap/pnr/slice/dmap_slice_SS.lib}
 set extra_libs_FF {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_ff.lib build/dmap/pnr/slice/dmap_slice_FF.lib}
+# The typical list serves the top's own timing view alone, so it reads the slice's view where the slice writes it
+set extra_libs_TT {lib/NLDM/fakeram7_64x256.lib views/ondie_sensor_tt.lib build/dmap_slice/views/dmap_slice_TT.lib}
 
 # Slice views as the top reads them: the slice's own, or an outline until those exist
 set slice_lef build/dmap/pnr/slice/dmap_slice.lef
@@ -24,7 +26,6 @@ set macro_halo 1.0
 set die_margin_x 0.864
 set die_margin_y 1.08
 set slice_channel 11.664
-set spine_height 104.4
 set east_strip 20.736
 set memory_channel 12.096
 set memory_halo 2.0
@@ -62,11 +63,13 @@ set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m6_strap_offset 1.35
 set m7_strap_width 0.544
-set m7_strap_pitch 10.0
+# M7 pitch at most this, so that the straps fall alike over west and east slices
+set m7_strap_pitch 5.0
+# M8 and M9 straps per bump pitch: an odd count puts the ground straps under the VSS bumps
 set m8_strap_width 2.0
-set m8_strap_pitch 10.0
+set m8_straps_per_bump 5
 set m9_strap_width 2.0
-set m9_strap_pitch 10.0
+set m9_straps_per_bump 5
 set bump_pitch 50.0
 set bump_pad 16.0
 set sensor_bump_offset 20.0
@@ -100,13 +103,18 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_script flow/dmap/cts.tcl
 set cts_trunk_buffer BUFx12_ASAP7_75t_L
-set cts_trunk_stops {{166.0 116.0} {166.0 146.0}}
+set cts_trunk_clearance 6.5
+set setup_margin 10
 set hold_margin 5
-set repair_max_utilization 70
+set repair_max_utilization 80
 
 # ECO on the routed database, against sign-off's reading
 set eco_setup_margin 0
 set eco_hold_margin 5
 
 # Routing and fill
+set global_route_script flow/dmap/global_route.tcl
+set corner_reach 8.0
+set corner_adjustment 0.4
+set route_retries 3
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

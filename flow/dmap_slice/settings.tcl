@@ -11,7 +11,6 @@ set extra_libs {lib/NLDM/fakeregfile_128x64.lib}
 set target_utilization 0.62
 set utilization_tolerance 0.04
 set area_growth 1.10
-set aspect_ratio 1.0
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -50,14 +49,16 @@ set repair_dont_use {*_ASAP7_75t_SL}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
+set setup_margin 25
 set hold_margin 5
 set repair_max_utilization 65
 
 # ECO on the routed database, against sign-off's reading
-set eco_setup_margin 0
+set eco_setup_margin 15
 set eco_hold_margin 5
 
 # Routing and fill
+set route_retries 3
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Scan
