@@ -14,7 +14,8 @@ help:
 	@echo "floorplan pins pdn place   layout stages (LEVEL=dmap_slice or dmap)"
 	@echo "check-route scan-shift flat-timing reset-fourstate latency ir-sum   the project's own checks"
 	@echo "ci                      the landing check that .ci/run calls"
-	@echo "signoff                 every level to GDS, the sign-off command and the own checks"
+	@echo "handoff handoff-readback   hand-off views of the routed top (build/handoff) and their read-back"
+	@echo "signoff                 every level to GDS, the sign-off command, the own checks and the hand-off"
 
 # Landing check
 # Function checks of both levels, then each level's flow at full size through
@@ -63,8 +64,8 @@ ci-top:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-slice signoff-top own-checks
-signoff: signoff-slice signoff-top own-checks
+.PHONY: signoff signoff-slice signoff-top own-checks handoff-checks
+signoff: signoff-slice signoff-top own-checks handoff-checks
 
 signoff-slice:
 	$(MAKE) synth-slice
@@ -74,6 +75,7 @@ signoff-slice:
 signoff-top: signoff-slice
 	$(MAKE) synth-top
 	$(MAKE) gds LEVEL=dmap
+	$(MAKE) pin-order
 	$(SIGNOFF) run signoff/dmap.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap
 
 own-checks:
@@ -81,7 +83,13 @@ own-checks:
 	$(MAKE) check-route check-floorplan-top-routed LEVEL=dmap
 	$(MAKE) scan-shift LEVEL=dmap_slice
 	$(MAKE) scan-shift LEVEL=dmap
-	$(MAKE) reset-fourstate latency flat-timing
+	$(MAKE) reset-fourstate reset-random latency flat-timing
+	$(MAKE) check-landings LEVEL=dmap_slice
 	$(MAKE) ir-sum SLICE_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_slice TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v
+
+# Hand-off of the signed-off databases, read back as chip integration would
+handoff-checks:
+	$(MAKE) handoff
+	$(MAKE) handoff-readback handoff-readback-broken

@@ -85,6 +85,11 @@ scheme = "qualified"
 from = ["u_control.u_config_crossing.held_set*", "u_control.u_status_crossing.held_status*"]
 reason = "held data, loaded only while its handshake is idle and copied on the synchronized request"
 
+# The pin order that chip integration receives, written from the routed top by make pin-order
+[[rebuilt]]
+committed = "doc/dmap_pin_order.csv"
+built = "build/handoff/dmap_pin_order.csv"
+
 # Bump feed points, written by the top floorplan script from the bump array and checked
 # against the M9 wires by the top floorplan check
 [power]
