@@ -1,7 +1,7 @@
 # Layout stages run by laypnr; flow/flow.mk holds the engine-free rules
 
 PNR ?= laypnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_HOOKS ?= tools/pnr_hooks.tcl
 export PNR_HOOKS
 
