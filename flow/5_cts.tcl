@@ -8,12 +8,11 @@ set_wire_rc -clock -layer M5
 if {[info exists cts_script]} {
   source $cts_script
 }
-set cts_options {}
-if {[info exists cts_buffer_distance]} {
-  lappend cts_options -distance_between_buffers $cts_buffer_distance
-}
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+if {[info exists cts_after_script]} {
+  source $cts_after_script
+}
 
 # Port budgets count from the mean arrival of the tree, so the constraints are read again
 set ::clock_tree_built 1

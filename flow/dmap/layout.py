@@ -161,6 +161,20 @@ def bumps(settings, geometry):
                 continue
             placed.append(("VDD" if row % 2 == 0 else "VSS", x, y))
     placed.extend(("VDD_SNS", x, y) for x, y in sensor_bumps)
+
+    # The east strip draws the port registers' current beyond the last VDD column, so a
+    # column of VDD bumps stands over it, on the outermost M9 power strap whose pad fits
+    strap_pitch = pitch / settings["m9_straps_per_bump"]
+    steps = math.floor((side - center_x - settings["bump_pad"] / 2 - 1.0) / strap_pitch)
+    strip_x = round(center_x + steps * strap_pitch, 3)
+    power_reach = reach - reach % 2
+    if strip_x - (center_x + power_reach * half) >= settings["bump_pad"] + 2.0:
+        for row in range(-power_reach, power_reach + 1, 2):
+            placed.append(("VDD", strip_x, round(center_y + row * half, 3)))
+
+    # The sensor's ground gets a VSS bump of its own south of its ground bars, on the
+    # nearest M9 ground strap west of the center, toward the clock trunk's end
+    placed.append(("VSS", round(center_x - strap_pitch / 2, 3), round(center_y - half, 3)))
     return [round(center_x, 3), round(center_y, 3)], placed
 
 

@@ -65,11 +65,12 @@ set m6_strap_offset 1.35
 set m7_strap_width 0.544
 # M7 pitch at most this, so that the straps fall alike over west and east slices
 set m7_strap_pitch 5.0
-# M8 and M9 straps per bump pitch: an odd count puts the ground straps under the VSS bumps
-set m8_strap_width 2.0
-set m8_straps_per_bump 5
-set m9_strap_width 2.0
-set m9_straps_per_bump 5
+# M8 and M9 straps per bump pitch: an odd count puts the ground straps under the VSS bumps.
+# Nine a pitch at 1.776 um keep the 1 um spacing that the kit asks beside wide straps.
+set m8_strap_width 1.776
+set m8_straps_per_bump 9
+set m9_strap_width 1.776
+set m9_straps_per_bump 9
 set bump_pitch 50.0
 set bump_pad 16.0
 set sensor_bump_offset 20.0
@@ -102,6 +103,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set cts_script flow/dmap/cts.tcl
+set cts_after_script flow/dmap/clock_rules.tcl
 set cts_trunk_buffer BUFx12_ASAP7_75t_L
 set cts_trunk_clearance 6.5
 set setup_margin 10
