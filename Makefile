@@ -25,6 +25,8 @@ CI_OUT := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Layout threads in CI; a run repeats exactly at a fixed count
+CI_THREADS ?= 8
 
 .PHONY: ci ci-model ci-function ci-slice ci-top
 ci: ci-model ci-function ci-slice ci-top
@@ -39,24 +41,25 @@ ci-function:
 
 ci-slice:
 	$(MAKE) synth-slice
-	$(MAKE) finish check-floorplan check-floorplan-broken LEVEL=dmap_slice
+	$(MAKE) finish check-floorplan check-floorplan-broken LEVEL=dmap_slice PNR_THREADS=$(CI_THREADS)
 	$(SIGNOFF) run signoff/dmap_slice.toml --early build/dmap_slice/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap_slice.early
-	$(MAKE) views gds check-route check-route-broken LEVEL=dmap_slice
+	$(MAKE) views gds check-route check-route-broken check-landings LEVEL=dmap_slice PNR_THREADS=$(CI_THREADS)
 	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=build/dmap_slice/pnr/7_finish.v
 	$(MAKE) scan-shift scan-shift-broken LEVEL=dmap_slice
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
 
 ci-top:
 	$(MAKE) synth-top
-	$(MAKE) place check-floorplan-top check-floorplan-top-broken congestion-top LEVEL=dmap
+	$(MAKE) place check-floorplan-top check-floorplan-top-broken congestion-top LEVEL=dmap PNR_THREADS=$(CI_THREADS)
 	$(SIGNOFF) run signoff/dmap.toml --early build/dmap/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap.early
-	$(MAKE) gds check-route check-route-broken check-floorplan-top-routed LEVEL=dmap
+	$(MAKE) gds check-route check-route-broken check-floorplan-top-routed LEVEL=dmap PNR_THREADS=$(CI_THREADS)
 	$(MAKE) equivalence-top EQ_NETLIST_dmap=build/dmap/pnr/7_finish.v
 	$(MAKE) scan-shift LEVEL=dmap
 	$(MAKE) flat-timing flat-timing-broken
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v
+	$(MAKE) handoff handoff-readback handoff-readback-broken
 
 # Whole sign-off
 # Every level from the committed files to GDS, the sign-off command on each,
