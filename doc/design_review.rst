@@ -163,6 +163,47 @@ X1  The east outputs were said   none     Not taken. Port budgets      flat timi
 R rows are the first review, S rows the second, N rows the minor findings of
 the first, and X1 the finding that was not taken.
 
+Outline and IR-drop review
+==========================
+
+After the first full pass the slice was reshaped for the square die and the
+IR-drop split moved to 0.3% in a slice and 2.2% at the top. This review read
+the requirements, the changed plan and the design as it stood.
+
+=== ============================ ======== ============================ =============================
+No. Failing case                 Severity Fix                          Covered by
+=== ============================ ======== ============================ =============================
+P1  A center-line M7 strap alone serious  Each slice M6 strap is       top IR runs 15a and 15b with
+    leaves the top near 2.7%,             published as 1 um pin        the drop map read at the
+    because all of a strap's              segments under the top's     slices; sign-off ``ir``,
+    current lands at one point.           M7 straps (every 4.536 um),  Run 16
+                                          with a via stack on each
+                                          segment's middle; a VDD
+                                          bump column over the east
+                                          strip and a denser M8/M9
+                                          mesh.
+P2  On a die near 302 um the     serious  The bump array is laid out   VSS at the sensor in every
+    sensor bumps could push out           from the die center, a VDD   IR run (Run 15) and in
+    both VSS bumps next to the            position, so only that VDD   ``make ir-sum``
+    sensor's ground bar.                  bump gives way; the sensor's
+                                          ground also has a VSS bump
+                                          of its own.
+P3  A memory column needs 105.48 serious  The spine is derived from    sign-off ``goals``
+    um of spine, not the 104.4            the memory's height, and the (die_area_um2), top
+    um in the settings.                   slice's outline from the die floorplan check
+                                          rule.
+P4  The fixed trunk stop (166,   serious  The trunk stops are found    top clock tree run (Run 14,
+    146) lies inside the sensor           from the floorplan: the      trunk at 140.2 um between
+    keep-out of the smaller die.          channel's middle, the        97.2 and 128.7 um);
+                                          spine's south edge and 6.5   ``make
+                                          um south of the keep-out.    check-floorplan-top-routed``
+P5  The M6 between a top via and serious  The slice's own sign-off is  slice ``ir`` fed at the
+    the far cells was counted at          fed only at the landing      landing points (Run 14,
+    neither level.                        points, and ``make           0.27%); ``make ir-sum``
+                                          check-landings`` holds its
+                                          feed points to the landings.
+=== ============================ ======== ============================ =============================
+
 Reset coverage
 ==============
 

@@ -623,21 +623,43 @@ pins and, in the spine and strip, to M5 and M6 straps over the M1 and M2
 rails. A slice's grid uses the M1 and M2 rails and M5 and M6 straps, with the
 M6 straps as its pins.
 
-The top's mesh has 0.544 um M7 straps and 2 um M8 and M9 straps, each net
-every 10 um. The sensor's supply pins are small M3 pins on its south edge,
-so each is reached by a stub of the pin's width under four M4 landings, and
-six M5 straps. ``VDD_SNS`` then runs on four M6 bars over the sensor's south
-edge to stacks under its two bumps, and the sensor's ground on four M6 bars
-in the keep-out's south ring and an M8 bar that joins the main M7 and M9
-ground straps. Every shape stays under the kit's largest widths (480 nm on M4
-and M5, 640 nm on M6 and M7, 2 um on M8 and M9). About half of the sensor's
-drop is in its own pin and stub, which the grid cannot shorten.
+Sign-off feeds the top at its bumps and takes each slice pin's current at the
+middle of that pin, so the slice's pins are drawn for the top's grid. The
+top's 0.544 um M7 straps of each net repeat every 4.536 um. That pitch
+divides the 145.15 um between the west and the east slices' origins exactly
+(32 steps), so the straps cross all four slices at the same places. A slice
+publishes each M6 strap as 1 um pin segments, one under each M7 strap of its
+net (476 ``VDD`` and 522 ``VSS`` segments), and the top lands a via stack of
+4 x 7 cuts on each segment's middle. The current then enters the mesh at
+about a thousand points a slice instead of one point a strap. The slice's own
+IR-drop run is fed at the same points, so the M6 between a landing and the
+cells is counted once, in the slice. At twice the pitch (9.07 um) the slice's
+own drop was 0.45% under its window memories (Run 14), so the pitch is this
+fine.
 
-The IR-drop limit of 2.5% is shared out as 0.5% inside a slice (3.2 mV at
-0.63 V) and 2.0% at the top (12.6 mV), on ``VDD`` and ``VDD_SNS`` alike. A
-slice is fed over its whole M6 strap set, so its own drop is small, while the
-top carries every slice's current from the bumps. For analysis each window
-memory draws 3 mW, each reorder memory 5 mW and the sensor 1.4 mW.
+M8 and M9 carry 2 um straps of each net every 10 um, through the bump rows
+and columns, so that every bump lies on a strap of its own net. The bump
+array is laid out from the die center, which is a ``VDD`` position, so the
+two ``VDD_SNS`` bumps 20 um either side of it displace only that one ``VDD``
+bump and the sensor's ground keeps its four nearest ``VSS`` bumps.
+
+The sensor's supply pins are small M3 pins on its south edge, so each is
+reached by a stub of the pin's width under four M4 landings, and six M5
+straps. ``VDD_SNS`` then runs on four M6 bars over the sensor's south edge to
+stacks under its two bumps, and the sensor's ground on four M6 bars in the
+keep-out's south ring and an M8 bar that joins the main M7 and M9 ground
+straps. Every shape stays under the kit's largest widths (480 nm on M4 and
+M5, 640 nm on M6 and M7, 2 um on M8 and M9). About half of the sensor's drop
+is in its own pin and stub, which the grid cannot shorten.
+
+The IR-drop limit of 2.5% is shared out as 0.3% inside a slice (1.9 mV at
+0.63 V) and 2.2% at the top (13.9 mV), on ``VDD``, ``VSS`` and ``VDD_SNS``
+alike. The split was first 0.5% and 2.0%, and moved once the slice measured
+0.21% when it was fed over its whole strap set, because the top carries every
+slice's current from the bumps and needs the larger share. The project's
+summed check holds each level to its share and the sum to 2.5%, and reports
+the sensor's ground apart. For analysis each window memory draws 3 mW, each
+reorder memory 5 mW and the sensor 1.4 mW.
 
 
 Timing budgets
@@ -687,19 +709,26 @@ about 27,000 to 31,000 um2 for the six reorder memories (9,300 um2), the
 sensor with its keep-out (1,080 um2) and the top's 30,000 cells.
 
 Trial synthesis then gave 39,342 cells and 6,449 um2 of cells per slice and
-16,347 cells at the top. The slice core is sized for 62% placed utilization
-with 10% added for repair: 110.9 um square inside a 113.0 x 113.1 um slice.
-The die follows from that outline. Its width is two slices (226.0 um), the
-11.7 um channel, the 20.7 um east strip and a 0.9 um margin, 259.3 um in all.
-Its height is two slices (226.3 um), the 105.5 um spine (two 46.8 um memories
-1.08 um apart, and a 5.4 um gap above and below each column for the M6 straps)
-and a 2.2 um margin, 333.9 um. The die is made square at the larger side on
-the 2.16 um grid: 334.8 um x 334.8 um, or 112,091 um2. The spare 75 um of
-width goes to the west end and the east strip in equal parts, and the spare
-0.9 um of height to the spine, which is 106.4 um tall. The two memories of a
-column stand apart because the router could not reach the top pin of the
-lower one beside the upper one's obstruction (Run 10).
+16,347 cells at the top, so the slice is shaped for the square die rather than
+sized by area alone. The die's height is two slices, the spine and a 2.16 um
+margin. The spine needs 105.48 um for a memory column: two 46.8 um memories
+1.08 um apart, and a 5.4 um gap above and below the column for the M6 straps.
+The die's width is two slices, the 11.66 um channel, the 20.74 um east strip
+and a 0.86 um margin. For a die side S on the 2.16 um grid, a slice can then
+be (S - 2.16 - 105.48) / 2 um tall and (S - 0.86 - 11.66 - 20.74) / 2 um
+wide, less 2.16 um of core margin each way, rounded down to whole rows and to
+the 0.432 um grid on which the blocks are placed. The slice's floorplan
+script takes the smallest S whose slice core holds the cells at 62% once 10%
+is added for repair.
 
-A slice of the same area shaped as w = h + 34 um would give a die of about
-302 um. We kept the square slice because it routed clean first and its pin
-edge holds the 693 pins with room to spare.
+That side is S = 300.24 um. The slice core is 131.33 x 93.96 um (12,340 um2,
+61.8% expected once placed) inside a 133.49 x 96.12 um slice, and the die is
+300.24 um x 300.24 um, or 90,144 um2, against the 93,000 um2 allowed. The
+width needs exactly 300.24 um and the height 299.88 um, so the spine gets the
+spare 0.36 um and is 105.84 um tall. The slice's pin edge is 131 um long and
+holds its 693 pins on M5. The square 113.0 um slice of the first layout had
+needed a die of 334.8 um, with 75 um of its width empty over the whole height
+(Run 13).
+
+The two memories of a column stand apart because the router could not reach
+the top pin of the lower one beside the upper one's obstruction (Run 10).

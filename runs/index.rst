@@ -161,3 +161,33 @@ placed cell area without macros.
      - 0
      - slice 6,652, top 4,230
      - Run 13: whole sign-off of both levels
+   * - 14
+     - both, slice shaped for the square die
+     - detailed route
+     - slice +4.1, top +0.65
+     - 0
+     - slice +10.6, top +5.0
+     - 0
+     - 0
+     - slice 6,660, top 4,355
+     - Run 14: the slice shaped for a square die
+   * - 15
+     - top, landing segments, bumps, M8/M9 mesh
+     - IR drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Run 15: static IR drop of the top with the slices' power
+   * - 16
+     - both, final layouts of the square die
+     - sign-off (top: hold at FF fails on the east inputs)
+     - slice +55.2, top +2.8 (sign-off)
+     - 0
+     - slice +3.4, top -9.7 (sign-off)
+     - 0
+     - 0
+     - slice 6,660, top 4,355
+     - Run 16: whole sign-off of both levels on the square die

@@ -4,34 +4,34 @@ dmap,bench_gbaud,23.6
 dmap,bench_steady_end_ns,2418.4
 dmap,bench_steady_start_ns,682.7
 dmap,bench_symbols_per_cycle,16
-dmap,cell_area_um2,4229.91
-dmap,core_area_um2,110793
-dmap,die_area_um2,112091
+dmap,cell_area_um2,4355.03
+dmap,core_area_um2,88980.5
+dmap,die_area_um2,90144.1
 dmap,excepted_endpoints,1268
 dmap,exceptions,26
-dmap,hold_slack_ns,0.001029
+dmap,hold_slack_ns,-0.009687
 dmap,max_delays_ns,5.6779
 dmap,period_ns,0.6779
-dmap,power_mw,270.89
-dmap,setup_slack_ns,0.007369
-dmap,synth_cells,16023
+dmap,power_mw,275.483
+dmap,setup_slack_ns,0.002781
+dmap,synth_cells,16020
 dmap,timed_endpoints,54002
-dmap,wire_length_um,782515
+dmap,wire_length_um,809547
 dmap_slice,bench_cycles,5710
 dmap_slice,bench_gbaud,23.6
 dmap_slice,bench_steady_end_ns,2418.4
 dmap_slice,bench_steady_start_ns,682.7
 dmap_slice,bench_symbols_per_cycle,16
-dmap_slice,cell_area_um2,6651.61
-dmap_slice,core_area_um2,12302.4
-dmap_slice,die_area_um2,12786.2
+dmap_slice,cell_area_um2,6659.52
+dmap_slice,core_area_um2,12339.6
+dmap_slice,die_area_um2,12830.9
 dmap_slice,excepted_endpoints,64
 dmap_slice,exceptions,6
-dmap_slice,hold_slack_ns,0.004426
+dmap_slice,hold_slack_ns,0.003416
 dmap_slice,max_delays_ns,5
 dmap_slice,period_ns,0.6779
-dmap_slice,power_mw,49.0768
-dmap_slice,setup_slack_ns,0.061256
+dmap_slice,power_mw,49.1547
+dmap_slice,setup_slack_ns,0.055236
 dmap_slice,synth_cells,39338
 dmap_slice,timed_endpoints,42588
-dmap_slice,wire_length_um,196224
+dmap_slice,wire_length_um,196359

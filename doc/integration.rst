@@ -1,0 +1,690 @@
+=================================
+Sanetsch-DMAP integration notes
+=================================
+
+Sanetsch-DMAP (top module ``dmap``) is a hard block of the 1.6T coherent DSP
+with bumps of its own. It takes 16 dual-polarization PAM8 symbols per ``clk``
+cycle on its west edge, sends amplitude LLRs to the FEC and takes the FEC's
+posteriors back on its east edge, and returns the sign LLRs on the east edge
+too. Its clocks, resets, register ring and scan ports are on the south edge.
+Inside, four copies of the slice ``dmap_slice`` stand above and below a
+horizontal spine that holds the port registers, the reorder buffer, the ring
+node and the on-die sensor.
+
+What the block does at its ports is specified in the Sanetsch-DMAP interface,
+and its sizes and budgets are derived in the design plan. These notes give
+what the chip needs to place, supply, clock and time the block. The top is
+not signed off yet. In its last whole sign-off (Run 16) it passed 29 checks
+and missed hold at FF on 81 east posterior inputs by up to 9.7 ps. The
+figures below come from Run 16 on commit ``e820971``.
+
+
+Outline and orientation
+=======================
+
+The die is square. Slices 0 (north-west) and 2 (north-east) stand above the
+spine in R0, and slices 1 (south-west) and 3 (south-east) below it in MX, so
+every slice faces the spine with its pin edge. The sensor sits at the die
+center inside the spine, with reorder column 0 west of it and columns 1 and 2
+east of it. The west port registers are at the spine's west end, and the east
+port registers in a strip along the east edge. The clock, reset, ring and
+scan pins are in the south channel between slices 1 and 3.
+
+.. list-table:: Outline (um, origin at the die's lower left corner)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Die, width x height
+     - 300.24 x 300.24
+   * - Die area (um2)
+     - 90,144
+   * - Core, lower left and upper right corners
+     - (0.864, 1.08) and (299.376, 299.16)
+   * - Slice outline, each of the four
+     - 133.488 x 96.12, at (0.864, 203.04), (0.864, 1.08), (146.016, 203.04) and (146.016, 1.08)
+   * - Spine, south and north edges (y)
+     - 97.2 and 203.04
+   * - South channel, west and east edges (x)
+     - 134.352 and 146.016
+   * - East strip, west edge (x)
+     - 279.504
+   * - Sensor, lower left corner
+     - (138.24, 141.21), body 24 x 18
+
+The block is placed in R0, as it was laid out and signed off. Its west and
+east pins are on M4 and M6 and its south pins on M3, M5 and M7, each a layer
+that runs across its own edge, so a quarter turn is not possible. Mirrored
+placements were not checked.
+
+The block uses every layer up to M9. Signals are routed on M1 to M6 inside
+the slices and up to M7 at the top, and the power mesh covers the whole die
+on M7 to M9 with the bumps on M9, so chip wiring must go around the block.
+
+
+Pins
+====
+
+The block has 2,546 signal pins, all on the west, east and south edges. The
+north edge has none. On each edge the pins take the edge's layers in turn, in
+the order of the pin order file ``doc/dmap_pin_order.csv``, which lists every
+pin with its side, layer, position and order along its edge.
+
+.. list-table:: Pins by interface
+   :header-rows: 1
+   :widths: 18 38 8 8 12 16
+
+   * - Interface
+     - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Clock
+   * - Symbols in
+     - ``sym_data[511:0]``, ``sym_valid``, ``sym_frame_start``
+     - 514
+     - west
+     - M4, M6
+     - ``clk``
+   * - Amplitude LLRs out
+     - ``amp_llr[767:0]``, ``amp_valid``, ``amp_frame_start``
+     - 770
+     - east
+     - M4, M6
+     - ``clk``
+   * - Posteriors in
+     - ``post_llr[767:0]``, ``post_valid``, ``post_frame_start``
+     - 770
+     - east
+     - M4, M6
+     - ``clk``
+   * - Sign LLRs out
+     - ``sign_llr[383:0]``, ``sign_valid``, ``sign_frame_start``
+     - 386
+     - east
+     - M4, M6
+     - ``clk``
+   * - Clocks
+     - ``clk``, ``ring_clk``
+     - 2
+     - south
+     - M5 (``clk``), M3, M5, M7
+     -
+   * - Resets
+     - ``rst_n``, ``ring_rst_n``
+     - 2
+     - south
+     - M3, M5, M7
+     - asynchronous
+   * - Register ring
+     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``,
+       ``ring_out_valid``
+     - 18
+     - south
+     - M3, M5, M7
+     - ``ring_clk``
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[40:0]``, ``scan_out[40:0]``
+     - 84
+     - south
+     - M3, M5, M7
+     - ``clk``, and ``ring_clk`` for chain 40
+
+Each bus keeps a fixed field per slice (see the Sanetsch-DMAP interface,
+section Bus layouts), and the pins follow those fields with bit 0 first. On
+the west edge, from south to north, come the samples of slice 1, then of
+slice 3, the two strobes, and the samples of slice 2 and slice 0. The east
+edge runs from south to north through the fields of slice 3, slice 1, the six
+strobes, slice 0 and slice 2. Within a slice the 16 dimensions follow in
+order, each with its 12 amplitude bits, 6 sign bits and 12 posterior bits
+together, so the three east buses are interleaved dimension by dimension. The
+spine's end alone would need about 19 pins per um, so the east pins are
+spread over about 200 um centred on the spine, about 10 pins per um.
+
+On the south edge ``clk`` stands alone on M5 in the middle of the channel.
+West of it, from west to east, are the chains of slices 0 and 1
+(``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_in[15:8]``, ``scan_out[15:8]``),
+``ring_in_*``, ``ring_clk``, ``ring_rst_n`` and ``rst_n``. East of it are
+``scan_en``, ``test_mode``, ``ring_out_*``, the top's chains 32 to 40 and the
+chains of slices 2 and 3 (16 to 31).
+
+.. list-table:: Pin spans along each edge (um)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Group
+     - Span
+   * - West edge, all pins (y)
+     - 99.2 to 201.0 (514 pins)
+   * - East edge, all pins (y)
+     - 50.1 to 250.1 (1,926 pins)
+   * - South edge, pins west of ``clk`` (x)
+     - 135.4 to 140.0 (44 pins)
+   * - ``clk`` (x)
+     - 140.17
+   * - South edge, pins east of ``clk`` (x)
+     - 140.4 to 145.0 (61 pins)
+
+The symbol ports are registered at the spine's west end, the amplitude,
+posterior and sign ports in the east strip beside their pins, and the ring
+ports in the ring node, and every output comes straight from a register.
+Amplitude LLRs leave 7 ``clk`` edges after their symbols. The sign LLRs of a
+frame leave from 12 edges after the last posterior beat of that frame, 64
+consecutive beats in symbol order (the Sanetsch-DMAP interface, sections
+First pass and Frames and the posterior return). The ring node forwards every
+byte one ``ring_clk`` cycle later, so the block is inserted in the chip's
+ring like any other node.
+
+
+Bumps and supplies
+==================
+
+The bumps are on M9 in a staggered array laid out from the die center, which
+is a VDD position. Bumps of one net stand 50 um apart along a row, and VDD
+and VSS rows alternate 25 um apart, with the VSS rows shifted by 25 um. Every
+VDD bump thus has four VSS neighbours, and every bump lands on M8 and M9
+straps of its own net. The pads are 16 um wide. The two ``VDD_SNS`` bumps sit
+on the spine's center line, one on each side of the sensor. They displace
+only the VDD bump at the center, so the VSS bumps around the sensor stay for
+its ground. In the abstract every bump is a supply pin on M9, ``VDD_SNS``
+included.
+
+.. list-table:: Bumps
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Net
+     - Bumps
+     - Positions (um, bump centers)
+   * - ``VDD``
+     - 24
+     - x = 50.12 + 50 m, y = 50.12 + 50 n (m, n = 0 to 4), less the center (150.12, 150.12)
+   * - ``VSS``
+     - 36
+     - x = 25.12 + 50 m, y = 25.12 + 50 n (m, n = 0 to 5)
+   * - ``VDD_SNS``
+     - 2
+     - (130.12, 150.12) and (170.12, 150.12)
+   * - Array, lower left bump
+     -
+     - (25.12, 25.12), a VSS bump
+
+The power below is sign-off's at SS (0.63 V) with the activity of the
+testbench's sustained workload. Sign-off books each window memory at 3 mW,
+each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
+(section Power) sets them for analysis.
+
+.. list-table:: Supply draw (Run 16)
+   :header-rows: 1
+   :widths: 16 40 20 24
+
+   * - Supply
+     - Load
+     - Power
+     - Where
+   * - ``VDD``, ``VSS``
+     - whole block
+     - 274.1 mW, about 435 mA
+     - Run 16 top (275.5 mW) less the sensor
+   * -
+     - four slices
+     - 196.6 mW (49.15 mW each)
+     - Run 16, slice
+   * -
+     - the top's own cells and the six reorder memories
+     - 77.5 mW
+     - Run 16, top less the slices and the sensor
+   * - ``VDD_SNS``
+     - sensor
+     - 1.4 mW, 2 mA at 0.7 V
+     - design plan, section Sensor
+
+``VDD_SNS`` is a separate 0.7 V supply, and the chip must bring it to both of
+its bumps. The sensor's ground is the block's ``VSS``. The static drop on
+each supply is given with the sign-off results at the end of these notes.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 22 14 14 12 26
+
+   * - Clock
+     - Pin
+     - func
+     - capture
+     - shift
+     - Insertion delay at the pin
+   * - ``clk``
+     - south edge, middle of the channel, M5
+     - 677.9 ps (1.475 GHz)
+     - 677.9 ps
+     - 5 ns
+     - 414.7 ps SS, 298.3 ps TT, 232.0 ps FF (mean at the registers)
+   * - ``ring_clk``
+     - south edge, west of ``clk``
+     - 8 ns (125 MHz)
+     - 8 ns
+     - 5 ns
+     - 116.8 ps SS, 87.2 ps TT, 70.5 ps FF (mean at the registers)
+
+The insertion delays are the means of the early and late arrivals at the
+top's own registers in the routed top with extracted parasitics (``make
+handoff``, ``clock_insertion.txt``, Run 16); at SS the registers of ``clk``
+span 393.9 to 436.6 ps. The slices' clock pins see ``clk`` at 187.1 ps at
+SS, and the slices' own trees add about 210 ps behind them.
+
+The constraints take 20 ps of setup and 8 ps of hold uncertainty on both
+clocks in every mode. The two clocks are asynchronous to each other, and both
+must run during either reset.
+
+``clk`` runs north from its pin to a trunk south of the sensor keep-out,
+which feeds the four slice clock pins (each in the middle of the slice's
+spine edge) and the top's own registers. The tree balances the top's leaves
+to the slices' internal insertion delay, with a skew limit of 30 ps. The port
+registers at the west end and in the east strip are held within 30 ps of the
+mean clock arrival over the block's registers, and every port budget below
+counts from that mean. The chip's tree should therefore clock the
+neighbours' registers on these ports at the arrival at the block's clock pin
+plus the block's insertion delay. ``ring_clk`` clocks the ring node, the
+register file, the sensor and the ring side of the crossings, all in the
+spine center.
+
+Configuration and status cross between the clocks as held data with a
+four-phase handshake through three-flop synchronizers. The constraints bound
+each crossing wire to one ``clk`` period and check no hold on it.
+
+
+Port budgets
+============
+
+For an input the budget is the time that the outside takes from the clock
+edge to the pin, latest and earliest. For an output the latest figure is the
+time that the outside needs from the pin to its own capturing edge, and the
+earliest figure is the hold it needs (0 ps means none beyond the edge). Every
+figure counts from the mean clock arrival at the block's registers, with
+every input driven by ``BUFx4_ASAP7_75t_R`` and 4 fF on every output. A
+weaker driver or a heavier load must be timed with the block's Liberty views,
+which carry no driving cell of their own.
+
+.. list-table:: Port budgets by mode, latest and earliest
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - func
+     - capture
+     - shift
+   * - ``sym_*`` in
+     - ``clk``, 300 ps and 0 ps
+     - as func
+     - ``clk``, 2 ns and 0 ns
+   * - ``post_*`` in
+     - ``clk``, 440 ps and 0 ps
+     - as func
+     - ``clk``, 2 ns and 0 ns
+   * - ``amp_*``, ``sign_*`` out
+     - ``clk``, 440 ps and 0 ps
+     - as func
+     - ``clk``, 2 ns and 0 ns
+   * - ``ring_in_*`` in
+     - ``ring_clk``, 4 ns and 0 ns
+     - as func
+     - ``ring_clk``, 2 ns and 0 ns
+   * - ``ring_out_*`` out
+     - ``ring_clk``, 4 ns and 0 ns
+     - as func
+     - ``ring_clk``, 2 ns and 0 ns
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - at most 5 ns, no hold check
+     - as func
+     - ``clk``, 2 ns and 0 ns
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - at most 5 ns, no hold check
+     - as func
+     - ``ring_clk``, 2 ns and 0 ns
+   * - ``rst_n``
+     - asynchronous, at most 677.9 ps to its synchronizer, no hold check
+     - held high
+     - ``clk``, 2 ns and 0 ns
+   * - ``ring_rst_n``
+     - asynchronous, at most 677.9 ps to its synchronizer, no hold check
+     - held high
+     - ``ring_clk``, 2 ns and 0 ns
+   * - ``scan_en``
+     - held low
+     - held low
+     - held high
+   * - ``test_mode``
+     - held low
+     - held high
+     - held high
+
+The west inputs leave 358 ps inside the block before setup. The east ports
+leave 677.9 - 440 - 20 = 218 ps, so the east registers sit beside their pins
+with nothing but a buffer between. The ring and the scan ports in shift leave
+about 4 ns and 3 ns. In func and capture the scan pins are only bounded by
+the 5 ns scan period, because no functional or capture cycle reads them. In
+shift the functional pins are still timed, because the functional D pins of
+the scan flops stay timed while ``scan_en`` selects SI. ``scan_en`` and
+``test_mode`` are constants in each mode, and the chip must hold them so.
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pin. Each
+goes through a three-stage synchronizer of its own domain, and every register
+in the block is reset synchronously, so both clocks must run during a reset.
+The two domains can be reset alone or together.
+
+.. list-table:: Resets (the Sanetsch-DMAP interface, section Resets)
+   :header-rows: 1
+   :widths: 14 20 28 38
+
+   * - Reset
+     - Minimum low
+     - Ports closed from
+     - Ports open
+   * - ``rst_n``
+     - 64 ns (95 ``clk`` periods)
+     - ``clk`` edge 6 after ``rst_n`` falls
+     - within 56 ns after ``rst_n`` rises
+   * - ``ring_rst_n``
+     - 64 ns (8 ``ring_clk`` periods)
+     - ``ring_clk`` edge 5 after ``ring_rst_n`` falls
+     - for a packet whose byte 0 is sampled at ring edge 6 or later after
+       ``ring_rst_n`` rises, after an idle cycle
+   * - both
+     - 64 ns each
+     - as for each alone
+     - ring port as above, ``clk`` ports within 56 ns after ``rst_n`` rises
+       and within 120 ns after ``ring_rst_n`` rises, whichever is later
+
+The block needs no particular power-up state. One reset of each domain at
+the minimum length, with both clocks running, brings every control register
+to its reset value. Data registers are not reset. A ``clk`` reset alone makes
+the block reload its committed configuration over the crossing, and the west
+and posterior ports stay closed until the set has reached the slices. A ring
+reset alone leaves the datapath running with the set it had. While a side is
+closed, ``amp_valid``, ``sign_valid`` and ``ring_out_valid`` stay low.
+
+In ``test_mode`` the synchronizers are bypassed and the reset pins act on the
+registers directly. The tester then holds both resets released in capture,
+and shift mode times them as inputs of their own clocks.
+
+
+Scan and test modes
+===================
+
+.. list-table:: Test modes
+   :header-rows: 1
+   :widths: 12 11 13 34 30
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Resets
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 677.9 ps, ``ring_clk`` at 8 ns
+     - through their synchronizers
+   * - shift
+     - 1
+     - 1
+     - both at 5 ns (200 MHz)
+     - act directly, timed as inputs
+   * - capture
+     - 0
+     - 1
+     - ``clk`` at 677.9 ps, ``ring_clk`` at 8 ns
+     - held released
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 24 40 14 22
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Clock
+     - Flops per chain (Run 11)
+   * - [8k+7:8k], k = 0 to 3
+     - the eight chains of slice k
+     - ``clk``
+     - 848 or 849
+   * - [39:32]
+     - the top's eight ``clk`` chains
+     - ``clk``
+     - 803
+   * - [40]
+     - the top's ``ring_clk`` chain
+     - ``ring_clk``
+     - 400
+
+The longest chain has 849 flops, so a full load takes 849 shift cycles. No
+chain mixes clock domains or ends on the first stage of a synchronizer. The
+chains are stitched by location after placement, so they exist only in the
+routed netlists. In the RTL every ``scan_out`` bit reads 0. The clock gates'
+test pin is driven by ``scan_en``, so their enables are still tested in
+capture. Run 11 shifted every chain of both levels in the simulator (slice 8
+of 8, top 41 of 41).
+
+
+Sensor
+======
+
+.. list-table:: Sensor
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Figure
+   * - Cell
+     - ``ondie_sensor`` (instance ``u_sensor``), 24 x 18 um, a black box
+   * - Place
+     - die center, inside the spine (see the outline table)
+   * - Pins
+     - south edge, M3 (``clk``, ``enable``, ``start``, ``temp_code[9:0]``,
+       ``supply_code[9:0]``, ``VDD_SNS``, ``VSS``)
+   * - Placement keep-out
+     - 6 um all round, no cell inside
+   * - Routing keep-out
+     - M1 to M4 over the body and the keep-out, for every net but the
+       sensor's own
+   * - Supply
+     - ``VDD_SNS``, 0.7 V, 2 mA, from its two bumps
+   * - Ground
+     - ``VSS``, shared with the block
+   * - Clock
+     - ``ring_clk``
+   * - Timing at its pins
+     - codes from 0 ps (every corner) to 650 ps (SS) after the clock edge,
+       inputs 120 ps setup and 40 ps hold, 15 fF
+
+The keep-out lies wholly inside the block, so it asks nothing of the chip's
+placement. ``VDD_SNS`` runs from each bump down an M9 to M7 stack to four M6
+bars over the sensor's south edge, and from there through M5 straps and M4
+landings to the sensor's M3 pin. The sensor's ground leaves through four M6
+bars in the keep-out's south ring to the main M7 ground straps, and through
+an M8 bar to the main M9 ground straps. About half of the sensor's drop lies
+in its own pin and the stub of its width, which the grid cannot shorten. The
+sensor is read over the ring (``SENSOR_CTRL``, ``TEMP_LO`` and ``TEMP_HI``,
+``SUPPLY_LO`` and ``SUPPLY_HI``, in the Sanetsch-DMAP interface, section
+Register ring).
+
+
+Timing model
+============
+
+The Liberty views of ``dmap`` are written from the routed database with the
+parasitics extracted for each corner. They are timed with the functional
+constraints, without the driving cell on the inputs, which would otherwise be
+counted into every arc of the view. Each corner is written in a session of
+its own, because a session with several corners gives the fast view slow
+arcs. The slice's views, which the top read in its layout and sign-off, are
+also written one corner per session.
+
+.. list-table:: Corners of the timing views
+   :header-rows: 1
+   :widths: 15 20 25 40
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Use in sign-off
+   * - SS
+     - 0.63 V
+     - 100 C
+     - timing, power and IR drop
+   * - TT
+     - 0.70 V
+     - 25 C
+     - none
+   * - FF
+     - 0.77 V
+     - 0 C
+     - timing
+
+Sign-off timed every mode at SS and FF, with 5% derates on cells and nets.
+Flat timing across both levels read setup at SS and hold at FF. The top is
+timed by the cell tables alone, without crosstalk.
+
+The reorder memories (``fakeram7_64x256``, six at the top) and the window
+memories (``fakeregfile_128x64``, four in each slice) have a typical view
+only. Sign-off and the views use it at SS and FF with a 10% derate, so every
+figure on a path into or out of these memories is an estimate, and so is
+their booked power. The most exposed of these are the window read at the
+slice's recompute stage (218 ps typical, 240 ps derated) and the memories'
+50 ps hold, which delay cells on every input meet. The arcs of the data and
+ring ports begin or end at port registers, so no memory lies on them, but the
+block's internal slack and the flat timing across both levels (Run 16)
+include the memories' paths. The sensor's views are the project's own,
+written from the sensor's specified figures. The memory views come from the
+ASAP7 kit and are not part of the hand-off.
+
+
+Hand-off files
+==============
+
+``make handoff`` builds the hand-off from the routed databases of both
+levels.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - GDS
+     - the top's layout with the four slices' own layouts merged in, and the
+       kit's cells
+   * - LEF abstract
+     - outline, pins and obstructions of ``dmap``, with the bumps of
+       ``VDD``, ``VSS`` and ``VDD_SNS`` as supply pins on M9
+   * - Liberty
+     - ``dmap`` at SS, TT and FF
+   * - Netlists
+     - the routed netlists of ``dmap`` and ``dmap_slice``
+   * - SPEF
+     - extracted parasitics, one file per corner
+   * - SDC
+     - one file per mode (func, shift, capture), with the crossing
+       constraints
+   * - Sensor views
+     - the abstract, the Liberty views at SS, TT and FF and the behavioral
+       model of ``ondie_sensor``
+   * - Pin order
+     - ``doc/dmap_pin_order.csv``
+   * - Manifest
+     - every file with its checksum, and the clock insertion delays at
+       ``clk`` and ``ring_clk``
+
+``make handoff-readback`` then reads the abstract and the timing model back
+the way the chip's flow would. The layout tool loads the kit's technology LEF
+and the abstract and checks that every port of the netlist has a pin, and the
+timer times a wrapper of one ``dmap`` instance at SS and at FF with the port
+budgets of the interface. It fails on a pin missing from the abstract, an
+unlinked instance, an untimed port or a missing arc, and ``make
+handoff-readback-broken`` shows it failing on a copy of the abstract with one
+pin dropped and on a copy of the Liberty with one arc dropped. It checks that
+the views can be used, not that the block meets timing. The three SPEF files
+of a level are one extraction, because the kit has one set of extraction
+rules, and the SPEF files were not read back.
+
+
+Sign-off coverage
+=================
+
+Sign-off is the installed sign-off command, run on each level. It covered:
+
+* the testbench on RTL and netlists, coverage and mutants, and equivalence
+* clock-domain crossings
+* setup and hold in every mode at SS and FF with extracted parasitics
+* port budgets and skew at the port registers
+* slew, capacitance and fanout
+* placement, routing, antennas, the power grid and static IR drop
+* DRC and LVS on the GDS
+
+The project's own checks added flat timing across both levels, the sensor's
+timing, scan shift through every chain, a four-state reset simulation,
+latency, the summed IR drop of both levels, the routing rules, the SLVT
+share and the floorplan and keep-out rules (Runs 11 and 13).
+
+.. list-table:: Sign-off results
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Figure
+     - Run 13 (previous outline)
+     - Run 16
+   * - Slice verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 27 checks
+   * - Top verdict
+     - 28 of 29 checks pass, static IR drop fails
+     - SIGNOFF OPEN, 29 checks pass, hold at FF fails
+   * - Slice setup and hold, worst mode and corner
+     - +61.3 ps, +4.4 ps
+     - +55.2 ps, +3.4 ps
+   * - Top setup and hold, worst mode and corner
+     - +7.4 ps, +1.0 ps
+     - +2.8 ps, -9.7 ps (east posterior inputs)
+   * - Flat timing, SS setup and FF hold
+     - +1.3 ps, +0.0 ps
+     - -26.0 ps, -4.3 ps on the east ports (fail); inside and across the slices met
+   * - Static IR drop at the top, ``VDD``, ``VSS``, ``VDD_SNS``
+     - 3.87%, 4.08%, 1.78%
+     - 1.58%, 1.84%, 1.78% (VSS at the sensor 1.60%)
+   * - Static IR drop, slice plus top, ``VDD`` and ``VSS``
+     - 4.08%, 4.28% (limit 2.5%)
+     - 1.85%, 2.09% (limit 2.5%)
+   * - DRC windows checked
+     - 232 of the die's 1,156
+     - the windows that the sign-off command samples
+
+These were not checked, or not in full:
+
+* The DRC deck runs on the windows that the sign-off command samples. The
+  other windows were not checked.
+* The top misses hold at FF on 81 east posterior inputs by up to 9.7 ps, so
+  it is not signed off, and flat timing misses on the east ports (Run 16).
+  The chip's own timing of the block's east ports should use the timing
+  model with this in mind.
+* Only static IR drop was analysed. Dynamic drop was not.
+* The TT views are written but not timed in sign-off.
+* The top is timed without crosstalk.
+* Paths through the reorder and window memories rest on a typical view with
+  a 10% derate (see Timing model).
+* The scan shift simulation runs without delays, so it tests the stitching.
+  Shift timing comes from sign-off's shift mode.
+* The reset simulations run from idle and from toggling unknown inputs. They
+  show that no control output is unknown after the minimum reset, not that
+  the minimum is needed.
+* No testbench run drives posterior gaps past due + 85 (review finding S5).
+  The reference model's unit test covers that rule.
+* ``make signoff`` as one command from a clean checkout is recorded in Run 17.
