@@ -637,8 +637,13 @@ cells is counted once, in the slice. At twice the pitch (9.07 um) the slice's
 own drop was 0.45% under its window memories (Run 14), so the pitch is this
 fine.
 
-M8 and M9 carry 2 um straps of each net every 10 um, through the bump rows
-and columns, so that every bump lies on a strap of its own net. The bump
+M8 and M9 carry nine 1.776 um straps of each net per 50 um bump pitch
+(every 5.556 um), through the bump rows and columns, so that every bump lies
+on a strap of its own net; that is as dense as the kit's 1 um spacing beside
+wide straps allows, 64% of each layer. A column of five VDD bumps stands
+over the east strip, whose port registers and clock leaves lie beyond the
+array's last VDD column, and the sensor's ground has a VSS bump of its own
+south of its ground bars. The bump
 array is laid out from the die center, which is a ``VDD`` position, so the
 two ``VDD_SNS`` bumps 20 um either side of it displace only that one ``VDD``
 bump and the sensor's ground keeps its four nearest ``VSS`` bumps.

@@ -88,7 +88,9 @@ def check_slack(check, pnr_dir, level, keys):
         check.expect(side in slack, f"routed {name} slack is reported")
         if side not in slack:
             continue
-        waived = listed(keys, level, "slack")
+        # A row with an item waives only the side that its item names (setup/... or hold/...)
+        waived = [key for key in listed(keys, level, "slack")
+                  if len(key.split(":")) < 3 or key.split(":")[2].split("/")[0] in (name, "*")]
         message = f"routed {name} slack {slack[side]:+.2f} ps"
         if slack[side] < 0 and waived:
             print(f"open  {message}, listed as {waived[0]}")

@@ -66,8 +66,10 @@ def main():
 
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
+        # The breaks are judged without the level's own slack rows, which the last cases add back
         pending = os.path.join(scratch, "pending")
-        shutil.copy(args.pending, pending)
+        with open(args.pending) as source, open(pending, "w") as handle:
+            handle.writelines(line for line in source if not line.startswith(f"{args.level}:slack"))
         original = os.path.join(scratch, "original")
         os.makedirs(original)
         for name in REPORTS:
@@ -83,6 +85,18 @@ def main():
             status = run(args.level, broken, pending)
             print(f"{'ok  ' if status == 1 else 'FAIL'}  {label}: check exits {status}")
             failures += status != 1
+
+        # A pending row for hold alone does not let a negative setup figure through
+        hold_only = os.path.join(scratch, "pending_hold")
+        shutil.copy(pending, hold_only)
+        with open(hold_only, "a") as handle:
+            handle.write(f"{args.level}:slack:hold/*     listed for this test only\n")
+        broken = os.path.join(scratch, "listed_hold")
+        shutil.copytree(original, broken)
+        BREAKS["negative setup slack"](broken)
+        status = run(args.level, broken, hold_only)
+        print(f"{'ok  ' if status == 1 else 'FAIL'}  negative setup slack under a hold row: check exits {status}")
+        failures += status != 1
 
         # A pending row for the level's slack lets a negative figure through, and nothing else
         with open(pending, "a") as handle:
