@@ -191,3 +191,13 @@ placed cell area without macros.
      - 0
      - slice 6,660, top 4,355
      - Run 16: whole sign-off of both levels on the square die
+   * - 17
+     - both, clean checkout of ``89a405f``
+     - ``make signoff``, release runs
+     - slice +55.2, top +2.8 (sign-off)
+     - 0
+     - slice +3.4, top -9.7 (sign-off)
+     - 0
+     - 0
+     - slice 6,660, top 4,355
+     - Run 17: make signoff from a clean checkout, and the release runs
