@@ -19,3 +19,8 @@ foreach net [[ord::get_db_block] getNets] {
   incr upper
 }
 puts "clock rules: $upper upper clock nets at five times the width"
+
+
+# The port buffers stay as they are through the repairs behind the tree
+source flow/dmap/port_buffers.tcl
+hold_port_buffers_as_they_are

@@ -112,7 +112,12 @@ set repair_max_utilization 80
 
 # ECO on the routed database, against sign-off's reading
 set eco_setup_margin 0
-set eco_hold_margin 5
+# Sign-off read hold at FF up to 8.5 ps under the ECO's own reading on the posterior
+# inputs (Run 18), whose setup at SS keeps 25 ps and more
+set eco_hold_margin 12
+# The posterior inputs' buffers in SLVT, before the ECO's repair
+set eco_script flow/dmap/eco.tcl
+set slvt_input_ports {^post_llr}
 
 # Routing and fill
 set global_route_script flow/dmap/global_route.tcl
