@@ -80,7 +80,8 @@ def check_figures(check, pnr_dir):
 
 def check_slack(check, pnr_dir, level, keys):
     slack = {}
-    for line in read_lines(os.path.join(pnr_dir, "6_route.rpt")):
+    # The slack of the ECO stage, whose database is the one that lands
+    for line in read_lines(os.path.join(pnr_dir, "6_eco.rpt")):
         match = SLACK.match(line.strip())
         if match and match.group(1) not in slack:
             slack[match.group(1)] = float(match.group(2))

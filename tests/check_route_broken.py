@@ -11,7 +11,7 @@ import tempfile
 
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_route.py")
 REPORTS = ["1_floorplan.log", "2_pins.log", "3_pdn.log", "4_place.log", "5_cts.log", "6_route.log", "7_finish.log",
-           "6_route.rpt", "6_route_drc.rpt", "7_finish_checks.rpt"]
+           "6_eco.rpt", "6_route_drc.rpt", "7_finish_checks.rpt"]
 
 
 def edit(name, change):
@@ -29,9 +29,9 @@ def remove(name):
 
 
 BREAKS = {
-    "negative setup slack": edit("6_route.rpt", lambda text: re.sub(r"worst slack max \S+", "worst slack max -3.10",
+    "negative setup slack": edit("6_eco.rpt", lambda text: re.sub(r"worst slack max \S+", "worst slack max -3.10",
                                                                       text, count=1)),
-    "negative hold slack": edit("6_route.rpt", lambda text: re.sub(r"worst slack min \S+", "worst slack min -0.40",
+    "negative hold slack": edit("6_eco.rpt", lambda text: re.sub(r"worst slack min \S+", "worst slack min -0.40",
                                                                      text, count=1)),
     "router DRC violation": edit("6_route_drc.rpt", lambda text: text + "violation type: Short\n"
                                  "\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M2\n"),

@@ -113,8 +113,9 @@ set repair_max_utilization 80
 # ECO on the routed database, against sign-off's reading
 set eco_setup_margin 0
 # Sign-off read hold at FF up to 8.5 ps under the ECO's own reading on the posterior
-# inputs (Run 18), whose setup at SS keeps 25 ps and more
-set eco_hold_margin 12
+# inputs, and -3.1 ps at a margin of 12 ps, on endpoints whose setup at SS keeps
+# 15 ps and more (Run 18)
+set eco_hold_margin 16
 # The posterior inputs' buffers in SLVT, before the ECO's repair
 set eco_script flow/dmap/eco.tcl
 set slvt_input_ports {^post_llr}
