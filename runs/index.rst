@@ -201,3 +201,13 @@ placed cell area without macros.
      - 0
      - slice 6,660, top 4,355
      - Run 17: make signoff from a clean checkout, and the release runs
+   * - 18
+     - top, SLVT delay cells on the posterior inputs
+     - sign-off (top: clock slew at TT fails on 12 pins)
+     - +0.008 (sign-off)
+     - 0
+     - +0.9 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - Run 18: the posterior inputs' window at the top
