@@ -25,3 +25,33 @@ proc hook_eco {} {
   repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 }
+
+# Clock nets are routed first and give way last, each within a length that its pins'
+# span allows, so that data nets that crowd a spot do not send a clock net round
+proc hook_before_route {} {
+  global clock_route_length_share clock_route_length_extra
+  if {![info exists clock_route_length_share]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set bounded 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $micron}]
+    set_net_routing -max_length [expr {$clock_route_length_share * $span + $clock_route_length_extra}] \
+      [get_nets [$net getName]]
+    incr bounded
+  }
+  puts "route: $bounded clock nets bounded in length"
+}
