@@ -11,6 +11,7 @@ set_dont_use $dont_use_cells
 if {[info exists global_route_script]} {
   source $global_route_script
 }
+run_hook before_route
 global_route -congestion_report_file $pnr_dir/6_route_congestion.rpt
 estimate_parasitics -global_routing
 

@@ -121,6 +121,12 @@ set eco_script flow/dmap/eco.tcl
 set slvt_input_ports {^post_llr}
 
 # Routing and fill
+# Clock nets are routed first, each within 1.5 times its pins' span and 10 um:
+# two leaf nets of the strip, whose buffers stand at the strip's corners with the
+# spine, went round those corners' crowded gcells on 57 and 70 um of wire and
+# gave their registers a 63 ps clock edge at TT (Run 19)
+set clock_route_length_share 1.5
+set clock_route_length_extra 10
 set global_route_script flow/dmap/global_route.tcl
 set corner_reach 8.0
 set corner_adjustment 0.4
