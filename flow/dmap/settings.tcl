@@ -119,6 +119,17 @@ set eco_hold_margin 16
 # The posterior inputs' buffers in SLVT, before the ECO's repair
 set eco_script flow/dmap/eco.tcl
 set slvt_input_ports {^post_llr}
+# The outputs' register, inverter and buffers in SLVT too, for flat timing (Run 19)
+set slvt_output_ports {^(amp_|sign_)}
+# The slices' clocks, delayed to the top's registers: each buffer of this kind
+# delays a slice by about 16 ps at SS. The slices' registers are left about
+# 31 ps ahead of the top's late mean, where flat timing's budgets, counted from
+# the mean of all registers, leave room on both the posterior inputs and the LLR
+# outputs (Run 19: with 27 ps of delay the inputs missed by 2.2 ps, with 16 ps
+# they kept 6.4 ps)
+set slice_clock_buffer BUFx2_ASAP7_75t_L
+set slice_clock_buffers_most 4
+set slice_clock_lead 31
 
 # Routing and fill
 # Clock nets are routed first, each within 1.5 times its pins' span and 10 um:
