@@ -211,3 +211,13 @@ placed cell area without macros.
      - 0
      - n/a
      - Run 18: the posterior inputs' window at the top
+   * - 19
+     - top, clock nets bounded in length, slices' clocks delayed, SLVT outputs
+     - sign-off of both levels: SIGNOFF PASS
+     - slice +55.2, top +1.5 (sign-off)
+     - 0
+     - slice +3.4, top +1.1 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - Run 19: the top's clock edge at TT, and flat timing across both levels
