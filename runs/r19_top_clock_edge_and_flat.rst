@@ -228,3 +228,11 @@ handoff-checks`` (the hand-off, its read-back and the broken-view test).
 The read-back, a usability check of the views and not a sign-off, timed
 the posterior inputs at SS at -7.6 ps at worst (``post_llr[580]``; -0.9 ps
 on Run 18's views).
+
+After the record landed (commit ``79303b1``), ``signoff run --release``
+passed for both levels on that commit (``dmap_slice``: SIGNOFF PASS, 28
+passed; ``dmap``: SIGNOFF PASS, 31 passed, the ``record`` check among them
+matching ``runs/signoff.csv``). CI ran from a fresh clone of ``79303b1`` with
+an empty HOME and passed in 36 minutes, with the two release runs sharing the
+machine; its routed DEFs of both levels equal the ones signed off (md5
+``8e433d4d`` and ``99ade294``).
