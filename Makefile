@@ -102,3 +102,4 @@ own-checks:
 handoff-checks:
 	$(MAKE) handoff
 	$(MAKE) handoff-readback handoff-readback-broken
+	$(MAKE) handoff-compare HANDOFF_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap

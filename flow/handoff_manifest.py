@@ -45,8 +45,9 @@ def main():
     lines = [
         "# Hand-off of dmap for chip integration",
         f"commit {commit}",
-        "# The kit has one set of extraction rules, so each level's SPEF files of",
-        "# the three corners hold the same extraction.",
+        "# The kit has one set of extraction rules, so each level has one SPEF file",
+        "# (dmap.spef, dmap_slice.spef), from the extraction that sign-off runs, for",
+        "# every corner. The timing models were written from the same parasitics.",
         "# Clock insertion delay, as clock_insertion.txt gives it: arrival in ps at",
         "# the sinks behind each clock pin, the registers' mean being what the port",
         "# budgets count from.",

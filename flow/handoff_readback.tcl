@@ -190,7 +190,8 @@ foreach {pattern direction clock budget} $budgets {
   }
 }
 
-# Every budgeted port ends a setup and a hold path
+# Every budgeted port ends a setup and a hold path, with no negative slack
+set port_slacks [open $folder/ports.tsv w]
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $ends]} {
@@ -203,14 +204,20 @@ foreach {check delay} {setup max hold min} {
     if {[dict exists $group_of $name] && ![dict exists $worst [dict get $group_of $name]]} {
       dict set worst [dict get $group_of $name] [list [get_property $end slack] $name]
     }
+    if {[dict exists $group_of $name]} {
+      puts $port_slacks [format "%s\t%s\t%.2f" [string map [list u_$design/ {}] $name] $check [get_property $end slack]]
+    }
   }
   set timed [lmap end $ends {get_full_name [get_property $end endpoint]}]
   set absent [missing [dict keys $group_of] $timed]
   if {[llength $absent]} {
     fail "budgeted pins with no $check path, so an arc is missing" $absent
   }
-  puts "read-back $corner: $check worst slack [format %.1f [get_property [lindex $ends 0] slack]] ps\
-    over [llength $ends] endpoints"
+  set worst_slack [get_property [lindex $ends 0] slack]
+  puts "read-back $corner: $check worst slack [format %.1f $worst_slack] ps over [llength $ends] endpoints"
+  if {$worst_slack < 0} {
+    fail "negative $check slack [format %.1f $worst_slack] ps at [get_full_name [get_property [lindex $ends 0] endpoint]]"
+  }
   foreach {pattern direction clock budget} $budgets {
     if {[dict exists $worst $pattern]} {
       lassign [dict get $worst $pattern] slack name
@@ -218,6 +225,7 @@ foreach {check delay} {setup max hold min} {
     }
   }
 }
+close $port_slacks
 dict for {clock times} $arrivals {
   puts [format "read-back %s: %s at the registers, mean %.1f ps, early %.1f ps, late %.1f ps" $corner $clock {*}$times]
 }

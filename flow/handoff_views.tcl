@@ -12,10 +12,16 @@ read_db $pnr_dir/7_finish.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set_layers
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(SPEF_FILE)
 write_timing_model -library_name ${design}_$corner $::env(VIEW_FILE)
 
 # Clock arrival at the sinks of each clock
+# The port budgets count from the arrival with every input driven as the
+# functional constraints drive it, the clock pins included, so the driving cell
+# that the timing model leaves out comes back here.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+read_spef $::env(SPEF_FILE)
+
 # The top's own registers give the mean that the port budgets count from, midway
 # between early and late, and the mean early and late arrivals that a budget
 # launches from and captures at. The macros are listed apart, since their own

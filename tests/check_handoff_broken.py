@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shows that the read-back of the hand-off views fails on a broken abstract and a broken timing model."""
+"""Shows that the read-back of the hand-off views fails on a broken abstract and on broken or slowed timing models."""
 
 import argparse
 import pathlib
@@ -48,6 +48,29 @@ def drop_setup_arc(text):
     return None, text
 
 
+def slow_setup_arc(text, delay_ps=1000.0):
+    """Adds delay to every value of the setup arc of the first budgeted input in the timing model."""
+    for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
+        if not BUDGETED_INPUT.match(match.group(1)):
+            continue
+        end = group_end(text, match.start())
+        for timing in re.finditer(r"^\s*timing\s*\(\s*\)\s*\{", text[match.start():end], re.M):
+            start = match.start() + timing.start()
+            stop = group_end(text, start)
+            arc = text[start:stop]
+            if not re.search(r"timing_type\s*:\s*setup_rising\s*;", arc):
+                continue
+            slowed = re.sub(r'values\(([^;]*)\);',
+                            lambda values: re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                                                  lambda number: f"{float(number.group(0)) + delay_ps:g}",
+                                                  values.group(0)[len("values("):]).join(["values(", ""]),
+                            arc)
+            if slowed == arc:
+                return None, text
+            return match.group(1), text[:start] + slowed + text[stop:]
+    return None, text
+
+
 def run_readback(command, folder, overrides):
     arguments = list(command) + [f"HANDOFF_READBACK_DIR={folder / 'readback'}"]
     arguments += [f"{name}={value}" for name, value in overrides.items()]
@@ -84,11 +107,14 @@ def main():
 
     pin, broken_lef = drop_pin(args.lef.read_text())
     arc, broken_lib = drop_setup_arc(args.lib.read_text())
+    slowed, slow_lib = slow_setup_arc(args.lib.read_text())
     cases = [
         (f"pin {pin} dropped from the abstract", "lef", broken_lef, "HANDOFF_READBACK_LEF", pin,
          "without a pin in the abstract"),
         (f"setup arc of {arc} dropped from the timing model", "lib", broken_lib, "HANDOFF_READBACK_LIB_SS", arc,
          "no setup path"),
+        (f"setup arc of {slowed} slowed by 1 ns in the timing model", "lib", slow_lib, "HANDOFF_READBACK_LIB_SS",
+         slowed, "negative setup slack"),
     ]
     for name, suffix, text, variable, target, expected in cases:
         if target is None:
