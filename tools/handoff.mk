@@ -1,40 +1,28 @@
 # Hand-off views of the routed top and their read-back, run by laypnr; flow/handoff.mk packs them
 
-# The top's settings name the slice views of the build folders; a hand-off of
-# other databases reads the views that were built with them.
-HANDOFF_VIEW_MAP = build/dmap/pnr/slice $(HANDOFF_TOP_PNR)/slice build/dmap_slice/views $(HANDOFF_SLICE_VIEWS)
-HANDOFF_TOP_ENV = LEVEL=dmap PNR_DIR=$(HANDOFF_TOP_PNR)
-
 # The router's abstract with every shape, which flow/dmap/abstract.py reads round the pins
 $(HANDOFF_WORK)/dmap_router.lef: $(HANDOFF_TOP_STAMP) flow/handoff_abstract.tcl flow/common.tcl | $(HANDOFF_WORK)
 	$(HANDOFF_TOP_ENV) ABSTRACT_FILE=$@ $(PNR_RUN) $(HANDOFF_WORK)/abstract.log flow/handoff_abstract.tcl > /dev/null
 
 # One session per corner, because a session with several corners gives the fast view slow arcs
 $(HANDOFF_OUT)/dmap_%.lib $(HANDOFF_WORK)/insertion_%.txt: $(HANDOFF_TOP_STAMP) $(HANDOFF_SLICE_STAMP) \
-    $(wildcard constraints/dmap/*.sdc) flow/handoff_views.tcl flow/common.tcl flow/dmap/settings.tcl \
+    $(HANDOFF_TOP_SPEF) $(wildcard constraints/dmap/*.sdc) flow/handoff_views.tcl flow/common.tcl flow/dmap/settings.tcl \
     | $(HANDOFF_OUT) $(HANDOFF_WORK)
 	$(HANDOFF_TOP_ENV) PNR_CORNER=$* PNR_SDC=constraints/dmap/views.sdc HANDOFF_VIEW_MAP="$(HANDOFF_VIEW_MAP)" \
-	  VIEW_FILE=$(HANDOFF_OUT)/dmap_$*.lib INSERTION_FILE=$(HANDOFF_WORK)/insertion_$*.txt \
+	  SPEF_FILE=$(HANDOFF_TOP_SPEF) VIEW_FILE=$(HANDOFF_OUT)/dmap_$*.lib INSERTION_FILE=$(HANDOFF_WORK)/insertion_$*.txt \
 	  $(PNR_RUN) $(HANDOFF_WORK)/views_$*.log flow/handoff_views.tcl > /dev/null
 
-# SPEF of each level
-$(HANDOFF_WORK)/dmap.spef: $(HANDOFF_TOP_STAMP) flow/handoff_spef.tcl flow/common.tcl | $(HANDOFF_WORK)
-	$(HANDOFF_TOP_ENV) SPEF_FILE=$@ $(PNR_RUN) $(HANDOFF_WORK)/dmap_spef.log flow/handoff_spef.tcl > /dev/null
-
-$(HANDOFF_WORK)/dmap_slice.spef: $(HANDOFF_SLICE_STAMP) flow/handoff_spef.tcl flow/common.tcl | $(HANDOFF_WORK)
-	LEVEL=dmap_slice PNR_DIR=$(HANDOFF_SLICE_PNR) SPEF_FILE=$@ \
-	  $(PNR_RUN) $(HANDOFF_WORK)/dmap_slice_spef.log flow/handoff_spef.tcl > /dev/null
-
-# Read-back of the abstract and the timing model at SS and FF
+# Read-back of the abstract and the timing model at SS, TT and FF
 # Each corner runs in a session of its own and leaves its exit status, so that
-# both report before the target fails.
+# every corner reports before the target fails.
 HANDOFF_READBACK_DIR ?= $(HANDOFF_WORK)/readback
 HANDOFF_READBACK_LEF ?= $(HANDOFF_OUT)/dmap.lef
 HANDOFF_READBACK_LIB_SS ?= $(HANDOFF_OUT)/dmap_SS.lib
+HANDOFF_READBACK_LIB_TT ?= $(HANDOFF_OUT)/dmap_TT.lib
 HANDOFF_READBACK_LIB_FF ?= $(HANDOFF_OUT)/dmap_FF.lib
 HANDOFF_READBACK_NETLIST ?= $(HANDOFF_OUT)/dmap.v
 HANDOFF_READBACK_INSERTION ?= $(HANDOFF_OUT)/clock_insertion.txt
-HANDOFF_READBACK_CORNERS := SS FF
+HANDOFF_READBACK_CORNERS := SS TT FF
 HANDOFF_READBACK_INPUTS = $(HANDOFF_READBACK_LEF) $(HANDOFF_READBACK_NETLIST) $(HANDOFF_READBACK_INSERTION) \
   $(foreach corner,$(HANDOFF_READBACK_CORNERS),$(HANDOFF_READBACK_LIB_$(corner)))
 
