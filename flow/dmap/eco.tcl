@@ -44,19 +44,23 @@ proc input_path_buffers {patterns} {
   return [lsort -unique $found]
 }
 
-set swapped 0
-set kept 0
-foreach inst [input_path_buffers $slvt_input_ports] {
-  set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} {
-    incr kept
-    continue
+# Each cell that is not SLVT yet takes its SLVT twin; returns how many did
+proc swap_to_slvt {insts} {
+  set swapped 0
+  foreach inst $insts {
+    if {![regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
+      continue
+    }
+    unset_dont_touch [get_cells [$inst getName]]
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */$twin]
+    incr swapped
   }
-  unset_dont_touch [get_cells [$inst getName]]
-  replace_cell [get_cells [$inst getName]] [get_lib_cells */$twin]
-  incr swapped
+  return $swapped
 }
-puts "eco: $swapped buffers on the posterior inputs swapped to SLVT, $kept already so"
+
+set buffers [input_path_buffers $slvt_input_ports]
+set swapped [swap_to_slvt $buffers]
+puts "eco: $swapped buffers on the posterior inputs swapped to SLVT, [expr {[llength $buffers] - $swapped}] already so"
 if {!$swapped} {
   error "eco: no buffer found on the posterior inputs"
 }
@@ -88,15 +92,8 @@ if {[info exists slvt_output_ports]} {
       set net [$in getNet]
     }
   }
-  set swapped 0
-  foreach inst [lsort -unique $output_cells] {
-    if {[regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} {
-      unset_dont_touch [get_cells [$inst getName]]
-      replace_cell [get_cells [$inst getName]] [get_lib_cells */$twin]
-      incr swapped
-    }
-  }
-  puts "eco: $swapped cells on the outputs swapped to SLVT"
+  set swapped [swap_to_slvt [lsort -unique $output_cells]]
+  puts "eco: $swapped cells on the outputs swapped to SLVT""
   if {!$swapped} {
     error "eco: no cell found on the outputs"
   }
