@@ -34,8 +34,8 @@ def group_end(text, start):
     raise ValueError("unbalanced braces")
 
 
-def drop_setup_arc(text):
-    """Removes the setup arc of the first budgeted input from the timing model."""
+def first_setup_arc(text):
+    """Name, start and end of the setup arc of the first budgeted input in the timing model."""
     for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
         if not BUDGETED_INPUT.match(match.group(1)):
             continue
@@ -44,31 +44,32 @@ def drop_setup_arc(text):
             start = match.start() + timing.start()
             stop = group_end(text, start)
             if re.search(r"timing_type\s*:\s*setup_rising\s*;", text[start:stop]):
-                return match.group(1), text[:start] + text[stop:]
-    return None, text
+                return match.group(1), start, stop
+    return None, 0, 0
+
+
+def drop_setup_arc(text):
+    """Removes the setup arc of the first budgeted input from the timing model."""
+    pin, start, stop = first_setup_arc(text)
+    if pin is None:
+        return None, text
+    return pin, text[:start] + text[stop:]
 
 
 def slow_setup_arc(text, delay_ps=1000.0):
     """Adds delay to every value of the setup arc of the first budgeted input in the timing model."""
-    for match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
-        if not BUDGETED_INPUT.match(match.group(1)):
-            continue
-        end = group_end(text, match.start())
-        for timing in re.finditer(r"^\s*timing\s*\(\s*\)\s*\{", text[match.start():end], re.M):
-            start = match.start() + timing.start()
-            stop = group_end(text, start)
-            arc = text[start:stop]
-            if not re.search(r"timing_type\s*:\s*setup_rising\s*;", arc):
-                continue
-            slowed = re.sub(r'values\(([^;]*)\);',
-                            lambda values: re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
-                                                  lambda number: f"{float(number.group(0)) + delay_ps:g}",
-                                                  values.group(0)[len("values("):]).join(["values(", ""]),
-                            arc)
-            if slowed == arc:
-                return None, text
-            return match.group(1), text[:start] + slowed + text[stop:]
-    return None, text
+    pin, start, stop = first_setup_arc(text)
+    if pin is None:
+        return None, text
+    arc = text[start:stop]
+    slowed = re.sub(r"values\(([^;]*)\);",
+                    lambda values: "values(" + re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                                                      lambda number: f"{float(number.group(0)) + delay_ps:g}",
+                                                      values.group(1)) + ");",
+                    arc)
+    if slowed == arc:
+        return None, text
+    return pin, text[:start] + slowed + text[stop:]
 
 
 def run_readback(command, folder, overrides):
