@@ -3,7 +3,8 @@
 LATENCY_BUILD ?= build/latency
 LATENCY_JSON ?= designs/dmap.json
 LATENCY_LIMIT ?= 11
-LATENCY_THREADS ?= 4
+LATENCY_THREADS ?= 3
+LATENCY_TB ?= tb/dmap_latency_tb.sv
 LATENCY_NAME ?= measured
 PYTHON ?= python3
 
@@ -20,10 +21,11 @@ latency:
 	@test -n "$(LATENCY_RTL_FILES)" || (echo "no RTL list from $(LATENCY_JSON)"; false)
 	@mkdir -p $(LATENCY_BUILD)
 	@poppy sim --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS) --timescale 1ns/1ps -Irtl \
-	  --top dmap_latency_tb $(LATENCY_MODELS) $(LATENCY_RTL_FILES) tb/dmap_latency_tb.sv \
+	  --top dmap_latency_tb $(LATENCY_MODELS) $(LATENCY_RTL_FILES) $(LATENCY_TB) \
 	  +limit=$(LATENCY_LIMIT) > $(LATENCY_LOG) 2>&1; status=$$?; \
-	  grep -h -i '^latency\|error' $(LATENCY_LOG); \
+	  grep -h -i '^latency\|^reset \|error' $(LATENCY_LOG); \
 	  test $$status = 0 && grep -q '^LATENCY PASS' $(LATENCY_LOG)
 
 latency-broken:
-	$(PYTHON) tests/check_latency_broken.py --make "$(MAKE) --no-print-directory -f tools/latency.mk"
+	$(PYTHON) tests/check_latency_broken.py --out $(LATENCY_BUILD)/extra_register \
+	  --make "$(MAKE) --no-print-directory -f tools/latency.mk LATENCY_BUILD=$(LATENCY_BUILD) LATENCY_THREADS=$(LATENCY_THREADS)"

@@ -1,9 +1,10 @@
 # Four-state reset check of both levels in Poppy; include from the top Makefile or run with make -f tools/reset.mk
 
 RESET_BUILD ?= build/reset_fourstate
-RESET_THREADS ?= 4
+RESET_THREADS ?= 3
 RESET_RTL ?= rtl
 RESET_SEEDS ?= 1 2 3
+RESET_TB ?= tb
 PYTHON ?= python3
 
 RESET_LEVELS := dmap dmap_slice
@@ -34,11 +35,14 @@ $(addprefix reset-fourstate-,$(RESET_LEVELS)): reset-fourstate-%:
 	  $(RESET_MAKE) reset-sim RESET_LEVEL=$* RESET_RUN=$$inputs RESET_OPTIONS=+inputs=$$inputs || failed=1; \
 	done; test $$failed = 0
 
-# The level itself in two states from a random start, once per seed
+# The level itself in two states, from all zeros, from all ones and from a
+# random start once per seed. All ones puts every valid at the opposite of its
+# reset value, so a valid that keeps its start value through the reset shows.
 reset-random:
-	@failed=0; for level in $(RESET_LEVELS); do for seed in $(RESET_SEEDS); do \
-	  $(RESET_MAKE) reset-sim RESET_LEVEL=$$level RESET_RUN=random$$seed \
-	    RESET_OPTIONS="+inputs=unknown --two-state=random:$$seed --two-state-module $$level" || failed=1; \
+	@failed=0; for level in $(RESET_LEVELS); do for run in zeros ones $(addprefix random,$(RESET_SEEDS)); do \
+	  case $$run in zeros) start=0 ;; ones) start=1 ;; *) start=random:$${run#random} ;; esac; \
+	  $(RESET_MAKE) reset-sim RESET_LEVEL=$$level RESET_RUN=$$run \
+	    RESET_OPTIONS="+inputs=unknown --two-state=$$start --two-state-module $$level" || failed=1; \
 	done; done; test $$failed = 0
 
 # One simulation. No --x-initial or -initreg, so every register and memory
@@ -51,7 +55,7 @@ reset-sim:
 	start=$$(date +%s.%N); status=0; \
 	poppy sim --threads $(RESET_THREADS) --build-threads $(RESET_THREADS) --cache $(RESET_BUILD)/$(RESET_LEVEL)/cache \
 	  --timescale 1ns/1ps --top $(RESET_TOP_$(RESET_LEVEL)) $(RESET_PACKAGES_$(RESET_LEVEL)) $$files \
-	  $(RESET_MODELS_$(RESET_LEVEL)) tb/$(RESET_TOP_$(RESET_LEVEL)).sv $(RESET_OPTIONS) > $$log 2>&1 || status=$$?; \
+	  $(RESET_MODELS_$(RESET_LEVEL)) $(RESET_TB)/$(RESET_TOP_$(RESET_LEVEL)).sv $(RESET_OPTIONS) > $$log 2>&1 || status=$$?; \
 	end=$$(date +%s.%N); \
 	verdict=$$(grep -x 'RESET PASS\|RESET FAIL' $$log | tail -1); \
 	printf '%-11s %-9s %6.1f s  exit %s  %s\n' $(RESET_LEVEL) $(RESET_RUN) $$(echo "$$end - $$start" | bc) $$status \

@@ -38,15 +38,19 @@ bench: $(BENCH_BUILD)/obj/bench
 	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
 	done; test $$failed = 0
 
-# The same runs in the team's simulator, compiled and run at once
+# The same runs in the team's simulator, compiled and run at once, judged like the
+# Verilator runs by the verdict line
 bench-fourstate:
+	@mkdir -p $(BENCH_BUILD)
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr '~' ' ' | sed 's/+verilator+[^ ]*//g'); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
+	  status=0; \
 	  poppy sim --threads $(BENCH_THREADS) --timescale 1ns/1ps -I. -Itb -Irtl --top dmap_tb tb/sensor_stim_pkg.sv $(RTL_FILES) \
 	    $(VIEW_MODELS) $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) $$args +period_ns=$(CLK_PERIOD_NS) \
-	    > $(BENCH_BUILD)/poppy.$$name.log 2>&1 || failed=1; \
-	  verdict=$$(grep -v '^$$' $(BENCH_BUILD)/poppy.$$name.log | tail -1); \
+	    > $(BENCH_BUILD)/poppy.$$name.log 2>&1 || status=$$?; \
+	  verdict=$$(grep -v '^- \|^FIGURE \|^$$' $(BENCH_BUILD)/poppy.$$name.log | tail -1); \
 	  printf '%-40s %s\n' $$name "$$verdict"; \
+	  [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; test $$failed = 0
 
 # Reset runs of the bench
@@ -110,3 +114,9 @@ bench-random:
 	  printf 'random %-40s %6.2f s  exit %s  %s\n' $$name $$(echo "$$end - $$start" | bc) $$status "$${verdict:-no verdict}"; \
 	  [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; done; done; test $$failed = 0
+
+# Bench runs seen to fail on copies of the RTL with a listed fault
+# (tests/cases/bench_copies_*.json), built with DMAP_TB_PROBES
+.PHONY: bench-broken
+bench-broken:
+	$(PYTHON) tests/check_bench_broken.py --build $(BENCH_BUILD)/copies --threads $(BENCH_THREADS)
