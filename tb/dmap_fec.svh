@@ -15,6 +15,7 @@ class dmap_fec;
   // Per-frame settings, taken in order of departure
   int lateness [$];
   int beat_counts [$];
+  int gap_counts [$];
   int gap_percent;
   posterior_kind_t kind;
   int blocked_from;
@@ -39,6 +40,7 @@ class dmap_fec;
   function bit depart(dmap_entry entry, int now_edge, bit skip);
     int start;
     int count;
+    int gaps;
     posterior_kind_t this_kind;
     if (holding) begin
       held.push_back(entry);
@@ -46,6 +48,7 @@ class dmap_fec;
     end
     start = entry.due + ((lateness.size() > 0) ? lateness.pop_front() : 0);
     count = (beat_counts.size() > 0) ? beat_counts.pop_front() : 64;
+    gaps = (gap_counts.size() > 0) ? gap_counts.pop_front() : 0;
     this_kind = (kind_sequence.size() > 0) ? kind_sequence.pop_front() : kind;
     if (this_kind == POSTERIOR_GIVEN) begin
       for (int j = 0; j < 64; j++) entry.frame.given_posterior[j] = (given.size() > 0) ? given.pop_front() : '0;
@@ -53,7 +56,7 @@ class dmap_fec;
     end
     if (skip || count == 0) return 0;
     if (start <= now_edge) start = now_edge + 1;
-    send(entry, start, count, this_kind);
+    send(entry, start, count, this_kind, gaps);
     return 1;
   endfunction
 
@@ -78,9 +81,11 @@ class dmap_fec;
     if (at_edge > last_edge) last_edge = at_edge;
   endfunction
 
-  function void send(dmap_entry entry, int start, int count, posterior_kind_t this_kind);
+  // Besides the random gaps, a given number of idle cycles at random places between the beats
+  function void send(dmap_entry entry, int start, int count, posterior_kind_t this_kind, int gaps = 0);
     int at_edge;
     int index;
+    int idle_after [];
 
     // A frame that starts inside an earlier one cuts it short
     if (start <= last_edge) begin
@@ -92,6 +97,8 @@ class dmap_fec;
     frames.push_back(entry);
     kinds.push_back(this_kind);
     index = frames.size() - 1;
+    idle_after = new[count];
+    for (int g = 0; g < gaps && count > 1; g++) idle_after[$urandom_range(0, count - 2)]++;
     at_edge = start;
     for (int k = 0; k < count; k++) begin
       beat_t beat;
@@ -100,7 +107,7 @@ class dmap_fec;
       beat.frame_index = index;
       schedule[at_edge] = beat;
       last_edge = at_edge;
-      at_edge++;
+      at_edge += 1 + idle_after[k];
       while (gap_percent > 0 && k < count - 1 && $urandom_range(99) < gap_percent) at_edge++;
     end
   endfunction

@@ -9,6 +9,8 @@ module dmap_latency_tb;
   real half_period_ns;
   real ring_period_ns = 8.0;
   int frames = 3;
+  localparam int CLK_RESET_EDGES = 95;
+  localparam int RING_RESET_EDGES = 8;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -66,6 +68,13 @@ module dmap_latency_tb;
   int edge_number = 0;
 
   always @(posedge clk) edge_number <= edge_number + 1;
+
+  // Reset lengths
+  int clk_low_edges = 0;
+  int ring_low_edges = 0;
+
+  always @(posedge clk) if (rst_n === 1'b0) clk_low_edges++;
+  always @(posedge ring_clk) if (ring_rst_n === 1'b0) ring_low_edges++;
 
   // Bookkeeping
   typedef struct {
@@ -260,6 +269,11 @@ module dmap_latency_tb;
     int expected_sign = 64 * frames;
     string amp_text = "unmeasured";
     string sign_text = "unmeasured";
+    $display("reset rst_n low at %0d clk edges, ring_rst_n low at %0d ring_clk edges", clk_low_edges, ring_low_edges);
+    if (clk_low_edges != CLK_RESET_EDGES) fail($sformatf("rst_n low at %0d clk edges, not %0d", clk_low_edges, CLK_RESET_EDGES));
+    if (ring_low_edges != RING_RESET_EDGES) begin
+      fail($sformatf("ring_rst_n low at %0d ring_clk edges, not %0d", ring_low_edges, RING_RESET_EDGES));
+    end
     if (amp_beats == 0) fail("no amplitude beat was seen");
     if (sign_beats == 0) fail("no sign beat was seen");
     if (symbols_in.size() != 0) fail($sformatf("%0d symbol beats gave no amplitude beat", symbols_in.size()));
@@ -304,11 +318,20 @@ module dmap_latency_tb;
       end
     join_none
 
-    // Both resets for longer than the minimum of 95 clk and 8 ring periods,
-    // released away from any clk edge
-    #150.1;
-    ring_rst_n = 1'b1;
-    rst_n = 1'b1;
+    // Both resets at their minimum length, each released at the falling edge
+    // after the last rising edge that samples it low
+    fork
+      begin
+        repeat (CLK_RESET_EDGES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_EDGES) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join
 
     // The ports open once the committed set has landed on the clk side
     while (dut.ports_open !== 1'b1 && edge_number < 2000) @(posedge clk);

@@ -260,6 +260,12 @@ class dmap_predictor;
       count(1, edge_ns);
     end
 
+    // An accepted frame still incomplete after due + 85 is abandoned as short
+    if (writing != null && at_edge > writing.due + LATE_LIMIT + 63) begin
+      count(3, edge_ns);
+      writing = null;
+    end
+
     if (valid && frame_start) begin
       if (writing != null) begin
         count(3, edge_ns);

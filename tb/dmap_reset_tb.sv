@@ -13,6 +13,13 @@ module dmap_reset_tb;
   localparam int RING_CHECK_EDGES = 32;
   localparam int TRAFFIC_EDGES = 200;
 
+  // Closing edges of the ports
+  // The pins move between clock edges, so the synchronizers never take the
+  // extra edge that the worst-case closing edges allow for. Those edges are
+  // then the first that sample the ports closed.
+  localparam int CLK_CLOSED_EDGE = 6;
+  localparam int RING_CLOSED_EDGE = 5;
+
   // Clocks
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -81,10 +88,24 @@ module dmap_reset_tb;
     end
   endfunction
 
+  // Packet opening
+  // Until the ports close, the ring inputs send two idle cycles and then the
+  // first bytes of a packet, whatever state the node starts in. The node is
+  // then forwarding at the edge the synchronized reset reaches it, so that a
+  // forwarding register without reset stays high one edge too long.
+  int ring_edges_since_fall;
+
   function automatic void drive_ring_inputs();
+    int next_edge;
+    next_edge = ring_edges_since_fall + 1;
     if (ring_drive == IDLE) begin
       ring_in_data = '0;
       ring_in_valid = 1'b0;
+      return;
+    end
+    if (ring_drive == UNKNOWN && next_edge < RING_CLOSED_EDGE) begin
+      for (int i = 0; i < 8; i++) ring_in_data[i] = random_bit(TRAFFIC);
+      ring_in_valid = next_edge > 2;
       return;
     end
     for (int i = 0; i < 8; i++) ring_in_data[i] = random_bit(ring_drive);
@@ -167,6 +188,9 @@ module dmap_reset_tb;
   int last_high_since_fall [PHASES][GROUPS];
   int high [PHASES][GROUPS];
   int first_high [PHASES][GROUPS];
+  int closed_samples [PHASES][GROUPS];
+  int closed_wrong [PHASES][GROUPS];
+  int first_closed_wrong [PHASES][GROUPS];
 
   int phase;
 
@@ -179,6 +203,14 @@ module dmap_reset_tb;
     if (is_high) begin
       if (high[phase][group] == 0) first_high[phase][group] = edge_number;
       high[phase][group]++;
+    end
+  endfunction
+
+  function automatic void record_closed(int group, bit is_unknown, bit is_high, int edge_number);
+    closed_samples[phase][group]++;
+    if (is_unknown || is_high) begin
+      if (closed_wrong[phase][group] == 0) first_closed_wrong[phase][group] = edge_number;
+      closed_wrong[phase][group]++;
     end
   endfunction
 
@@ -197,7 +229,6 @@ module dmap_reset_tb;
   int clk_low_edges [PHASES];
   int ring_low_edges [PHASES];
   int clk_edges_since_fall;
-  int ring_edges_since_fall;
   int clk_edge;
   int ring_edge;
   int open_edge [PHASES];
@@ -232,6 +263,12 @@ module dmap_reset_tb;
       end
     end
 
+    if (rst_n === 1'b0 && clk_edges_since_fall >= CLK_CLOSED_EDGE) begin
+      for (int group = AMP_FLAGS; group <= SCAN; group++) begin
+        record_closed(group, clk_unknown[group], clk_high[group], clk_edges_since_fall);
+      end
+    end
+
     if (checking_clk) begin
       clk_edge++;
       if (open_edge[phase] == 0 && dut.ports_open === 1'b1) open_edge[phase] = clk_edge;
@@ -257,6 +294,10 @@ module dmap_reset_tb;
       end
     end
 
+    if (ring_rst_n === 1'b0 && ring_edges_since_fall >= RING_CLOSED_EDGE) begin
+      record_closed(RING_FLAG, ring_unknown[RING_FLAG], ring_high[RING_FLAG], ring_edges_since_fall);
+    end
+
     if (checking_ring) begin
       ring_edge++;
       record(RING_FLAG, ring_unknown[RING_FLAG], ring_high[RING_FLAG] && phase_resets_ring[phase], ring_edge);
@@ -276,11 +317,15 @@ module dmap_reset_tb;
     string verdict;
     string known;
     string idle;
+    string closed;
     string settle;
     bit judged;
     bit passed;
+    int closed_edge;
     judged = group_clock[group] == "clk" ? phase_resets_clk[index] : phase_resets_ring[index];
-    passed = unknown[index][group] == 0 && high[index][group] == 0;
+    closed_edge = group_clock[group] == "clk" ? CLK_CLOSED_EDGE : RING_CLOSED_EDGE;
+    passed = unknown[index][group] == 0 && high[index][group] == 0 && closed_wrong[index][group] == 0;
+    if (group_valid[group] == "" && judged && closed_samples[index][group] == 0) passed = 1'b0;
     verdict = passed ? "pass" : "FAIL";
     if (group_valid[group] != "") begin
       $display("data    %s %s %s  valid at %0d edges, unknown while valid at %0d, unknown while idle at %0d (allowed)",
@@ -302,6 +347,18 @@ module dmap_reset_tb;
     end else begin
       idle = $sformatf("high at %0d edges, first at edge %0d", high[index][group], first_high[index][group]);
     end
+    if (!judged) begin
+      closed = "not reset";
+    end else if (closed_samples[index][group] == 0) begin
+      closed = $sformatf("never sampled in reset from %s edge %0d", group_clock[group], closed_edge);
+    end else if (closed_wrong[index][group] == 0) begin
+      closed = $sformatf("closed at all %0d %s edges in reset from edge %0d", closed_samples[index][group],
+                         group_clock[group], closed_edge);
+    end else begin
+      closed = $sformatf("unknown or high at %0d of %0d %s edges in reset from edge %0d, first at edge %0d",
+                         closed_wrong[index][group], closed_samples[index][group], group_clock[group], closed_edge,
+                         first_closed_wrong[index][group]);
+    end
     if (last_unknown_since_fall[index][group] == 0) begin
       settle = "never unknown from the reset start";
     end else begin
@@ -311,8 +368,8 @@ module dmap_reset_tb;
     if (last_high_since_fall[index][group] != 0) begin
       settle = {settle, $sformatf(", last high in reset at %s edge %0d", group_clock[group], last_high_since_fall[index][group])};
     end
-    $display("control %s %s %s  %s, %s, %s", padded(phase_name[index], 10), padded(group_name[group], 28), verdict,
-             known, idle, settle);
+    $display("control %s %s %s  %s, %s, %s, %s", padded(phase_name[index], 10), padded(group_name[group], 28), verdict,
+             known, idle, closed, settle);
     return passed;
   endfunction
 
@@ -453,7 +510,7 @@ module dmap_reset_tb;
       $display("RESET PASS");
     end else begin
       $display("RESET FAIL");
-      $error("control outputs unknown or active after reset");
+      $error("control outputs unknown or active in or after reset");
     end
     $finish;
   end

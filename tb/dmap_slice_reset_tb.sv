@@ -10,6 +10,10 @@ module dmap_slice_reset_tb;
   localparam int CHECK_EDGES = 300;
   localparam int TRAFFIC_EDGES = 200;
 
+  // Edge 1 samples rst_n low at the boundary and edge 2 resets the output
+  // registers, so edge 3 is the first that sees the ports closed.
+  localparam int CLOSED_EDGE = 3;
+
   // Clock
   logic clk = 1'b0;
 
@@ -158,6 +162,9 @@ module dmap_slice_reset_tb;
   int last_high_since_fall [PHASES][GROUPS];
   int high [PHASES][GROUPS];
   int first_high [PHASES][GROUPS];
+  int closed_samples [PHASES][GROUPS];
+  int closed_wrong [PHASES][GROUPS];
+  int first_closed_wrong [PHASES][GROUPS];
 
   int phase;
 
@@ -170,6 +177,14 @@ module dmap_slice_reset_tb;
     if (is_high) begin
       if (high[phase][group] == 0) first_high[phase][group] = edge_number;
       high[phase][group]++;
+    end
+  endfunction
+
+  function automatic void record_closed(int group, bit is_unknown, bit is_high, int edge_number);
+    closed_samples[phase][group]++;
+    if (is_unknown || is_high) begin
+      if (closed_wrong[phase][group] == 0) first_closed_wrong[phase][group] = edge_number;
+      closed_wrong[phase][group]++;
     end
   endfunction
 
@@ -214,6 +229,12 @@ module dmap_slice_reset_tb;
       end
     end
 
+    if (rst_n === 1'b0 && edges_since_fall >= CLOSED_EDGE) begin
+      for (int group = AMP_FLAGS; group <= SCAN; group++) begin
+        record_closed(group, now_unknown[group], now_high[group], edges_since_fall);
+      end
+    end
+
     if (checking) begin
       check_edge++;
       for (int group = AMP_FLAGS; group <= SCAN; group++) begin
@@ -236,9 +257,11 @@ module dmap_slice_reset_tb;
     string verdict;
     string known;
     string idle;
+    string closed;
     string settle;
     bit passed;
-    passed = unknown[index][group] == 0 && high[index][group] == 0;
+    passed = unknown[index][group] == 0 && high[index][group] == 0 && closed_wrong[index][group] == 0;
+    if (group_valid[group] == "" && closed_samples[index][group] == 0) passed = 1'b0;
     verdict = passed ? "pass" : "FAIL";
     if (group_valid[group] != "") begin
       $display("data    %s %s %s  valid at %0d edges, unknown while valid at %0d, unknown while idle at %0d (allowed)",
@@ -258,6 +281,15 @@ module dmap_slice_reset_tb;
     end else begin
       idle = $sformatf("high at %0d edges, first at edge %0d", high[index][group], first_high[index][group]);
     end
+    if (closed_samples[index][group] == 0) begin
+      closed = $sformatf("never sampled in reset from clk edge %0d", CLOSED_EDGE);
+    end else if (closed_wrong[index][group] == 0) begin
+      closed = $sformatf("closed at all %0d clk edges in reset from edge %0d", closed_samples[index][group], CLOSED_EDGE);
+    end else begin
+      closed = $sformatf("unknown or high at %0d of %0d clk edges in reset from edge %0d, first at edge %0d",
+                         closed_wrong[index][group], closed_samples[index][group], CLOSED_EDGE,
+                         first_closed_wrong[index][group]);
+    end
     if (last_unknown_since_fall[index][group] == 0) begin
       settle = "never unknown from the reset start";
     end else begin
@@ -266,8 +298,8 @@ module dmap_slice_reset_tb;
     if (last_high_since_fall[index][group] != 0) begin
       settle = {settle, $sformatf(", last high in reset at clk edge %0d", last_high_since_fall[index][group])};
     end
-    $display("control %s %s %s  %s, %s, %s", padded(phase_name[index], 10), padded(group_name[group], 28), verdict,
-             known, idle, settle);
+    $display("control %s %s %s  %s, %s, %s, %s", padded(phase_name[index], 10), padded(group_name[group], 28), verdict,
+             known, idle, closed, settle);
     return passed;
   endfunction
 
@@ -323,7 +355,7 @@ module dmap_slice_reset_tb;
       $display("RESET PASS");
     end else begin
       $display("RESET FAIL");
-      $error("control outputs unknown or active after reset");
+      $error("control outputs unknown or active in or after reset");
     end
     $finish;
   end

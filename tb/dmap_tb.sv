@@ -113,6 +113,7 @@ module dmap_tb;
   bit west_hold = 1'b1;
   bit streaming = 1'b0;
   int stream_gap_percent = 0;
+  int west_frame_starts [$];
 
   // Ring host
   bit direct_ring = 1'b0;
@@ -128,7 +129,7 @@ module dmap_tb;
 
   function automatic void fail(string text);
     errors++;
-    if (errors <= 30) $display("ERROR %0t ns: %s", $realtime, text);
+    if (errors <= 30) $display("ERROR %0.3f ns: %s", $realtime, text);
   endfunction
 
   function automatic void expect_value(string what, int got, int expected);
@@ -263,6 +264,10 @@ module dmap_tb;
     predictor.step(at_edge, clk_edge_ns, clk_phase == CLK_RUNNING, sym_valid, sym_frame_start, sym_data, post_valid, post_frame_start,
                    post_llr);
     check_outputs(at_edge);
+    if (clk_phase == CLK_RUNNING && sym_valid && sym_frame_start) begin
+      west_frame_starts.push_back(at_edge);
+      if (west_frame_starts.size() > 8) void'(west_frame_starts.pop_front());
+    end
 
     while (predictor.departures.size() > 0) void'(fec.depart(predictor.departures.pop_front(), at_edge, 1'b0));
 
@@ -504,10 +509,23 @@ module dmap_tb;
     wait_clk(20);
   endtask
 
-  // Resets, asserted for the minimum length unless told otherwise
-  // The pin never moves on a clock edge, so that edge 1 is the first edge after it
+  // Resets, each low for exactly the minimum number of rising edges of its own clock
+  // A pin moves only at least 20 ps away from the rising edges of both clocks,
+  // so that no edge samples it in a race and both simulators count alike.
+  function automatic bit near_rising_edge(real last_edge_ns, real period_ns);
+    real since;
+    since = $realtime - last_edge_ns;
+    since = since - period_ns * $floor(since / period_ns);
+    return since < 0.02 || since > period_ns - 0.02;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (near_rising_edge(clk_edge_ns, clk_period_ns) || near_rising_edge(ring_edge_ns, ring_period_ns)) #0.01;
+  endtask
+
   task automatic clk_reset_assert();
     #0.1;
+    clear_of_edges();
     rst_n = 1'b0;
     clk_fall_ns = $realtime;
     clk_rise_ns = 1.0e9;
@@ -521,53 +539,89 @@ module dmap_tb;
     fec.blocked_to = 1 << 30;
   endtask
 
+  // Called just after the last rising edge that is to sample the pin low
   task automatic clk_reset_release();
+    #0.1;
+    clear_of_edges();
     rst_n = 1'b1;
     clk_rise_ns = $realtime;
   endtask
 
-  task automatic clk_reset(real length_ns);
-    clk_reset_assert();
-    #(length_ns - 5 * clk_period_ns);
+  task automatic clk_reset_hold();
+    repeat (RESET_CLK_EDGES - 5) @(posedge clk);
     clk_reset_prepare();
-    #(5 * clk_period_ns);
+    repeat (5) @(posedge clk);
     clk_reset_release();
   endtask
 
-  task automatic both_resets(real length_ns);
+  task automatic clk_reset();
     clk_reset_assert();
-    ring_reset_assert();
-    #(length_ns - 5 * clk_period_ns);
-    clk_reset_prepare();
-    #(5 * clk_period_ns);
-    ring_reset_release();
-    clk_reset_release();
-  endtask
-
-  task automatic wait_open();
-    while (clk_phase != CLK_RUNNING) @(posedge clk);
+    clk_reset_hold();
   endtask
 
   task automatic ring_reset_assert();
+    clear_of_edges();
     ring_rst_n = 1'b0;
     ring_fall_ns = $realtime;
     ring_rise_ns = 1.0e9;
   endtask
 
   task automatic ring_reset_release();
+    clear_of_edges();
     ring_rst_n = 1'b1;
     ring_rise_ns = $realtime;
   endtask
 
-  task automatic power_on(real length_ns);
-    #(length_ns - 5 * clk_period_ns);
-    clk_reset_prepare();
-    #(5 * clk_period_ns);
+  task automatic ring_reset_hold();
+    repeat (RESET_RING_EDGES) @(posedge ring_clk);
+    #0.1;
     ring_reset_release();
-    clk_reset_release();
+  endtask
+
+  task automatic both_resets();
+    clk_reset_assert();
+    ring_reset_assert();
+    fork
+      clk_reset_hold();
+      ring_reset_hold();
+    join
+  endtask
+
+  task automatic wait_open();
+    while (clk_phase != CLK_RUNNING) @(posedge clk);
+  endtask
+
+  // Both pins are low from time 0, before either clock starts
+  task automatic power_on();
+    fork
+      clk_reset_hold();
+      ring_reset_hold();
+    join
     wait_open();
     wait_ring(8);
   endtask
+
+  // Reset pulse lengths, counted from the pins
+  int rst_low_edges = 0;
+  int ring_rst_low_edges = 0;
+
+  always @(posedge clk) if (!rst_n) rst_low_edges++;
+  always @(posedge ring_clk) if (!ring_rst_n) ring_rst_low_edges++;
+
+  always @(posedge rst_n) begin
+    if (rst_low_edges != RESET_CLK_EDGES) begin
+      fail($sformatf("testbench: rst_n low for %0d rising clk edges, the minimum is %0d", rst_low_edges, RESET_CLK_EDGES));
+    end
+    rst_low_edges = 0;
+  end
+
+  always @(posedge ring_rst_n) begin
+    if (ring_rst_low_edges != RESET_RING_EDGES) begin
+      fail($sformatf("testbench: ring_rst_n low for %0d rising ring_clk edges, the minimum is %0d", ring_rst_low_edges,
+                     RESET_RING_EDGES));
+    end
+    ring_rst_low_edges = 0;
+  end
 
   // Status crossing, watched only to time resets against the ring side's captures
   // The sign-off bench must not reach inside the design, and its netlist runs
@@ -584,6 +638,7 @@ module dmap_tb;
 `endif
 
   `include "tb/dmap_tb_tests.svh"
+  `include "tb/dmap_tb_assertions.svh"
 
   initial begin
     real phase_ns;
@@ -618,7 +673,7 @@ module dmap_tb;
       end
       begin
         #(watchdog_ns());
-        $display("ERROR watchdog expired in test %s at %0t ns", test_name, $realtime);
+        $display("ERROR watchdog expired in test %s at %0.3f ns", test_name, $realtime);
         $display("BENCH FAIL watchdog");
         $finish;
       end

@@ -23,7 +23,8 @@ package dmap_tb_pkg;
   localparam int SIGN_DELAY = 12;
   localparam real COMMIT_LANDING_NS = 60.0;
   localparam real SNAPSHOT_AGE_NS = 256.0;
-  localparam real RESET_NS = 64.0;
+  localparam int RESET_CLK_EDGES = 95;
+  localparam int RESET_RING_EDGES = 8;
   localparam real OPENING_NS = 56.0;
 
   typedef enum int {NODE_HELD, NODE_DISCARD, NODE_IDLE, NODE_ADDRESS, NODE_DATA, NODE_END} node_state_t;

@@ -4,7 +4,7 @@ function automatic real watchdog_ns();
   case (test_name)
     "arith": return 200000.0;
     "commit": return 150000.0;
-    "ring": return 60000.0;
+    "ring": return 100000.0;
     "config_reset", "status_reset": return 3000000.0;
     default: return 60000.0;
   endcase
@@ -15,7 +15,7 @@ task automatic test_workload();
   int beats_before;
   int edge_before;
   real start_ns;
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
   streaming = 1'b1;
   first_amp_edge = -1;
@@ -93,7 +93,7 @@ task automatic test_arith();
   if (lines == 0) fail("no vectors in tests/cases/arith_vectors.hex");
   $display("arith: %0d vectors in %0d settings groups", lines, group_settings.size());
 
-  power_on(RESET_NS + 0.5);
+  power_on();
   fec.kind = POSTERIOR_GIVEN;
   foreach (group_settings[g]) begin
     int members [$];
@@ -123,22 +123,48 @@ task automatic test_arith();
   expect_counters(0, 0, 0, 0, 0);
 endtask
 
+// Beat of the input frame in progress at a clk edge, or -1 between frames
+function automatic int frame_beat_at(int at_edge);
+  for (int i = west_frame_starts.size() - 1; i >= 0; i--) begin
+    if (west_frame_starts[i] <= at_edge) return (at_edge - west_frame_starts[i] < 64) ? at_edge - west_frame_starts[i] : -1;
+  end
+  return -1;
+endfunction
+
 // A commit at every beat offset of the input frame, settings changing each time
+// The ring edge that samples the COMMIT data byte is placed in each half of every
+// beat of the frame. The set reaches the slices a fixed time after that edge, give
+// or take the one clk edge that its phase decides, so halves make every beat certain.
 task automatic test_commit();
-  bit [63:0] covered;
+  bit [127:0] covered;
   int iterations;
+  int commit_delay;
+  int base_edge;
+  real base_ns;
+  real period_ns;
   settings_t settings;
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
   streaming = 1'b1;
   wait_clk(200);
+
+  // The clk period as simulated, which the time precision may have rounded
+  base_edge = clk_edge;
+  base_ns = clk_edge_ns;
+  wait_clk(1000);
+  period_ns = (clk_edge_ns - base_ns) / (clk_edge - base_edge);
+
   covered = '0;
   iterations = 0;
-  while (covered != '1 && iterations < 160) begin
+  commit_delay = 3;
+  while (covered != '1 && iterations < 320) begin
     int waited;
-    int offset;
+    int aimed;
     int landed;
+    int landing_edge;
     int commits_before;
+    real post_ns;
+    real landing_ns;
     settings = dmap_stimulus::random_settings();
     if (iterations % 4 != 0) settings.prior = registers.staged.prior;
     ring_post(8'h41, 8'h01, settings.noise_x);
@@ -149,24 +175,38 @@ task automatic test_commit();
     ring_idle_until_sent();
     wait_ring(4);
 
-    // Pick a ring at_edge whose commit lands on a beat offset not covered yet
+    // Aim at a half beat not covered yet, counting from the last frame start with frames back to back
     waited = 0;
     do begin
+      real frame_ns;
       @(posedge ring_clk);
-      offset = ((clk_edge + int'($floor((ring_edge_ns + 4.0 * ring_period_ns - clk_edge_ns) / clk_period_ns))) - predictor.current.start_edge) % 64;
+      #0.05;
+      frame_ns = clk_edge_ns - (clk_edge - west_frame_starts[$]) * period_ns;
+      aimed = int'($floor(2.0 * (ring_edge_ns + commit_delay * ring_period_ns - frame_ns) / period_ns)) % 128;
       waited++;
-    end while (covered[offset] && waited < 64);
+    end while (covered[aimed] && waited < 64);
 
-    // The clocks' phase drifts slowly, so a few idle beats move the frame onto offsets not reached yet
-    if (covered[offset]) stimulus.push_idle($urandom_range(1, 11));
+    // The frames move against the ring edges by a fraction of a beat per frame, and an idle beat or a few shift them further
+    if (covered[aimed]) stimulus.push_idle(1 + iterations % 11);
     commits_before = registers.commits;
+    post_ns = ring_edge_ns;
     ring_post(8'h41, 8'h09, 8'h01);
     while (registers.commits == commits_before) @(posedge ring_clk);
-    landed = offset;
-    offset = (clk_edge - int'($ceil((clk_edge_ns - registers.last_commit_ns) / clk_period_ns)) - predictor.current.start_edge) % 64;
-    if (covered[offset]) stimulus.push_idle($urandom_range(1, 11));
-    if (iterations < 4) $display("commit %0d: aimed at beat offset %0d, landed at %0d", iterations, landed, offset);
-    covered[offset] = 1'b1;
+    #0.05;
+    commit_delay = int'((registers.last_commit_ns - post_ns) / ring_period_ns);
+
+    // Beat and half beat of the landing
+    landing_edge = clk_edge - int'($ceil((clk_edge_ns - registers.last_commit_ns) / period_ns - 0.001));
+    landing_ns = clk_edge_ns - (clk_edge - landing_edge) * period_ns;
+    landed = frame_beat_at(landing_edge);
+    if (landed >= 0) begin
+      landed = 2 * landed + ((registers.last_commit_ns - landing_ns) >= 0.5 * period_ns);
+      covered[landed] = 1'b1;
+    end
+    if (iterations < 4) begin
+      $display("commit %0d: aimed at half beat %0d, landed at %0d, %0d ring edges after the post", iterations, aimed, landed,
+               commit_delay);
+    end
     iterations++;
     wait_ring(12);
     begin
@@ -179,8 +219,14 @@ task automatic test_commit();
       end while (status[0] && tries < 20);
     end
   end
-  $display("commit: %0d commits cover %0d of 64 beat offsets", iterations, $countones(covered));
-  if (covered != '1) fail($sformatf("commits covered only %0d beat offsets", $countones(covered)));
+  begin
+    int beats;
+    beats = 0;
+    for (int b = 0; b < 64; b++) beats += covered[2*b] || covered[2*b + 1];
+    $display("commit: %0d commits cover %0d of 64 beat offsets, %0d of 128 half beats", iterations, beats, $countones(covered));
+    if (beats != 64) fail($sformatf("commits covered only %0d beat offsets", beats));
+    if (covered != '1) fail($sformatf("commits covered only %0d of 128 half beats", $countones(covered)));
+  end
   drain();
   expect_counters(0, 0, 0, 0, 0);
 endtask
@@ -189,7 +235,7 @@ endtask
 task automatic test_fec_echo();
   settings_t settings;
   settings = dmap_stimulus::random_settings();
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(settings, '{stride: 6'd3, offset: 6'd5});
   wait_clk(100);
   for (int f = 0; f < 12; f++) fec.kind_sequence.push_back((f % 3 == 2) ? POSTERIOR_DECIDED : POSTERIOR_ECHO);
@@ -200,7 +246,7 @@ endtask
 
 // Zero overruns at full rate, then exactly one forced by a late pair
 task automatic test_overrun();
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(dmap_stimulus::random_settings(), '{stride: 6'd5, offset: 6'd1});
   wait_clk(100);
   for (int f = 0; f < 24; f++) fec.lateness.push_back(0);
@@ -211,11 +257,11 @@ task automatic test_overrun();
   expect_counters(0, 0, 1, 1, 0);
 endtask
 
-// Lateness at and beyond the window, short, long and gapped frames
+// Lateness at and beyond the window, short, long, gapped and slow frames
 task automatic test_late();
   int late [12];
   late = '{0, 10, 22, 23, -1, -20, 22, 0, 5, 23, 0, 0};
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
   wait_clk(100);
   foreach (late[i]) fec.lateness.push_back(late[i]);
@@ -245,6 +291,47 @@ task automatic test_late();
   stimulus.push_frame(64, 0);
   drain();
   expect_counters(4, 4, 0, 1, 0);
+
+  send_slow_frames();
+  expect_counters(4, 4, 0, 7, 0);
+endtask
+
+// Posterior frames on both sides of the deadline at due + 85 for their last beat.
+// The six whose lateness and gaps add up to more than 22 cycles are abandoned as short.
+task automatic send_slow_frames();
+  int late [8];
+  int gaps [8];
+  int full_late [7];
+  int full_gaps [7];
+
+  // Frames far apart, each side of the limit
+  late = '{0, 0, 22, 22, 10, 10, 3, 0};
+  gaps = '{22, 23, 0, 1, 12, 13, 40, 0};
+  foreach (late[i]) begin
+    fec.lateness.push_back(late[i]);
+    fec.gap_counts.push_back(gaps[i]);
+    stimulus.push_frame(64, 0);
+    stimulus.push_idle(60);
+  end
+  drain();
+
+  // Full input rate, where the deadline of a slow frame meets the next frame start 22 cycles late
+  full_late = '{0, 0, 5, 22, 22, 22, 22};
+  full_gaps = '{0, 0, 18, 0, 1, 0, 0};
+  foreach (full_late[i]) begin
+    fec.lateness.push_back(full_late[i]);
+    fec.gap_counts.push_back(full_gaps[i]);
+    stimulus.push_frame(64, 0);
+  end
+  drain();
+endtask
+
+task automatic test_slow();
+  power_on();
+  apply_settings(dmap_stimulus::random_settings(), '{stride: 6'd11, offset: 6'd7});
+  wait_clk(100);
+  send_slow_frames();
+  expect_counters(0, 0, 0, 6, 0);
 endtask
 
 // Ring protocol, register map, latches and sensor
@@ -263,7 +350,7 @@ task automatic test_ring();
   fragment_valid = '{1, 0, 1, 1, 0, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0};
   fragment_data = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h40, 8'h01, 8'h11, 8'h99, 8'h00, 8'h40, 8'h02, 8'h12, 8'h98, 8'h97,
                     8'h96, 8'h00, 8'h00, 8'h00};
-  power_on(RESET_NS + 0.5);
+  power_on();
   wait_ring(80);
 
   for (int a = 0; a <= 10; a++) begin
@@ -381,6 +468,25 @@ task automatic test_ring();
   expect_value("CNT_UNMATCHED_HI from the latch taken at 255", data, 8'h00);
   ring_read_pair(8'h10, value);
   expect_value("CNT_UNMATCHED at 256", value, 256);
+
+  // The same for CNT_MISSED, with input frames that the FEC never answers
+  fec.holding = 1'b1;
+  for (int f = 0; f < 255; f++) stimulus.push_frame(64, 0);
+  drain();
+  wait_ring(80);
+  ring_read(8'h12, data);
+  expect_value("CNT_MISSED_LO at 255", data, 8'hff);
+  stimulus.push_frame(64, 0);
+  drain();
+  wait_ring(80);
+  ring_read(8'h13, data);
+  expect_value("CNT_MISSED_HI from the latch taken at 255", data, 8'h00);
+  ring_read(8'h11, data);
+  expect_value("CNT_UNMATCHED_HI read again, from its own latch", data, 8'h01);
+  ring_read_pair(8'h12, value);
+  expect_value("CNT_MISSED at 256", value, 256);
+  fec.held.delete();
+  fec.holding = 1'b0;
 endtask
 
 // Ring reset alone, at each byte position of a packet, with traffic running
@@ -391,7 +497,7 @@ task automatic test_ring_reset();
   int fall_edge;
   real offset_ns;
   settings = dmap_stimulus::random_settings();
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(settings, '{stride: 6'd3, offset: 6'd2});
   wait_clk(100);
   streaming = 1'b1;
@@ -452,7 +558,7 @@ task automatic test_clk_reset();
   logic [7:0] data;
   settings = dmap_stimulus::random_settings();
   permutation = '{stride: 6'd7, offset: 6'd11};
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(settings, permutation);
   wait_clk(100);
 
@@ -464,10 +570,10 @@ task automatic test_clk_reset();
   while (!recompute_busy(20)) @(posedge clk);
   clk_reset_assert();
   streaming = 1'b1;
-  #(RESET_NS - 5 * clk_period_ns);
+  repeat (RESET_CLK_EDGES - 5) @(posedge clk);
   clk_reset_prepare();
   stimulus.push_frame(64, 0);
-  #(5 * clk_period_ns);
+  repeat (5) @(posedge clk);
   clk_reset_release();
   wait_open();
   fec.holding = 1'b0;
@@ -488,7 +594,7 @@ task automatic test_clk_reset();
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
   while (!recompute_busy(64)) @(posedge clk);
   wait_clk(20);
-  clk_reset(RESET_NS);
+  clk_reset();
   stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
   wait_open();
 
@@ -498,13 +604,32 @@ task automatic test_clk_reset();
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
   drain();
   expect_counters(0, 0, 0, 0, 0);
+
+  // Test mode, in which the pins reset the registers directly. The block must run on with
+  // both pins high, and a clk reset through the pin must still clear the counts.
+  test_mode = 1'b1;
+  wait_clk(20);
+  for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
+  drain();
+  fec.inject(clk_edge + 10, 1'b1);
+  wait_clk(20);
+  expect_counters(1, 0, 0, 0, 0);
+  clk_reset();
+  wait_open();
+  for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+  ring_read(8'h1c, data);
+  expect_value("PERM_APPLIED after a reset in test mode", data, permutation.stride);
+  test_mode = 1'b0;
+  wait_clk(20);
 endtask
 
 // Both resets together at the minimum length, from a random start and during transfers
 task automatic test_both_resets();
   settings_t settings;
   logic [7:0] data;
-  power_on(RESET_NS);
+  power_on();
   for (int cycle = 0; cycle < 12; cycle++) begin
     int commits_before;
     settings = dmap_stimulus::random_settings();
@@ -517,7 +642,7 @@ task automatic test_both_resets();
     while (registers.commits == commits_before) @(posedge ring_clk);
     wait_ring(cycle);
     #(0.001 * $urandom_range(0, 7900));
-    both_resets(RESET_NS);
+    both_resets();
     wait_open();
     wait_ring(8);
     ring_read(8'h01, data);
@@ -549,7 +674,7 @@ task automatic test_perm();
   first = '{'{stride: 6'd5, offset: 6'd13}, '{stride: 6'd59, offset: 6'd50}};
   second = '{'{stride: 6'd7, offset: 6'd3}, '{stride: 6'd37, offset: 6'd44}};
   settings = dmap_stimulus::random_settings();
-  power_on(RESET_NS + 0.5);
+  power_on();
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
   drain();
 
@@ -588,7 +713,7 @@ endtask
 task automatic test_window();
   int lead [2];
   lead = '{169, 164};
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
   wait_clk(100);
 
@@ -620,14 +745,13 @@ endfunction
 // Called just after a clk edge. The pin falls 0.1 ns later, so the next clk edge is the first to see it.
 task automatic aimed_reset(reset_kind_t kind);
   case (kind)
-    RESET_CLK: clk_reset(RESET_NS);
+    RESET_CLK: clk_reset();
     RESET_RING: begin
       #0.1;
       ring_reset_assert();
-      #(RESET_NS);
-      ring_reset_release();
+      ring_reset_hold();
     end
-    default: both_resets(RESET_NS);
+    default: both_resets();
   endcase
 endtask
 
@@ -696,7 +820,7 @@ task automatic test_config_reset();
   int dropped;
 
   kinds = '{RESET_CLK, RESET_RING, RESET_BOTH};
-  power_on(RESET_NS + 0.5);
+  power_on();
   old_settings = DEFAULT_SETTINGS;
   old_permutation = DEFAULT_PERMUTATION;
 
@@ -848,7 +972,7 @@ task automatic test_status_reset();
   fail("status_reset times its resets from the status crossing, which needs a build with DMAP_TB_PROBES");
   return;
 `endif
-  power_on(RESET_NS + 0.5);
+  power_on();
   apply_settings(settings, held_permutation);
   wait_ring(40);
 
@@ -966,6 +1090,7 @@ task automatic run_test();
     "fec_echo": test_fec_echo();
     "overrun": test_overrun();
     "late": test_late();
+    "slow": test_slow();
     "ring": test_ring();
     "ring_reset": test_ring_reset();
     "clk_reset": test_clk_reset();

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Shows that the latency check fails under a tighter limit and on a copy of the RTL with one more output register."""
+"""Shows that the latency check fails under a tighter limit, on a copy of the RTL with one more output register and
+on a copy of the bench that holds rst_n one clk edge too long."""
 
 import argparse
 import json
@@ -10,6 +11,8 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
+BENCH = "tb/dmap_latency_tb.sv"
+CLK_HOLD = "repeat (CLK_RESET_EDGES) @(posedge clk);"
 OUTPUTS = ("amp_llr", "amp_valid", "amp_frame_start", "sign_llr", "sign_valid", "sign_frame_start")
 WIDTHS = {"amp_llr": "[AMP_BITS-1:0] ", "sign_llr": "[SIGN_BITS-1:0] "}
 
@@ -33,10 +36,12 @@ def add_output_register(text):
     return head + block + tail
 
 
-def measure(make, name, limit, rtl_files=None):
+def measure(make, name, limit, rtl_files=None, bench=None):
     command = shlex.split(make) + ["latency", f"LATENCY_NAME={name}", f"LATENCY_LIMIT={limit}"]
     if rtl_files:
         command.append("LATENCY_RTL_FILES=" + " ".join(rtl_files))
+    if bench:
+        command.append(f"LATENCY_TB={bench}")
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     output = result.stdout + result.stderr
     figures = dict(re.findall(r"^LATENCY (amp|sign) (\d+)$", output, re.M))
@@ -61,6 +66,12 @@ def main():
     copy.write_text(add_output_register((ROOT / "rtl/dmap.sv").read_text()))
     copied_files = [str(copy.relative_to(ROOT)) if path == "rtl/dmap.sv" else path for path in rtl_files]
 
+    bench_text = (ROOT / BENCH).read_text()
+    if bench_text.count(CLK_HOLD) != 1:
+        raise SystemExit(f"{BENCH}: expected {CLK_HOLD!r} once, found it {bench_text.count(CLK_HOLD)} times")
+    long_bench = folder / "dmap_latency_tb.sv"
+    long_bench.write_text(bench_text.replace(CLK_HOLD, CLK_HOLD.replace("CLK_RESET_EDGES", "CLK_RESET_EDGES + 1")))
+
     # Reference run
     passed, reference, output = measure(args.make, "reference", 11)
     if not passed or set(reference) != {"amp", "sign"}:
@@ -70,18 +81,20 @@ def main():
 
     # Broken runs
     tight = max(reference.values())
+    later = {key: value + 1 for key, value in reference.items()}
     cases = [
-        ("limit_6", "RTL, limit 6", 6, None, reference),
-        ("extra_register", "RTL with an extra output register, limit 11", 11, copied_files,
-         {key: value + 1 for key, value in reference.items()}),
-        ("extra_register_tight", f"RTL with an extra output register, limit {tight}", tight, copied_files,
-         {key: value + 1 for key, value in reference.items()}),
+        ("limit_6", "RTL, limit 6", 6, None, None, reference, max(reference.values()) <= 6, None),
+        ("extra_register", "RTL with an extra output register, limit 11", 11, copied_files, None, later,
+         max(later.values()) <= 11, None),
+        ("extra_register_tight", f"RTL with an extra output register, limit {tight}", tight, copied_files, None,
+         later, max(later.values()) <= tight, None),
+        ("reset_long", "RTL, bench holding rst_n one clk edge too long, limit 11", 11, None,
+         str(long_bench.relative_to(ROOT)), reference, False, "rst_n low at 96 clk edges, not 95"),
     ]
     wrong = 0
-    for name, title, limit, files, expected in cases:
-        passed, figures, output = measure(args.make, name, limit, files)
-        should_pass = max(expected.values()) <= limit
-        if figures != expected or passed != should_pass:
+    for name, title, limit, files, bench, expected, should_pass, reason in cases:
+        passed, figures, output = measure(args.make, name, limit, files, bench)
+        if figures != expected or passed != should_pass or (reason and reason not in output):
             wrong += 1
             print(output)
         verdict = "passes" if passed else "fails"

@@ -11,7 +11,9 @@ set_false_path -hold -to $sync_inputs
 # Held configuration and status
 # The held register is loaded only while its handshake is idle and stays
 # still until the acknowledge returns, so the copy gets the same bound as the
-# request and no hold check.
+# request and no hold check. The testbench asserts both in its crossing reset
+# sweeps (config_held_still, config_load_after_reset, and status_held_still,
+# status_load_after_reset below; make bench-reset).
 set held_set [get_cells {u_control.u_config_crossing.held_set*}]
 set copied_set [get_pins {u_control.u_config_crossing.cfg_set*/D}]
 set_max_delay -ignore_clock_latency 677.9 -from $held_set -to $copied_set
