@@ -89,10 +89,10 @@ S1  Loading the recompute noise  serious  The scale is loaded at edge  test=comm
     is wrong.
 S2  A clk reset between the ring serious  Only request and acknowledge test=both_resets,
     side's sampling of the                are reset. Held data is not, test=clk_reset,
-    status request and its data           and a side loads new held    test=config_reset,
-    capture can change the held           data only after its reset    test=status_reset (in part,
-    data, and the ring side               has been released for the    see Reset coverage)
-    reads a torn snapshot. A              minimum reset length.
+    status request and its data           and a side loads new held    test=config_reset and
+    capture can change the held           data only after its reset    test=status_reset with
+    data, and the ring side               has been released for the    their assertions (see
+    reads a torn snapshot. A              minimum reset length.        Reset coverage)
     ring reset can do the same
     to the configuration.
 S3  The FEC cannot know which    serious  A committed permutation is   test=perm
@@ -107,8 +107,8 @@ S4  The sensor Liberty gave only serious  The Liberty gives a minimum  flat timi
     the code registers was                the code registers is met
     checked against a delay that          against it.
     no corner guarantees.
-S5  Posterior beats with gaps    serious  An accepted frame must end   model unit test; no bench
-    push the window reads of an           by due + 85. At due + 86 an  run yet
+S5  Posterior beats with gaps    serious  An accepted frame must end   test=late (test=slow
+    push the window reads of an           by due + 85. At due + 86 an  alone), model unit test
     accepted frame past the               incomplete frame is dropped
     writes of frame f + 4, so             and counted as short.
     sign LLRs leave with another
@@ -240,8 +240,9 @@ plan (section Reset tests) describes each run.
        of the reset simulations with unknown inputs
      - pass
    * - At the minimum length
-     - every run in this table (64 ns in the bench, 95 ``clk``, 8 ring or 16
-       slice edges in the reset simulations)
+     - every run in this table (exactly 95 ``clk`` or 8 ring edges, and 16
+       slice edges in the slice's reset simulation; each bench fails on
+       another count)
      - pass
    * - From an unknown start
      - reset simulations of both levels, power_up phases
@@ -278,16 +279,26 @@ which the other reset tests of the bench pass. test=status_reset fails on a
 copy whose configuration request flop has no reset, which already breaks the
 start-up. ``make reset-fourstate-broken`` repeats these three.
 
-Three limits remain. A torn snapshot or set (S2) cannot show in a
-zero-delay simulation, because a register takes all its bits at one edge.
-Copies without the minimum-length wait of either crossing pass every reset
-test of the bench (the sweeps at every third edge), so S2 rests on the design
-and the sign-off crossing check. The four-state runs do not catch a
-``ring_out_valid`` without reset, because the ring node's parser leaves its
-unknown state at the first ring edge. Of six random starts tried on such a
-copy, only seed 1 catches it. Finally, the interface gives the minimum as
-64 ns and as 95 ``clk`` periods, which are 64.4 ns, so the bench's 64 ns
-pulses are sampled by 94 or 95 ``clk`` edges. Every run passes either way.
+A torn snapshot or set (S2) cannot show in a zero-delay simulation, because
+a register takes all its bits at one edge. The bench therefore asserts the
+property that prevents it, with ``DMAP_TB_PROBES``: each held register stays
+still while it is requested (``config_held_still``, ``status_held_still``),
+and its side loads it neither from the fifth edge of its own reset nor within
+the minimum reset length after release (``config_load_after_reset``,
+``status_load_after_reset``). Copies without the minimum-length wait of either
+crossing fail these in test=config_reset and test=status_reset, and ``make
+bench-broken`` repeats that. The copies never tear a snapshot in simulation,
+so only the load rule catches them. The assertions judge the loading side's
+own reset, as the crossings' design states it. The status side may load once
+while only the ring side is in reset, which is harmless because the ring side
+does not copy then.
+
+A ``ring_out_valid`` without reset is now caught in every reset simulation
+with unknown inputs: the ring inputs open a packet as the ring reset arrives,
+so the node is forwarding when the reset reaches it, and the runs check the
+ports closed while the reset is low. The idle runs cannot catch it, because
+the node never forwards there. The minimum reset length is stated once, as a
+count of edges, and every reset test holds exactly that count.
 
 Open coverage
 =============
@@ -298,7 +309,6 @@ there also runs with unknown inputs. The random starts and the two crossing
 tests are not part of the landing check or of the sign-off bench runs. Every
 reset in these runs lasts the minimum length, so none of them shows that the
 minimum is needed.
-No bench run drives posterior gaps past due + 85 (S5); the
-rule is covered by the reference model's unit test, and the RTL was compared
-with the model on such schedules outside the bench, which is not repeatable
-from this repository.
+Posterior frames with gaps past due + 85 (S5) run in test=late, with eight
+lateness and gap pairs on both sides of the limit and a deadline that meets
+the next frame's start; copies that move or drop the deadline fail it.

@@ -390,16 +390,16 @@ The two domains can be reset alone or together.
      - Ports closed from
      - Ports open
    * - ``rst_n``
-     - 64 ns (95 ``clk`` periods)
+     - 95 ``clk`` edges (64.4 ns)
      - ``clk`` edge 6 after ``rst_n`` falls
      - within 56 ns after ``rst_n`` rises
    * - ``ring_rst_n``
-     - 64 ns (8 ``ring_clk`` periods)
+     - 8 ``ring_clk`` edges (64 ns)
      - ``ring_clk`` edge 5 after ``ring_rst_n`` falls
      - for a packet whose byte 0 is sampled at ring edge 6 or later after
        ``ring_rst_n`` rises, after an idle cycle
    * - both
-     - 64 ns each
+     - each as alone
      - as for each alone
      - ring port as above, ``clk`` ports within 56 ns after ``rst_n`` rises
        and within 120 ns after ``ring_rst_n`` rises, whichever is later

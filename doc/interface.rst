@@ -484,24 +484,25 @@ in the block is reset synchronously, so both clocks must run during a reset.
 The synchronizers can take one extra edge, so edge counts below are given for
 the worst case. Edge 1 is the first rising edge after the pin changes.
 
-============== =========== ======================= ============================
-Reset          Minimum low Ports closed from       Ports open
-============== =========== ======================= ============================
-``rst_n``      64 ns       ``clk`` edge 6 after    Within 56 ns after ``rst_n``
-                           ``rst_n`` falls         rises
-``ring_rst_n`` 64 ns       ``ring_clk`` edge 5     For a packet whose byte 0 is
-                           after ``ring_rst_n``    sampled at ring edge 6 or
-                           falls                   later after ``ring_rst_n``
-                                                   rises, after an idle cycle
-Both           64 ns each  As for each alone       Ring port as above, ``clk``
-                                                   ports within 56 ns after
-                                                   ``rst_n`` rises and within
-                                                   120 ns after ``ring_rst_n``
-                                                   rises, whichever is later
-============== =========== ======================= ============================
+============== ==================== ====================== ============================
+Reset          Minimum low          Ports closed from      Ports open
+============== ==================== ====================== ============================
+``rst_n``      95 ``clk`` edges     ``clk`` edge 6 after   Within 56 ns after ``rst_n``
+                                    ``rst_n`` falls        rises
+``ring_rst_n`` 8 ``ring_clk`` edges ``ring_clk`` edge 5    For a packet whose byte 0 is
+                                    after ``ring_rst_n``   sampled at ring edge 6 or
+                                    falls                  later after ``ring_rst_n``
+                                                           rises, after an idle cycle
+Both           Each as alone        As for each alone      Ring port as above, ``clk``
+                                                           ports within 56 ns after
+                                                           ``rst_n`` rises and within
+                                                           120 ns after ``ring_rst_n``
+                                                           rises, whichever is later
+============== ==================== ====================== ============================
 
-The minimum length is 95 ``clk`` periods and 8 ``ring_clk`` periods, with
-both clocks running. A closed ``clk`` side ignores the west and posterior
+A reset is long enough when its pin is low at that many rising edges of its
+own clock (64.4 ns for ``rst_n`` and 64 ns for ``ring_rst_n``), with both
+clocks running. A closed ``clk`` side ignores the west and posterior
 ports and holds ``amp_valid`` and ``sign_valid`` low. A closed ring node
 ignores its input and holds ``ring_out_valid`` low.
 

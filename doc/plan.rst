@@ -408,8 +408,10 @@ ring side drops its acknowledge                  1 ring cycle
 The clk part is 19 cycles (12.9 ns) and the ring part 40 ns, together about
 53 ns. For a ring reset, four ring cycles pass before the ring registers are
 in reset, one more clears the node, and the clk side follows the handshake in
-about 3 ns, which is under 45 ns. We round both up to 64 ns, eight ring
-cycles, which is 95 clk cycles. The deepest pipeline is the recompute path.
+about 3 ns, which is under 45 ns. We round both up to eight ring cycles
+(64 ns) and 95 clk cycles (64.4 ns), and state each minimum as a count of
+its own clock's rising edges at which the pin is low, so that a test can hold
+it exactly. The deepest pipeline is the recompute path.
 It has two control stages ahead of the eight recompute stages, and three more
 for the gate enables, which are registered one cycle ahead of the stage they
 open.
@@ -474,14 +476,18 @@ drives the resets directly.
 Reset tests
 -----------
 
-Every reset is tested at its minimum length with both clocks running. The
-bench holds a pin low for 64 ns, which 94 or 95 ``clk`` edges sample. The
-reset simulations hold it for exactly 95 ``clk`` edges or 8 ``ring_clk``
-edges, and 16 edges at the slice, and fail if the count differs.
+Every reset is tested at exactly its minimum length with both clocks
+running. The bench, the reset simulations and the latency bench hold
+``rst_n`` low for exactly 95 ``clk`` edges and ``ring_rst_n`` for exactly 8
+``ring_clk`` edges, and 16 edges at the slice, and each fails if the count
+differs.
 
-The reset simulations judge the ports only. After each release no control
-output may be unknown, and the valids of every domain that was reset must
-stay low while the inputs are idle. The control outputs are the valids and
+The reset simulations judge the ports only. While a reset is low, from the
+edge at which the interface closes the ports (``clk`` edge 6, ring edge 5,
+slice edge 3), every control output of that domain must be known and its
+valids low. After each release no control output may be unknown, and the
+valids of every domain that was reset must stay low while the inputs are
+idle. The control outputs are the valids and
 frame starts, ``ring_out_valid``, the slice's ``err_collision`` and
 ``scan_out``. A data output counts only while its valid is high. At the top
 a run has three phases (both resets from power-up, then ``rst_n`` alone, then
@@ -502,9 +508,13 @@ once more).
        rises. Between the phases the inputs carry random known traffic, so
        the later resets come in mid-traffic. ``scan_en`` and ``test_mode``
        stay low.
-   * - Reset simulation, random start
+   * - Reset simulation, two-state starts
      - The run with unknown inputs, with the level itself in two states from
-       a random start, for seeds 1 to 3.
+       all zeros, from all ones and from a random start for seeds 1 to 3.
+       When the ring reset falls, the ring inputs send two idle cycles and
+       then the first bytes of a packet, so that the node is forwarding when
+       the reset reaches it. A forwarding register without a reset of its
+       own then stays high one edge into the closed span.
    * - ``test=clk_reset``, ``test=ring_reset``, ``test=both_resets``
      - A ``clk`` reset in mid-traffic with the recompute pipeline busy, a
        ring reset at each byte of a packet with traffic running, and both
@@ -529,6 +539,17 @@ once more).
        snapshot period. Each value read back must be the one from before or
        from after the reset, must not return to the old value once the new
        one was read, and must end on the new one.
+
+With ``DMAP_TB_PROBES`` the bench also asserts the property on which the
+crossings' constraints rest. ``config_held_still`` and ``status_held_still``
+hold each held register still from its request until the copying side's
+synchronizer has cleared it, and ``config_load_after_reset`` and
+``status_load_after_reset`` forbid a load from the loading side's fifth reset
+edge until the minimum reset length after release. Further assertions hold
+each slice's clock gates open in reset, open exactly while their unit works,
+and in phase with ``clk``. ``make bench-broken`` shows these and the commit
+and late-frame tests failing on copies of the RTL listed in
+``tests/cases/bench_copies_*.json``.
 
 The configuration test times its resets from the ring edge that samples the
 ``COMMIT`` data byte, which the ports show. The status test times them from a
