@@ -93,7 +93,7 @@ if {[info exists slvt_output_ports]} {
     }
   }
   set swapped [swap_to_slvt [lsort -unique $output_cells]]
-  puts "eco: $swapped cells on the outputs swapped to SLVT""
+  puts "eco: $swapped cells on the outputs swapped to SLVT"
   if {!$swapped} {
     error "eco: no cell found on the outputs"
   }
