@@ -13,10 +13,10 @@ node and the on-die sensor.
 
 What the block does at its ports is specified in the Sanetsch-DMAP interface,
 and its sizes and budgets are derived in the design plan. These notes give
-what the chip needs to place, supply, clock and time the block. The top is
-not signed off yet. In its last whole sign-off (Run 16) it passed 29 checks
-and missed hold at FF on 81 east posterior inputs by up to 9.7 ps. The
-figures below come from Run 16 on commit ``e820971``.
+what the chip needs to place, supply, clock and time the block. Both levels
+are signed off (SIGNOFF PASS) in release 1.1. The figures below come from
+Run 20, ``make signoff`` run once from a clean checkout of commit
+``e4f7d33``, and the hand-off is built from that run's databases.
 
 
 Outline and orientation
@@ -215,7 +215,7 @@ testbench's sustained workload. Sign-off books each window memory at 3 mW,
 each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
 (section Power) sets them for analysis.
 
-.. list-table:: Supply draw (Run 16)
+.. list-table:: Supply draw (Run 20)
    :header-rows: 1
    :widths: 16 40 20 24
 
@@ -225,16 +225,16 @@ each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
      - Where
    * - ``VDD``, ``VSS``
      - whole block
-     - 274.1 mW, about 435 mA
-     - Run 16 top (275.5 mW) less the sensor
+     - 279.5 mW, about 444 mA
+     - Run 20 top (280.9 mW) less the sensor
    * -
      - four slices
-     - 196.6 mW (49.15 mW each)
-     - Run 16, slice
+     - 196.7 mW (49.17 mW each)
+     - Run 20, slice
    * -
      - the top's own cells and the six reorder memories
-     - 77.5 mW
-     - Run 16, top less the slices and the sensor
+     - 82.8 mW
+     - Run 20, top less the slices and the sensor
    * - ``VDD_SNS``
      - sensor
      - 1.4 mW, 2 mA at 0.7 V
@@ -263,19 +263,21 @@ Clocks
      - 677.9 ps (1.475 GHz)
      - 677.9 ps
      - 5 ns
-     - 414.7 ps SS, 298.3 ps TT, 232.0 ps FF (mean at the registers)
+     - 373.5 ps SS, 277.6 ps TT, 223.5 ps FF (mean at the registers)
    * - ``ring_clk``
      - south edge, west of ``clk``
      - 8 ns (125 MHz)
      - 8 ns
      - 5 ns
-     - 116.8 ps SS, 87.2 ps TT, 70.5 ps FF (mean at the registers)
+     - 144.3 ps SS, 102.4 ps TT, 79.8 ps FF (mean at the registers)
 
 The insertion delays are the means of the early and late arrivals at the
-top's own registers in the routed top with extracted parasitics (``make
-handoff``, ``clock_insertion.txt``, Run 16); at SS the registers of ``clk``
-span 393.9 to 436.6 ps. The slices' clock pins see ``clk`` at 187.1 ps at
-SS, and the slices' own trees add about 210 ps behind them.
+top's own registers in the routed top, with the parasitics of sign-off's
+extraction and ``BUFx4_ASAP7_75t_R`` driving the clock pins, as the port
+budgets assume (``make handoff``, ``clock_insertion.txt``, Run 20). At SS the
+registers of ``clk`` span 358.8 to 401.6 ps. The slices' clock pins see
+``clk`` at 192.8 ps at SS, and the slices' own trees add about 210 ps behind
+them.
 
 The constraints take 20 ps of setup and 8 ps of hold uncertainty on both
 clocks in every mode. The two clocks are asynchronous to each other, and both
@@ -452,7 +454,7 @@ Scan and test modes
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (Run 11)
+     - Flops per chain (Run 20)
    * - [8k+7:8k], k = 0 to 3
      - the eight chains of slice k
      - ``clk``
@@ -471,7 +473,7 @@ chain mixes clock domains or ends on the first stage of a synchronizer. The
 chains are stitched by location after placement, so they exist only in the
 routed netlists. In the RTL every ``scan_out`` bit reads 0. The clock gates'
 test pin is driven by ``scan_en``, so their enables are still tested in
-capture. Run 11 shifted every chain of both levels in the simulator (slice 8
+capture. Run 20 shifted every chain of both levels in the simulator (slice 8
 of 8, top 41 of 41).
 
 
@@ -521,13 +523,21 @@ Register ring).
 Timing model
 ============
 
-The Liberty views of ``dmap`` are written from the routed database with the
-parasitics extracted for each corner. They are timed with the functional
-constraints, without the driving cell on the inputs, which would otherwise be
-counted into every arc of the view. Each corner is written in a session of
-its own, because a session with several corners gives the fast view slow
-arcs. The slice's views, which the top read in its layout and sign-off, are
-also written one corner per session.
+The Liberty views of ``dmap`` are written from the routed database and the
+hand-off's SPEF, which comes from the same extraction as sign-off's (the kit
+has one set of extraction rules, so one file serves every corner). They are
+timed with the functional constraints, without the driving cell on the
+inputs, which would otherwise be counted into every arc of the view. Each
+corner is written in a session of its own, because a session with several
+corners gives the fast view slow arcs. The slice's views, which the top read
+in its layout and sign-off, are also written one corner per session.
+
+The arcs count from the clock pin and carry the block's clock tree, with the
+5% derates of the constraints (late data and early capture clock for setup,
+and the reverse for hold). The clock uncertainty is not in the arcs. The
+port budgets count from the mean clock arrival at the top's registers with
+``BUFx4_ASAP7_75t_R`` driving the clock pins, which ``clock_insertion.txt``
+gives per corner, together with the mean early and late arrivals.
 
 .. list-table:: Corners of the timing views
    :header-rows: 1
@@ -544,13 +554,14 @@ also written one corner per session.
    * - TT
      - 0.70 V
      - 25 C
-     - none
+     - timing
    * - FF
      - 0.77 V
      - 0 C
      - timing
 
-Sign-off timed every mode at SS and FF, with 5% derates on cells and nets.
+Sign-off timed every mode at SS, TT and FF, with 5% derates on cells and
+nets.
 Flat timing across both levels read setup at SS and hold at FF. The top is
 timed by the cell tables alone, without crosstalk.
 
@@ -562,7 +573,7 @@ their booked power. The most exposed of these are the window read at the
 slice's recompute stage (218 ps typical, 240 ps derated) and the memories'
 50 ps hold, which delay cells on every input meet. The arcs of the data and
 ring ports begin or end at port registers, so no memory lies on them, but the
-block's internal slack and the flat timing across both levels (Run 16)
+block's internal slack and the flat timing across both levels (Run 20)
 include the memories' paths. The sensor's views are the project's own,
 written from the sensor's specified figures. The memory views come from the
 ASAP7 kit and are not part of the hand-off.
@@ -591,7 +602,8 @@ levels.
    * - Netlists
      - the routed netlists of ``dmap`` and ``dmap_slice``
    * - SPEF
-     - extracted parasitics, one file per corner
+     - extracted parasitics of each level (``dmap.spef``, ``dmap_slice.spef``),
+       one file for every corner
    * - SDC
      - one file per mode (func, shift, capture), with the crossing
        constraints
@@ -607,14 +619,128 @@ levels.
 ``make handoff-readback`` then reads the abstract and the timing model back
 the way the chip's flow would. The layout tool loads the kit's technology LEF
 and the abstract and checks that every port of the netlist has a pin, and the
-timer times a wrapper of one ``dmap`` instance at SS and at FF with the port
-budgets of the interface. It fails on a pin missing from the abstract, an
-unlinked instance, an untimed port or a missing arc, and ``make
-handoff-readback-broken`` shows it failing on a copy of the abstract with one
-pin dropped and on a copy of the Liberty with one arc dropped. It checks that
-the views can be used, not that the block meets timing. The three SPEF files
-of a level are one extraction, because the kit has one set of extraction
-rules, and the SPEF files were not read back.
+timer times a wrapper of one ``dmap`` instance at SS, TT and FF with the port
+budgets of the interface, launching at the mean late arrival and capturing at
+the mean early one that ``clock_insertion.txt`` gives, with the driving cell
+and load of the budgets and the constraints' uncertainty. It fails on a pin
+missing from the abstract, an unlinked instance, an untimed port, a missing
+arc or any negative slack, and ``make handoff-readback-broken`` shows it
+failing on a copy of the abstract with one pin dropped, on a copy of the
+Liberty with one arc dropped and on one with a setup arc slowed by 1 ns.
+``make handoff-compare`` then sets every port's slack beside sign-off's.
+
+.. list-table:: Port slack of the timing model against sign-off's (Run 20, worst per class and model minus sign-off over the ports)
+   :header-rows: 1
+   :widths: 16 10 20 20 34
+
+   * - Ports
+     - Corner
+     - Setup, model / sign-off
+     - Hold, model / sign-off
+     - Model minus sign-off
+   * - ``sym_*``
+     - SS
+     - 100.6 / 100.3 ps
+     - 52.0 / 51.4 ps
+     - setup -2.6 to 0.8 ps (mean 0.4), hold 0.3 to 6.5 ps (mean 0.9)
+   * - ``sym_*``
+     - TT
+     - 180.6 / 180.6 ps
+     - 32.3 / 32.3 ps
+     - setup -4.3 to 0.2 ps (mean -0.1), hold -0.1 to 5.8 ps (mean 0.4)
+   * - ``sym_*``
+     - FF
+     - 221.1 / 221.4 ps
+     - 19.0 / 19.0 ps
+     - setup -3.6 to 0.2 ps (mean -0.1), hold -0.1 to 4.6 ps (mean 0.3)
+   * - ``post_*``
+     - SS
+     - 2.0 / 1.5 ps
+     - 33.7 / 32.7 ps
+     - setup 0.4 to 0.9 ps (mean 0.6), hold 0.4 to 1.8 ps (mean 0.8)
+   * - ``post_*``
+     - TT
+     - 63.8 / 63.7 ps
+     - 15.7 / 15.4 ps
+     - setup -0.2 to 0.2 ps (mean 0.1), hold 0.0 to 1.2 ps (mean 0.3)
+   * - ``post_*``
+     - FF
+     - 93.9 / 93.9 ps
+     - 1.2 / 1.1 ps
+     - setup -0.3 to 0.1 ps (mean 0.1), hold -0.0 to 1.1 ps (mean 0.2)
+   * - ``amp_*``
+     - SS
+     - 41.9 / 65.2 ps
+     - 33.9 / 61.3 ps
+     - setup -27.1 to -23.3 ps (mean -25.1), hold -27.8 to -24.6 ps (mean -26.1)
+   * - ``amp_*``
+     - TT
+     - 88.4 / 105.1 ps
+     - 26.8 / 46.5 ps
+     - setup -19.2 to -16.4 ps (mean -17.8), hold -19.7 to -17.2 ps (mean -18.6)
+   * - ``amp_*``
+     - FF
+     - 105.0 / 117.6 ps
+     - 20.9 / 36.1 ps
+     - setup -14.9 to -12.4 ps (mean -13.8), hold -15.2 to -13.1 ps (mean -14.3)
+   * - ``sign_*``
+     - SS
+     - 42.2 / 66.0 ps
+     - 37.5 / 64.7 ps
+     - setup -26.9 to -23.3 ps (mean -25.1), hold -27.5 to -24.6 ps (mean -26.1)
+   * - ``sign_*``
+     - TT
+     - 87.9 / 104.4 ps
+     - 27.9 / 47.5 ps
+     - setup -19.0 to -16.5 ps (mean -17.8), hold -19.7 to -17.3 ps (mean -18.6)
+   * - ``sign_*``
+     - FF
+     - 111.7 / 124.5 ps
+     - 21.6 / 36.9 ps
+     - setup -14.8 to -12.8 ps (mean -13.8), hold -15.3 to -13.2 ps (mean -14.4)
+   * - ``ring_in_*``
+     - SS
+     - 3248.7 / 3245.1 ps
+     - 90.1 / 89.6 ps
+     - setup -0.6 to 3.7 ps (mean 1.6), hold -50.3 to 2.5 ps (mean -6.7)
+   * - ``ring_in_*``
+     - TT
+     - 3487.8 / 3483.8 ps
+     - 58.7 / 59.4 ps
+     - setup -0.5 to 4.0 ps (mean 1.7), hold -35.2 to 1.2 ps (mean -5.7)
+   * - ``ring_in_*``
+     - FF
+     - 3616.2 / 3613.1 ps
+     - 41.0 / 41.2 ps
+     - setup -0.6 to 3.1 ps (mean 1.3), hold -23.8 to 1.2 ps (mean -3.5)
+   * - ``ring_out_*``
+     - SS
+     - 3596.3 / 3595.0 ps
+     - 185.8 / 186.1 ps
+     - setup -5.5 to 1.4 ps (mean -2.5), hold -0.3 to 6.2 ps (mean 2.7)
+   * - ``ring_out_*``
+     - TT
+     - 3731.2 / 3732.4 ps
+     - 129.5 / 128.1 ps
+     - setup -5.4 to -1.1 ps (mean -3.6), hold 1.4 to 5.3 ps (mean 3.1)
+   * - ``ring_out_*``
+     - FF
+     - 3806.7 / 3808.8 ps
+     - 92.9 / 91.8 ps
+     - setup -4.9 to -2.1 ps (mean -3.7), hold 1.1 to 3.7 ps (mean 2.2)
+
+The west and posterior inputs agree within a picosecond on average, and
+within 2.6 ps at worst for setup. The ring ports, whose budgets leave
+microseconds, differ by a few picoseconds on average and by up to 50 ps on
+one ring input's hold, where the model is the lower. On the data outputs the
+model lies 12 to 28 ps below sign-off, on the safe side. Sign-off times an output
+against a register at the mean arrival and credits the clock path that this
+register shares with the launching one, which a Liberty model cannot carry;
+in the chip, the capturing register shares no clock buffer with the block's.
+Sign-off's listing keeps one path per endpoint, so a port whose register has
+a worse path from inside has no slack of its own there and is left out of
+the comparison (7 of the 9 ``ring_in_*`` ports in setup, 2 in hold, and
+``post_frame_start``).
 
 
 Sign-off coverage
@@ -637,54 +763,53 @@ share and the floorplan and keep-out rules (Runs 11 and 13).
 
 .. list-table:: Sign-off results
    :header-rows: 1
-   :widths: 40 32 28
+   :widths: 40 30 30
 
    * - Figure
-     - Run 13 (previous outline)
-     - Run 16
+     - Run 16 (release 1.0)
+     - Run 20 (release 1.1)
    * - Slice verdict
      - SIGNOFF PASS, 27 checks
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
    * - Top verdict
-     - 28 of 29 checks pass, static IR drop fails
      - SIGNOFF OPEN, 29 checks pass, hold at FF fails
+     - SIGNOFF PASS, 31 checks
    * - Slice setup and hold, worst mode and corner
-     - +61.3 ps, +4.4 ps
+     - +55.2 ps, +3.4 ps
      - +55.2 ps, +3.4 ps
    * - Top setup and hold, worst mode and corner
-     - +7.4 ps, +1.0 ps
      - +2.8 ps, -9.7 ps (east posterior inputs)
+     - +1.5 ps (``post_valid``), +1.1 ps (``post_llr[589]``)
    * - Flat timing, SS setup and FF hold
-     - +1.3 ps, +0.0 ps
-     - -26.0 ps, -4.3 ps on the east ports (fail); inside and across the slices met
+     - -26.0 ps, -4.3 ps on the east ports (fail)
+     - +6.4 ps, +1.2 ps; inside the slices +65.3 and +3.5 ps
+   * - Clock-pin slew at TT, top
+     - not met (Run 18 read 63.4 ps)
+     - 50.3 ps (limit 60)
    * - Static IR drop at the top, ``VDD``, ``VSS``, ``VDD_SNS``
-     - 3.87%, 4.08%, 1.78%
      - 1.58%, 1.84%, 1.78% (VSS at the sensor 1.60%)
+     - 1.58%, 1.99%, 1.78% (VSS at the sensor 1.60%)
    * - Static IR drop, slice plus top, ``VDD`` and ``VSS``
-     - 4.08%, 4.28% (limit 2.5%)
      - 1.85%, 2.09% (limit 2.5%)
+     - 1.85%, 2.24% (limit 2.5%)
    * - DRC windows checked
-     - 232 of the die's 1,156
+     - the windows that the sign-off command samples
      - the windows that the sign-off command samples
 
 These were not checked, or not in full:
 
 * The DRC deck runs on the windows that the sign-off command samples. The
   other windows were not checked.
-* The top misses hold at FF on 81 east posterior inputs by up to 9.7 ps, so
-  it is not signed off, and flat timing misses on the east ports (Run 16).
-  The chip's own timing of the block's east ports should use the timing
-  model with this in mind.
+* The top's margins are thin: +1.526 ps of setup at SS on ``post_valid`` to
+  ``u_east.east_frame_start``, +1.053 ps of hold at FF on ``post_llr[589]``
+  to ``u_east.east_data[589]``, and +1.192 ps of flat hold at FF on the scan
+  path from ``u_east.amp_llr[141]`` to ``u_east.east_data[563]`` (Run 20).
 * Only static IR drop was analysed. Dynamic drop was not.
-* The TT views are written but not timed in sign-off.
 * The top is timed without crosstalk.
 * Paths through the reorder and window memories rest on a typical view with
   a 10% derate (see Timing model).
 * The scan shift simulation runs without delays, so it tests the stitching.
   Shift timing comes from sign-off's shift mode.
-* The reset simulations run from idle and from toggling unknown inputs. They
-  show that no control output is unknown after the minimum reset, not that
-  the minimum is needed.
-* No testbench run drives posterior gaps past due + 85 (review finding S5).
-  The reference model's unit test covers that rule.
-* ``make signoff`` as one command from a clean checkout is recorded in Run 17.
+* The reset simulations show that no control output is unknown or open in a
+  minimum-length reset and after it, not that the minimum is needed.
+* Flat timing reads the router's own extraction, not sign-off's.

@@ -221,3 +221,13 @@ placed cell area without macros.
      - 0
      - n/a
      - Run 19: the top's clock edge at TT, and flat timing across both levels
+   * - 20
+     - both, clean checkout of ``e4f7d33`` (release 1.1)
+     - ``make signoff``, release runs: SIGNOFF PASS at both levels
+     - slice +55.2, top +1.5 (sign-off)
+     - 0
+     - slice +3.4, top +1.1 (sign-off)
+     - 0
+     - 0
+     - slice 6,660, top 4,744
+     - Run 20: release 1.1, the hand-off's timing model and the test misses
