@@ -320,6 +320,11 @@ The ``record`` check of each passed against ``runs/signoff.csv`` as
 committed, which Run 19 wrote. The hand-off's manifest names commit
 ``e4f7d33``.
 
+CI (``.ci/run``) ran on a fresh clone of ``e4f7d33`` with an empty HOME
+while the release runs shared the machine, and passed in 1,992 s; its routed
+DEFs of both levels equal the signed-off ones (md5 ``8e433d4d`` and
+``99ade294``).
+
 Not done, or weak
 -----------------
 
