@@ -26,17 +26,24 @@ $(BENCH_BUILD)/obj/bench: $(RTL_FILES) $(BENCH_FILES) $(VIEW_MODELS) $(wildcard 
 	verilator $(VERILATOR_FLAGS) --Mdir $(BENCH_BUILD)/obj tb/sensor_stim_pkg.sv $(RTL_FILES) $(VIEW_MODELS) \
 	  $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) > $(BENCH_BUILD)/build.log 2>&1 || (tail -30 $(BENCH_BUILD)/build.log; false)
 
-# Every run from the one binary, from the project root, as the sign-off bench check does
-bench: $(BENCH_BUILD)/obj/bench
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
+# Verilator runs of one binary from the project root, as the sign-off bench
+# check does, each judged by its verdict line. Arguments are the binary, the
+# runs, the log prefix and a label for the printed lines.
+define bench_runs
+failed=0; [ -n "$(strip $(2))" ] || { echo 'no bench runs given'; failed=1; }; \
+	for run in $(2); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(3).$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/obj/bench +verilator+seed+1 $$args +period_ns=$(CLK_PERIOD_NS) > $(BENCH_BUILD)/run.$$name.log 2>&1; \
+	  $(1) +verilator+seed+1 $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  verdict=$$(grep -v '^- \|^FIGURE \|^$$' $(BENCH_BUILD)/run.$$name.log | tail -1); \
-	  printf '%-40s %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$verdict"; \
-	  case "$$verdict" in "BENCH PASS") ;; *) failed=1 ;; esac; \
+	  verdict=$$(grep -v '^- \|^FIGURE \|^$$' $$log | tail -1); \
+	  printf '%-44s %6.2f s  %s\n' "$(if $(4),$(4) )$$name" $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; test $$failed = 0
+endef
+
+bench: $(BENCH_BUILD)/obj/bench
+	@$(call bench_runs,$(BENCH_BUILD)/obj/bench,$(BENCH_RUNS),$(BENCH_BUILD)/run)
 
 # The same runs in the team's simulator, compiled and run at once, judged like the
 # Verilator runs by the verdict line
@@ -68,39 +75,48 @@ BENCH_POPPY = poppy sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREA
   $(patsubst rtl/%,$(BENCH_RESET_RTL)/%,$(RTL_FILES)) $(VIEW_MODELS) $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) \
   +period_ns=$(CLK_PERIOD_NS)
 
-.PHONY: bench-reset bench-reset-fourstate bench-random
+# Poppy runs of the bench, each judged by its exit code and verdict line.
+# Arguments are the runs, the log prefix and a label for the printed lines.
+define bench_fourstate_runs
+failed=0; [ -n "$(strip $(1))" ] || { echo 'no bench runs given'; failed=1; }; \
+	for run in $(1); do \
+	  args=$$(echo $$run | tr '~' ' ' | sed 's/+verilator+[^ ]*//g'); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); \
+	  log=$(2).$$name.log; \
+	  start=$$(date +%s.%N); status=0; \
+	  $(BENCH_POPPY) $$args > $$log 2>&1 || status=$$?; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
+	  printf '%-44s %6.2f s  exit %s  %s\n' "$(3) $$name" $$(echo "$$end - $$start" | bc) $$status "$${verdict:-no verdict}"; \
+	  [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; test $$failed = 0
+endef
 
-# status_reset watches the status crossing, which the sign-off bench may not,
-# so these runs take a second binary built with DMAP_TB_PROBES
+.PHONY: bench-reset bench-reset-fourstate bench-random bench-probes bench-probes-fourstate
+
+# The crossing and clock-gate assertions and the status crossing watch reach
+# inside the design, which the sign-off bench may not, so these runs take a
+# second binary built with DMAP_TB_PROBES
 $(BENCH_BUILD)/probes/bench: $(BENCH_BUILD)/obj/bench
 	mkdir -p $(BENCH_BUILD)/probes
 	verilator $(VERILATOR_FLAGS) -DDMAP_TB_PROBES --Mdir $(BENCH_BUILD)/probes tb/sensor_stim_pkg.sv $(RTL_FILES) $(VIEW_MODELS) \
 	  $(filter-out tb/sensor_stim_pkg.sv,$(BENCH_FILES)) > $(BENCH_BUILD)/probes.log 2>&1 || (tail -30 $(BENCH_BUILD)/probes.log; false)
 
 bench-reset: $(BENCH_BUILD)/probes/bench
-	@failed=0; for run in $(BENCH_RESET_RUNS); do \
-	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_BUILD)/run.$$name.log; \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_BUILD)/probes/bench +verilator+seed+1 $$args +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  verdict=$$(grep -v '^- \|^FIGURE \|^$$' $$log | tail -1); \
-	  printf '%-44s %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$verdict"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; \
+	@failed=0; ($(call bench_runs,$(BENCH_BUILD)/probes/bench,$(BENCH_RESET_RUNS),$(BENCH_BUILD)/run)) || failed=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench-reset-fourstate || failed=1; \
 	test $$failed = 0
 
+# Every run of the sign-off bench again, with the assertions inside the design
+bench-probes: $(BENCH_BUILD)/probes/bench
+	@$(call bench_runs,$(BENCH_BUILD)/probes/bench,$(BENCH_RUNS),$(BENCH_BUILD)/probes/run,probes)
+
 bench-reset-fourstate:
 	@mkdir -p $(BENCH_BUILD)
-	@failed=0; for run in $(BENCH_RESET_RUNS); do \
-	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$args | sed 's/+//g; s/ /,/g'); log=$(BENCH_BUILD)/fourstate.$$name.log; \
-	  start=$$(date +%s.%N); status=0; \
-	  $(BENCH_POPPY) $$args > $$log 2>&1 || status=$$?; \
-	  end=$$(date +%s.%N); \
-	  verdict=$$(grep '^BENCH \(PASS\|FAIL\)' $$log | tail -1); \
-	  printf 'fourstate %-34s %6.2f s  exit %s  %s\n' $$name $$(echo "$$end - $$start" | bc) $$status "$${verdict:-no verdict}"; \
-	  [ $$status = 0 ] && [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; test $$failed = 0
+	@$(call bench_fourstate_runs,$(BENCH_RESET_RUNS),$(BENCH_BUILD)/fourstate,fourstate)
+
+bench-probes-fourstate:
+	@mkdir -p $(BENCH_BUILD)/probes
+	@$(call bench_fourstate_runs,$(BENCH_RUNS),$(BENCH_BUILD)/probes/fourstate,probes fourstate)
 
 bench-random:
 	@mkdir -p $(BENCH_BUILD)
