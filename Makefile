@@ -10,7 +10,7 @@ include $(wildcard tools/*.mk)
 help:
 	@echo "synth-slice synth-top   synthesis of the slice and of the top"
 	@echo "equivalence-slice equivalence-top   netlist against RTL"
-	@echo "bench bench-fourstate bench-reset bench-random bench-broken   testbench runs"
+	@echo "bench bench-fourstate bench-probes bench-probes-fourstate bench-reset bench-random bench-broken   testbench runs"
 	@echo "floorplan pins pdn place   layout stages (LEVEL=dmap_slice or dmap)"
 	@echo "check-route scan-shift flat-timing reset-fourstate latency ir-sum   the project's own checks"
 	@echo "ci                      the landing check that .ci/run calls"
@@ -41,7 +41,7 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run signoff/dmap_slice.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_slice.function
 	$(SIGNOFF) run signoff/dmap.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap.function
-	$(MAKE) reset-fourstate reset-fourstate-broken latency latency-broken bench-fourstate
+	$(MAKE) reset-fourstate reset-fourstate-broken latency latency-broken bench-fourstate bench-probes bench-probes-fourstate
 
 ci-slice:
 	$(MAKE) synth-slice
@@ -92,7 +92,7 @@ own-checks:
 	$(MAKE) scan-shift LEVEL=dmap_slice
 	$(MAKE) scan-shift LEVEL=dmap
 	$(MAKE) reset-fourstate reset-random latency
-	$(MAKE) bench-fourstate bench-reset bench-random bench-broken
+	$(MAKE) bench-fourstate bench-probes bench-probes-fourstate bench-reset bench-random bench-broken
 	$(call listed_miss,$(MAKE) flat-timing,flat_timing)
 	$(MAKE) check-landings LEVEL=dmap_slice
 	$(MAKE) ir-sum SLICE_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_slice TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
