@@ -1,14 +1,24 @@
-# SPEF of each routed level and flat timing across both, run by laypnr
+# Flat timing across both levels, run by laypnr, and laypnr's own SPEF of each level
 
 FLAT_THREADS ?= 4
-SPEF_dmap ?= build/dmap/pnr/7_finish.spef
-SPEF_dmap_slice ?= build/dmap_slice/pnr/7_finish.spef
 ROUTED_NETLIST_dmap ?= build/dmap/pnr/7_finish.v
 ROUTED_NETLIST_dmap_slice ?= build/dmap_slice/pnr/7_finish.v
 
-# SPEF of one routed level
+# Extraction that flat timing reads
+# signoff is OpenROAD's, as sign-off extracts (flow/extract.mk), and router is laypnr's own.
+FLAT_EXTRACTION ?= signoff
+ifeq ($(filter signoff router,$(FLAT_EXTRACTION)),)
+$(error FLAT_EXTRACTION is signoff or router, not '$(FLAT_EXTRACTION)')
+endif
+ROUTER_SPEF_dmap := build/dmap/pnr/7_finish.spef
+ROUTER_SPEF_dmap_slice := build/dmap_slice/pnr/7_finish.spef
+extracted_spef = $(if $(filter router,$(FLAT_EXTRACTION)),$(ROUTER_SPEF_$(1)),$(SIGNOFF_SPEF_$(1)))
+SPEF_dmap ?= $(call extracted_spef,dmap)
+SPEF_dmap_slice ?= $(call extracted_spef,dmap_slice)
+
+# laypnr's SPEF of one routed level
 define spef_rule
-$$(SPEF_$(1)): build/$(1)/pnr/7_finish.odb flow/spef.tcl flow/common.tcl
+$$(ROUTER_SPEF_$(1)): build/$(1)/pnr/7_finish.odb flow/spef.tcl flow/common.tcl
 	mkdir -p $$(@D)
 	LEVEL=$(1) PNR_DIR=build/$(1)/pnr SPEF_FILE=$$@ \
 	  $$(PNR) -threads $$(FLAT_THREADS) -no_splash -exit -log $$(@:.spef=_spef.log) flow/spef.tcl > /dev/null
@@ -27,7 +37,8 @@ FLAT_TOP ?= dmap
 FLAT_BLOCK_dmap := dmap_slice
 FLAT_SENSOR_dmap := u_sensor
 FLAT_MODES ?= func shift capture
-FLAT_DIR ?= build/$(FLAT_TOP)/pnr/flat_timing
+# Each extraction keeps its own folder, because make judges the sessions by date alone
+FLAT_DIR ?= build/$(FLAT_TOP)/pnr/flat_timing$(if $(filter router,$(FLAT_EXTRACTION)),_router)
 FLAT_SDC_DIR ?= constraints/$(FLAT_TOP)
 FLAT_BLOCK = $(FLAT_BLOCK_$(FLAT_TOP))
 FLAT_LEVELS = $(FLAT_BLOCK) $(FLAT_TOP)
