@@ -63,7 +63,7 @@ ci-top:
 	$(MAKE) scan-shift LEVEL=dmap
 	$(call listed_miss,$(MAKE) flat-timing,flat_timing)
 	$(MAKE) flat-timing-broken
-	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v --limit 10
 	$(MAKE) handoff handoff-readback handoff-readback-broken
 
 # Whole sign-off
@@ -97,7 +97,7 @@ own-checks:
 	$(MAKE) check-landings LEVEL=dmap_slice
 	$(MAKE) ir-sum SLICE_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_slice TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
-	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v
+	$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v --limit 10
 
 # Hand-off of the signed-off databases, read back as chip integration would
 handoff-checks:

@@ -13,7 +13,10 @@ CLASS_NAMES = {"all": "all", "inside": "inside a block", "top": "top only", "cro
 MESSAGE = re.compile(r"^\[(WARNING|ERROR) ([A-Z]+-\d+)\]\s*(.*)$")
 REQUIRED_KEYS = ("top", "mode", "corner", "check", "instances", "groups", "worst", "unconstrained",
                  "max_delay_only", "partial_drivers", "references", "sensor", "sensor_pins", "top_spef",
-                 "complete")
+                 "block_spef", "complete")
+
+# Slack limits (ps)
+SLACK_LIMITS = {"setup": 8.0, "hold": 3.0}
 
 
 def picoseconds(value, width=9):
@@ -81,8 +84,13 @@ def read_session(folder, mode, corner, check, allowed, problems):
     for name in summary["unconstrained"]:
         problems.append(f"{label}: unconstrained endpoint {name}")
     figures = summary["groups"]["all"]
+    limit = SLACK_LIMITS[check]
     if figures["endpoints"] == 0:
         problems.append(f"{label}: no endpoint was timed")
+    elif figures["wns"] is None:
+        problems.append(f"{label}: the worst slack can't be read")
+    elif figures["wns"] < limit:
+        problems.append(f"{label}: WNS {figures['wns']:+.3f} ps is under the limit of {limit:+.1f} ps")
     if figures["failing"] > 0:
         problems.append(f"{label}: {figures['failing']} endpoints fail, WNS {figures['wns']:.1f} ps, "
                         f"TNS {figures['tns']:.1f} ps")
@@ -109,6 +117,19 @@ def print_table(sessions):
         if instances:
             parts = [f"{name} {picoseconds(summary['groups'][name]['wns'], 0)}" for name in instances]
             print(" " * 23 + "inside WNS: " + ", ".join(parts))
+    print()
+
+
+def print_limits(sessions):
+    print("Worst slack against the limits")
+    for (mode, corner, check), summary in sessions.items():
+        limit = SLACK_LIMITS[check]
+        wns = summary["groups"]["all"]["wns"] if summary else None
+        if wns is None:
+            figure, verdict = "no result", "FAIL"
+        else:
+            figure, verdict = f"{wns:+.3f} ps", "ok" if wns >= limit else "FAIL"
+        print(f"  {mode:<8} {check:<5} at {corner}  {figure:>12}  limit {limit:+.1f} ps  {verdict}")
     print()
 
 
@@ -233,7 +254,13 @@ def main():
     else:
         print(f"Flat timing of {top}")
     print()
+    parasitics = sorted({(summary["top_spef"], summary["block_spef"]) for summary in sessions.values() if summary})
+    for top_spef, block_spef in parasitics:
+        print(f"Parasitics: {top_spef}" + (f", {block_spef}" if block_spef else ""))
+    if parasitics:
+        print()
     print_table(sessions)
+    print_limits(sessions)
     print_worst(sessions, args.paths)
     if instances:
         print_references(sessions)

@@ -2,11 +2,15 @@
 """Shows that the flat timing check fails on broken copies of its inputs."""
 
 import argparse
+import json
 import pathlib
 import re
 import shutil
 import subprocess
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
+from flat_timing import SLACK_LIMITS  # noqa: E402
 
 
 def cut_clock_period(sdc):
@@ -23,6 +27,38 @@ def free_sensor_enable(sensor):
     def breaker(sdc):
         return sdc + f"\n# broken: the sensor's enable is left untimed\nset_false_path -to [get_pins {sensor}/enable]\n"
     return breaker
+
+
+def move_worst_slack(option, shift):
+    # The clock uncertainty of the check takes the shift, which moves every
+    # clocked path by the same amount.
+    def breaker(sdc):
+        match = re.search(rf"^set_clock_uncertainty -{option} ([0-9.]+) ", sdc, flags=re.M)
+        if shift is None or not match or float(match.group(1)) + shift < 0:
+            return sdc
+        uncertainty = float(match.group(1)) + shift
+        return sdc[:match.start(1)] + f"{uncertainty:.3f}" + sdc[match.end(1):]
+    return breaker
+
+
+def worst_slack(folder, corner):
+    try:
+        return json.loads((folder / f"func_{corner}.json").read_text())["groups"]["all"]["wns"]
+    except (OSError, ValueError, KeyError, TypeError):
+        return None
+
+
+def mentions(text):
+    return lambda line: text.lower() in line.lower()
+
+
+def under_limit(check, corner, limit):
+    pattern = re.compile(rf"func {check} at {corner}: WNS ([-+0-9.]+) ps is under the limit")
+
+    def matches(line):
+        match = pattern.search(line)
+        return bool(match) and 0 < float(match.group(1)) < limit
+    return matches
 
 
 def scale_capacitance(source, target, factor):
@@ -84,14 +120,26 @@ def main():
             print(f"  {line}")
 
     sdc_cases = {
-        "clk period cut to 500 ps": (cut_clock_period, "endpoints fail"),
-        "input delays of post_* dropped": (drop_post_input_delays, "unconstrained endpoint"),
+        "clk period cut to 500 ps": (cut_clock_period, mentions("endpoints fail")),
+        "input delays of post_* dropped": (drop_post_input_delays, mentions("unconstrained endpoint")),
     }
     if args.sensor:
-        sdc_cases["sensor enable left untimed"] = (free_sensor_enable(args.sensor), "is on no timed path")
+        sdc_cases["sensor enable left untimed"] = (free_sensor_enable(args.sensor), mentions("is on no timed path"))
+
+    # Worst slack between zero and the limit
+    # The shift comes from the worst slack of the inputs as they are, and lands
+    # it at half the limit.
+    for corner, check in (("SS", "setup"), ("FF", "hold")):
+        limit = SLACK_LIMITS[check]
+        wns = worst_slack(args.out / "inputs", corner)
+        shift = None if wns is None else wns - limit / 2
+        sdc_cases[f"worst {check} slack moved to {limit / 2:+.1f} ps"] = (move_worst_slack(check, shift),
+                                                                         under_limit(check, corner, limit))
+
     spef_cases = {
-        "block capacitance scaled by 4": (lambda target: scale_capacitance(args.spef, target, 4.0), "endpoints fail"),
-        "block SPEF cut short": (lambda target: cut_short(args.spef, target, 0.4), "spef"),
+        "block capacitance scaled by 4": (lambda target: scale_capacitance(args.spef, target, 4.0),
+                                          mentions("endpoints fail")),
+        "block SPEF cut short": (lambda target: cut_short(args.spef, target, 0.4), mentions("spef")),
     }
 
     failed = 0
@@ -121,7 +169,7 @@ def main():
         status, failures = run_check(command, folder, overrides, old_files)
         for path in old_files:
             path.unlink()
-        caught = [line for line in failures if expected.lower() in line.lower() and line not in known]
+        caught = [line for line in failures if expected(line) and line not in known]
         if status == 0:
             print(f"{name}: NOT caught")
             failed += 1

@@ -22,6 +22,14 @@ def test_slvt_share_under_a_looser_limit_passes():
     assert result.returncode == 0
 
 
+def test_slvt_share_within_the_slice_limit_fails_the_top_limit():
+    slice_limit = run_check("flow/check_slvt.py", "--netlist", "tests/cases/slvt_fifth.v")
+    top_limit = run_check("flow/check_slvt.py", "--netlist", "tests/cases/slvt_fifth.v", "--limit", "10")
+    assert slice_limit.returncode == 0
+    assert top_limit.returncode == 1
+    assert "FAIL  SLVT 20.0% of 5 cells (limit 10%)" in top_limit.stdout
+
+
 def test_slvt_share_without_cells_cannot_pass(tmp_path):
     empty = tmp_path / "empty.v"
     empty.write_text("module empty; endmodule\n")
