@@ -55,3 +55,11 @@ proc hook_before_route {} {
   }
   puts "route: $bounded clock nets bounded in length"
 }
+
+# A level that builds its own upper tree asks the tree builder for leaves that follow the
+# registers alone, not the data paths (cts_no_timing in its settings)
+proc hook_tree_options {} {
+  if {[info exists ::cts_no_timing] && $::cts_no_timing} {
+    lappend ::cts_options -no_timing
+  }
+}

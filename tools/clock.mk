@@ -1,0 +1,25 @@
+# Clock arrival table of the routed top, run by laypnr; flow/check_clock_table.py judges it
+#
+# The table reads the SPEF of sign-off's extraction by default (flow/extract.mk).
+# CLOCK_TABLE_SPEF=router reads the router's own, and none the estimate from placement,
+# each into a folder of its own.
+
+CLOCK_TABLE_SPEF ?= signoff
+CLOCK_TABLE_STAGE ?= 7_finish
+CLOCK_TABLE_DIR ?= build/dmap/pnr/clock_table_$(CLOCK_TABLE_SPEF)
+CLOCK_TABLE_CORNERS := SS TT FF
+CLOCK_TABLE_SPEF_FILE = $(if $(filter signoff,$(CLOCK_TABLE_SPEF)),$(SIGNOFF_SPEF_dmap),$(if $(filter router,$(CLOCK_TABLE_SPEF)),build/dmap/pnr/7_finish.spef))
+CLOCK_TABLE_FILES = $(foreach corner,$(CLOCK_TABLE_CORNERS),$(CLOCK_TABLE_DIR)/$(corner).json)
+
+$(CLOCK_TABLE_DIR):
+	mkdir -p $@
+
+$(CLOCK_TABLE_DIR)/%.json: build/dmap/pnr/$(CLOCK_TABLE_STAGE).odb $(CLOCK_TABLE_SPEF_FILE) flow/clock_table.tcl \
+    flow/clock_sinks.tcl | $(CLOCK_TABLE_DIR)
+	LEVEL=dmap PNR_DIR=build/dmap/pnr PNR_SDC=constraints/dmap/func.sdc PNR_CORNER=$* TABLE_STAGE=$(CLOCK_TABLE_STAGE) TABLE_SPEF=$(CLOCK_TABLE_SPEF_FILE) \
+	  TABLE_FILE=$@ $(PNR_RUN) $(CLOCK_TABLE_DIR)/$*.log flow/clock_table.tcl > /dev/null
+
+.PHONY: clock-table
+clock-table: $(CLOCK_TABLE_FILES)
+	@$(PYTHON) flow/check_clock_table.py $(CLOCK_TABLE_FILES) > $(CLOCK_TABLE_DIR)/clock_table.txt; \
+	  status=$$?; cat $(CLOCK_TABLE_DIR)/clock_table.txt; exit $$status
