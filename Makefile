@@ -12,7 +12,7 @@ help:
 	@echo "equivalence-slice equivalence-top   netlist against RTL"
 	@echo "bench bench-fourstate bench-probes bench-probes-fourstate bench-reset bench-random bench-broken   testbench runs"
 	@echo "floorplan pins pdn place   layout stages (LEVEL=dmap_slice or dmap)"
-	@echo "check-route scan-shift flat-timing reset-fourstate latency ir-sum   the project's own checks"
+	@echo "check-route clock-table scan-shift flat-timing reset-fourstate latency ir-sum   the project's own checks"
 	@echo "ci                      the landing check that .ci/run calls"
 	@echo "handoff handoff-readback   hand-off views of the routed top (build/handoff) and their read-back"
 	@echo "signoff                 every level to GDS, the sign-off command, the own checks and the hand-off"
@@ -89,6 +89,7 @@ signoff-top: signoff-slice
 own-checks:
 	$(MAKE) check-route LEVEL=dmap_slice
 	$(MAKE) check-route check-floorplan-top-routed LEVEL=dmap
+	$(MAKE) clock-table
 	$(MAKE) scan-shift LEVEL=dmap_slice
 	$(MAKE) scan-shift LEVEL=dmap
 	$(MAKE) reset-fourstate reset-random latency

@@ -8,7 +8,15 @@ set_wire_rc -clock -layer M5
 if {[info exists cts_script]} {
   source $cts_script
 }
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set cts_options {}
+if {[info exists cts_clock_nets]} {
+  lappend cts_options -clk_nets $cts_clock_nets
+}
+if {[info exists cts_apply_ndr]} {
+  lappend cts_options -apply_ndr $cts_apply_ndr
+}
+run_hook tree_options
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew {*}$cts_options
 set_propagated_clock [all_clocks]
 if {[info exists cts_after_script]} {
   source $cts_after_script
@@ -24,6 +32,9 @@ estimate_parasitics -placement
 # scan_en is left free here, so that the shift paths of the chains get their hold repair too
 unset_case_analysis [get_ports $scan_enable_port]
 restore_scan_input_hold
+if {[info exists hold_after_route]} {
+  set_false_path -hold -from [get_ports $hold_after_route]
+}
 
 set_dont_use $repair_dont_use
 repair_timing -setup -setup_margin $setup_margin

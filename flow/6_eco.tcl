@@ -7,6 +7,9 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports $scan_enable_port]
 restore_scan_input_hold
 set_dont_use $repair_dont_use
+if {[info exists eco_dont_use]} {
+  set_dont_use $eco_dont_use
+}
 run_hook before_route
 if {[info exists eco_script]} {
   source $eco_script

@@ -6,6 +6,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports $scan_enable_port]
 restore_scan_input_hold
+if {[info exists hold_after_route]} {
+  set_false_path -hold -from [get_ports $hold_after_route]
+}
 set_dont_use $dont_use_cells
 
 if {[info exists global_route_script]} {

@@ -85,6 +85,25 @@ scheme = "qualified"
 from = ["u_control.u_config_crossing.held_set*", "u_control.u_status_crossing.held_status*"]
 reason = "held data, loaded only while its handshake is idle and copied on the synchronized request"
 
+# Margins and power of release 1.2, beyond the specification's limits: setup and hold
+# in every mode and corner, port registers at the mean arrival, and total power no
+# higher than release 1.1's
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 280.9
+
 # The pin order that chip integration receives, written from the routed top by make pin-order
 [[rebuilt]]
 committed = "doc/dmap_pin_order.csv"

@@ -58,11 +58,13 @@ proc swap_to_slvt {insts} {
   return $swapped
 }
 
-set buffers [input_path_buffers $slvt_input_ports]
-set swapped [swap_to_slvt $buffers]
-puts "eco: $swapped buffers on the posterior inputs swapped to SLVT, [expr {[llength $buffers] - $swapped}] already so"
-if {!$swapped} {
-  error "eco: no buffer found on the posterior inputs"
+if {[info exists slvt_input_ports]} {
+  set buffers [input_path_buffers $slvt_input_ports]
+  set swapped [swap_to_slvt $buffers]
+  puts "eco: $swapped buffers on the posterior inputs swapped to SLVT, [expr {[llength $buffers] - $swapped}] already so"
+  if {!$swapped} {
+    error "eco: no buffer found on the posterior inputs"
+  }
 }
 # The outputs of both passes (LLRs, valid and frame start), SLVT from the
 # register to the port
@@ -102,111 +104,7 @@ if {[info exists slvt_output_ports]} {
 # The port buffers stay as they are
 source flow/dmap/port_buffers.tcl
 hold_port_buffers_as_they_are
-set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
-unset_dont_use {BUF*_ASAP7_75t_SL}
-
-# The slices' clocks, brought to the mean arrival of the top's registers
-#
-# The tree builder balances each slice's clock pin with the insertion delay that
-# the slice's timing view gives, on estimated wires. Extracted after routing, the
-# top's branches to its own registers read about 48 ps slower at SS and the short
-# branches to the slices' pins about 10 ps, so the slices' registers came some
-# 46 ps ahead of the top's (Run 19). Flat timing counts the port budgets from the
-# mean of all registers, which then lay 37 ps ahead of the top's own mean, and
-# the LLR outputs missed there by up to 32.7 ps. Each slice's leaf clock buffer
-# gets buffers ahead of it until the slice's registers, late at SS, come within
-# half a buffer of slice_clock_lead ahead of the top's registers' late mean; the
-# slice's registers are read as its clock pin's arrival and the late clock tree
-# path of its timing view at that pin's slew. The repair that follows mends what
-# the shift does to the paths across the slices' edges.
-proc view_insertion {lib_file slew} {
-  set handle [open $lib_file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {pin\("clk"\) \{.*?timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
-    error "eco: no late clock tree path on the clock pin of $lib_file"
-  }
-  set pattern [string cat {lu_table_template\(} $template {\) \{[^\}]*?index_1\("([^"]+)"\)}]
-  if {![regexp $pattern $text -> index]} {
-    error "eco: no index of $template in $lib_file"
-  }
-  set slews [split $index ,]
-  set delays [split $values ,]
-  for {set at 1} {$at < [llength $slews] - 1 && [lindex $slews $at] < $slew} {incr at} {}
-  set s0 [lindex $slews $at-1]
-  set s1 [lindex $slews $at]
-  set d0 [lindex $delays $at-1]
-  set d1 [lindex $delays $at]
-  return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
-}
-
-proc top_register_late_mean {} {
-  set block [ord::get_db_block]
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
-      continue
-    }
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-if {[info exists slice_clock_buffer]} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set slice_lib [lindex [lsearch -all -inline $extra_libs_SS *dmap_slice_SS.lib] 0]
-  set top_mean [top_register_late_mean]
-  set delays {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dmap_slice"} {
-      continue
-    }
-    set slice [$inst getName]
-    set pin [get_pins $slice/clk]
-    set added 0
-    set gaps {}
-    while 1 {
-      set late [expr {[get_property $pin arrival_max_rise] + [view_insertion $slice_lib [get_property $pin slew_max]]}]
-      lappend gaps [expr {$top_mean - $late}]
-      set ahead [expr {[lindex $gaps end] - $slice_clock_lead}]
-      if {$ahead <= 0 || ($added > 0 && $ahead < ([lindex $gaps end-1] - [lindex $gaps end]) / 2)} {
-        break
-      }
-      if {$added >= $slice_clock_buffers_most} {
-        break
-      }
-      set leaf [[[[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput] getInst] getName]
-      lassign [[$block findInst $leaf] getLocation] x y
-      set buffer [insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $leaf/A] \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay]
-      if {[catch {$buffer getName} name]} {
-        set name [get_full_name $buffer]
-      }
-      lappend delays $name
-      incr added
-    }
-    puts [format "eco: %s clock, %d buffers; its registers %s ps ahead of the top's late mean at SS" \
-      $slice $added [join [lmap gap $gaps {format %.1f $gap}] " then "]]
-  }
-
-  # Only the new buffers move, into room that the fillers leave
-  remove_fillers
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $delays} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  filler_placement $fill_cells
-  set_dont_touch [get_cells $delays]
+if {[info exists slvt_input_ports]} {
+  set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+  unset_dont_use {BUF*_ASAP7_75t_SL}
 }

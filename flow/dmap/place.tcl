@@ -112,6 +112,14 @@ hold_in_region east_ports $east_box [port_registers {^(amp|sign|post)_}]
 # over the spine's 5,157 horizontal tracks there, and global routing overflowed).
 # The LLR outputs keep no port buffer: their budget leaves 218 ps from the mean clock
 # arrival to the pin, less the clock's derates, and the buffer took 45 ps of it.
+# The posterior inputs' buffers are LVT: their delay at FF, which hold needs, comes back
+# about 1.9 times at SS in LVT against 2.2 times in RVT, where setup has no room for it
+proc swap_to_lvt {inst} {
+  if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_L} twin]} {
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+}
+
 proc hold_port_buffers {} {
   set block [ord::get_db_block]
   set group [$block findGroup east_ports]
@@ -130,6 +138,7 @@ proc hold_port_buffers {} {
         lappend output_buffers [$inst getName]
       } else {
         $group addInst $inst
+        swap_to_lvt $inst
         incr held
       }
     }

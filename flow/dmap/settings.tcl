@@ -85,7 +85,10 @@ set place_script flow/dmap/place.tcl
 set place_density 0.60
 # Repair put clock inverters (CKINVDC) on long scan hops; they stay for the clock tree alone
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN* CKINVDC*}
-set repair_dont_use {*_ASAP7_75t_SL}
+# Repairs use no SLVT cells, and no RVT buffers: hold cells on the posterior inputs, whose
+# delay at FF comes back about 2.2 times at SS in RVT against 1.9 times in LVT, would
+# otherwise take the setup window that the port budgets leave
+set repair_dont_use {*_ASAP7_75t_SL BUF*_ASAP7_75t_R}
 
 # Scan: eight clk chains and one ring_clk chain of the top's own registers
 set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -102,34 +105,39 @@ set shift_timed_resets {clk rst_n ring_clk ring_rst_n}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
-set cts_script flow/dmap/cts.tcl
-set cts_after_script flow/dmap/clock_rules.tcl
-set cts_trunk_buffer BUFx12_ASAP7_75t_L
+set cts_script flow/dmap/clock_tree.tcl
+set cts_after_script flow/dmap/after_tree.tcl
+set cts_apply_ndr none
+set cts_no_timing 1
 set cts_trunk_clearance 6.5
+set clock_tree_buffer BUFx12_ASAP7_75t_L
+set clock_tree_turn_pitch 8.0
+set clock_tree_hop_most 40.0
+set strip_hops 4
+set clock_tree_margin 2.0
+set center_tap_inset 4.0
+set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_gate_lift 3
+set slice_clock_depth 6
+set tap_registers_most 420
+set clock_offsets_file flow/dmap/clock_offsets.tcl
+set clock_root_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 5
+# The posterior inputs' hold is repaired on the routed database alone, in SLVT, because
+# hold cells that the earlier stages add on estimated wires overshoot at SS
+set hold_after_route {post_llr*}
 set repair_max_utilization 80
 
 # ECO on the routed database, against sign-off's reading
 set eco_setup_margin 0
-# Sign-off read hold at FF up to 8.5 ps under the ECO's own reading on the posterior
-# inputs, and -3.1 ps at a margin of 12 ps, on endpoints whose setup at SS keeps
-# 15 ps and more (Run 18)
-set eco_hold_margin 16
-# The posterior inputs' buffers in SLVT, before the ECO's repair
+set eco_hold_margin 8
+# The ECO also bars the kit's hold cells, which slow down most from FF to SS
+set eco_dont_use {HB*_ASAP7_75t_*}
 set eco_script flow/dmap/eco.tcl
+# The posterior inputs' buffers in SLVT, and the ECO's hold cells in SLVT alone: an SLVT
+# cell's delay at FF comes back about 1.7 times at SS, an LVT one's about 1.9 times
 set slvt_input_ports {^post_llr}
-# The outputs' register, inverter and buffers in SLVT too, for flat timing (Run 19)
-set slvt_output_ports {^(amp_|sign_)}
-# The slices' clocks, delayed to the top's registers: each buffer of this kind
-# delays a slice by about 16 ps at SS. The slices' registers are left about
-# 31 ps ahead of the top's late mean, where flat timing's budgets, counted from
-# the mean of all registers, leave room on both the posterior inputs and the LLR
-# outputs (Run 19: with 27 ps of delay the inputs missed by 2.2 ps, with 16 ps
-# they kept 6.4 ps)
-set slice_clock_buffer BUFx2_ASAP7_75t_L
-set slice_clock_buffers_most 4
-set slice_clock_lead 31
 
 # Routing and fill
 # Clock nets are routed first, each within 1.5 times its pins' span and 10 um:
