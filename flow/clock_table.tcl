@@ -84,7 +84,7 @@ proc port_register_pins {pattern} {
       continue
     }
     set nets [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 10 && [llength $nets]} {incr depth} {
       set next {}
       foreach net $nets {
         foreach iterm [$net getITerms] {

@@ -129,9 +129,10 @@ set hold_margin 5
 set hold_after_route {post_llr*}
 set repair_max_utilization 80
 
-# ECO on the routed database, against sign-off's reading
-set eco_setup_margin 0
-set eco_hold_margin 8
+# ECO on the routed database, against sign-off's reading. Its setup margin makes the
+# repair give back hold cells of the posterior inputs where setup needs them (Run 21).
+set eco_setup_margin 10
+set eco_hold_margin 5
 # The ECO also bars the kit's hold cells, which slow down most from FF to SS
 set eco_dont_use {HB*_ASAP7_75t_*}
 set eco_script flow/dmap/eco.tcl
