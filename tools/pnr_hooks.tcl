@@ -26,6 +26,18 @@ proc hook_eco {} {
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 }
 
+# Edits after the routed repair: the router follows them, placing changed cells and
+# routing changed nets, then extracting again
+proc hook_edits_begin {} {
+  follow_edits
+}
+proc hook_edits_end {} {
+  global platform_dir
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]]
+  global_route -end_incremental
+  puts "edits: routed, $result"
+}
+
 # Clock nets are routed first and give way last, each within a length that its pins'
 # span allows, so that data nets that crowd a spot do not send a clock net round
 proc hook_before_route {} {
