@@ -17,6 +17,15 @@ if {[info exists eco_script]} {
 
 # Only cells that the repair adds or resizes move, and only their nets are routed again
 run_hook eco
+# The level's own edits after the repair: the cells that they change are placed,
+# and their nets routed, again
+if {[info exists eco_after_script]} {
+  run_hook edits_begin
+  source $eco_after_script
+  run_hook edits_end
+  # The router takes the fillers out to place the edits; they go back in every gap
+  filler_placement $fill_cells
+}
 check_placement -verbose
 global_connect
 

@@ -139,6 +139,19 @@ set eco_script flow/dmap/eco.tcl
 # The posterior inputs' buffers in SLVT, and the ECO's hold cells in SLVT alone: an SLVT
 # cell's delay at FF comes back about 1.7 times at SS, an LVT one's about 1.9 times
 set slvt_input_ports {^post_llr}
+# After the repair, the posterior inputs' cells take their LVT twins while setup at SS
+# keeps 13 ps, and inputs under 8 ps of hold at FF get LVT buffers (flow/dmap/eco_after.tcl).
+# The router's extraction reads these inputs' hold about 2 ps over sign-off's (Run 22).
+set eco_after_script flow/dmap/eco_after.tcl
+set eco_balance_setup 13
+set eco_balance_hold 8
+set eco_balance_buffer BUFx2_ASAP7_75t_L
+set eco_balance_buffer_cost 20
+# and the east outputs under 60 ps of setup at SS take SLVT inverters and buffers, and up to two
+# drive strengths more where that gains (the same script)
+set eco_output_ports {amp_* sign_*}
+set eco_output_setup 60
+set eco_output_drives {2 3 4 5 6 8 10 12}
 
 # Routing and fill
 # Clock nets are routed first, each within 1.5 times its pins' span and 10 um:
