@@ -204,6 +204,47 @@ P5  The M6 between a top via and serious  The slice's own sign-off is  slice ``i
                                           feed points to the landings.
 === ============================ ======== ============================ =============================
 
+Second top clock distribution review
+====================================
+
+For release 1.2 the top's clock was rebuilt as a structured tree of matched
+branches. This review read the requirements, the whole plan and the run
+records, constraints and clock scripts of release 1.1, and worked cases
+through the proposed tree.
+
+=== ============================ ======== ============================ =============================
+No. Failing case                 Severity Fix                          Covered by
+=== ============================ ======== ============================ =============================
+C1  Each reorder column clocks   serious  Each gate is a stage of the  clock table at SS and FF
+    about 786 registers and both          tree, placed at the middle   after the tree and on the
+    macros through one ICGx1.             of its registers: ICGx3 in   routed database (Runs 21
+    Trimmed to match at SS, the           LVT, chosen in the layout    and 22, every gate's output
+    gate's larger slowdown from           behind the wrapper, driving  and its registers);
+    FF to SS leaves its columns           one root at a fixed load,    ``make clock-table``;
+    6 to 19 ps early at FF and            three stages above the taps. sign-off ``clocks``
+    costs the posterior inputs            The root's size is chosen    (port skew)
+    up to 18 ps of window.                against both corners.
+C2  A net left out of the tree   minor    Every tap net, each gate's   sign-off ``clocks`` (clock
+    builder's list, such as               output and ``ring_clk``'s    slew at TT, Run 22); the
+    ``ring_clk`` or a gated               tap are given to the tree    clock table lists each of
+    net, gets no tree and breaks          builder.                     them
+    the 60 ps slew limit at TT.
+C3  The router bounds each clock minor    Short branches are           route logs (bounded nets
+    net at 1.5 times its pins'            lengthened with placed       that end longer than
+    span plus 10 um, so a short           repeaters on longer paths    asked, Runs 21 and 22); the
+    branch cannot be lengthened           (the west end's and the      clock table
+    with wire.                            center's turns).
+=== ============================ ======== ============================ =============================
+
+Checked and found sound by the review: the shared south-channel entry moves
+no register against the mean, the branches cross the column macros on M6 at
+one track of about 1,460 at the tightest cut, the east slices' pins are
+reachable through column 2's channel, and the tree is the same in every mode.
+Whether the slices' registers stay with the top's at FF was not settled by
+the review, because no FF insertion delay of the slice was on record. The
+clock table now records it at SS, TT and FF (182.8 to 185.5 ps, 135.8 to
+137.3 ps and 109.5 to 110.3 ps in Run 21).
+
 Reset coverage
 ==============
 

@@ -319,16 +319,98 @@ Clocks
 ======
 
 ``clk`` (677.9 ps) enters on the south edge in the channel between the two
-lower slices and runs north to a trunk at the die center. The trunk passes
-south of the sensor keep-out and feeds the four slice clock pins, which sit
-in the middle of each slice's spine edge, and the top's own registers. The
-branches to the north slices are balanced to the south ones, and the top's
-leaves are balanced to the slices' internal insertion delay from their timing
-views. Memory clock pins hang on the register tree.
+lower slices. Two buffers carry it north in the channel's middle, one at the
+spine's south edge and one just south of the sensor keep-out, the trunk's
+end. From there the top's clock is a structured tree of matched branches,
+written by ``flow/dmap/clock_tree.tcl`` from the floorplan's slices, spine,
+strip, reorder channels and keep-out. The tree builder makes only the leaves
+under each tap.
 
-Port budgets count from the mean clock arrival at the registers. The west
-port registers and the east strip registers are held within 30 ps of that
-mean, so the tree's latency is not charged to the port budgets.
+Port budgets count from the mean clock arrival at the top's registers, and
+the clock's 5% derates are charged on the whole latency of every port path
+(sign-off gives a port's reference register no common-path credit). So the
+port registers of the west end and the east strip must lie at the mean, at
+SS and at FF alike, and the tree must be no deeper than the die needs. Every
+register of the top therefore sees the same number of stages with the same
+cells and about the same wire, and the slices' registers, behind their own
+insertion delay, land with the top's.
+
+Tree
+----
+
+================= ============================================================
+Branch            Structure
+================= ============================================================
+trunk             port, spine's south edge, trunk's end (2 buffers)
+east strip        4 repeaters along 170 um to the strip's middle, then a
+                  spine in the strip that splits north and south in equal
+                  stages to 8 taps 30 um apart, with 4 more taps beside the
+                  strip's middle for the spine's east end
+west end          6 repeaters along a path as long as the strip's, turning
+                  through the west end, then a 2 x 2 grid of taps
+center            a path as long as the strip's, turning through the spine
+                  south of the keep-out, to a hub in the middle column's
+                  channel with 2 taps north and 2 south of the keep-out
+column gates      one stage ahead of the center hub, on branches of equal
+                  length
+slices            one branch for each side, 6 stages from the port
+``ring_clk``      its own trunk in the same channel to one tap among its
+                  registers
+================= ============================================================
+
+Every repeater is BUFx12 in LVT at most about 40 um from the next, on the
+clock layers' default width, with no non-default rule: sign-off reads every
+wire at its layer's default width, so a wide rule would buy nothing there.
+A branch that is too short is lengthened with placed repeaters on a longer
+path, never with wire detours, because the router bounds each clock net's
+length at 1.5 times its pins' span and 10 um.
+
+Each register goes to its nearest tap, and each tap buffer moves to the
+middle of its registers. The tree builder then makes each tap's leaves. Its
+own root and middle levels under a tap stand in series with the tap, so they
+are folded into it, and each tap drives one level of leaf buffers. A tap with
+more than 420 registers is split into siblings on the same input.
+
+Column gates
+------------
+
+Each reorder column clocks about 786 registers and both of its macros through
+one gate, 37% of the top's registers behind three gates. A gate is therefore a
+stage of the tree. It is the kit's stronger LVT gate (``ICGx3``, chosen in the
+layout behind the wrapper), placed at the middle of the registers that it
+clocks, and it drives the root of its column's tree at a light, fixed load.
+The tree builder makes that tree deeper than a tap's leaves, because the
+column's registers lie spread along the spine, so the gates stand three
+stages above the taps, two stages below a hub of their own.
+
+Fencing each column's registers into the channel that its pins face, as the
+floorplan first assumed, overflowed the global route at the placement stage
+(Run 21), so the column registers stay where the placer puts them.
+
+Balance
+-------
+
+The taps' leaves still differ by up to 40 ps, because the tree builder builds
+them as their registers lie. After the tree, the buffer that feeds each group
+of taps (and the gates) and then the cell that drives each tap's leaves (and
+each gate's root and each slice's clock pin buffer) are taken from a ladder of
+ten buffer sizes, so that their registers lie nearest the mean at SS and at FF
+together. On estimated wires that is the tree builder's guess, which
+lies up to 20 ps from sign-off's extraction on single branches (the west
+end's long branch reads faster there). So each tap aims off the mean by the
+offset that sign-off's extraction of the last routed build showed for it
+(``flow/dmap/clock_offsets.tcl``, written by ``flow/clock_offsets.py``).
+
+The slices' registers are the clock pin's arrival plus the slice's own
+clock tree path from its timing view at that corner. The slices' pins hang on
+branches 6 stages from the port, where the slice's 182 ps at SS (110 ps at
+FF) stands in for the top's lower stages and leaves. No delay is added to any
+clock after routing.
+
+``make clock-table`` prints the arrival at every tap, gate output, slice and
+``ring_clk`` tap on the routed database in sign-off's extraction, at SS, TT
+and FF, and fails when a port register of the west end or the east strip, or
+a slice's registers, lies more than 10 ps from the mean at SS or FF.
 
 ``ring_clk`` (8 ns) clocks the ring node, the register file, the sensor
 interface and the ring side of the crossings, all in the spine center.
