@@ -4,19 +4,19 @@ dmap,bench_gbaud,23.6
 dmap,bench_steady_end_ns,2418.4
 dmap,bench_steady_start_ns,682.7
 dmap,bench_symbols_per_cycle,16
-dmap,cell_area_um2,4582.06
+dmap,cell_area_um2,4604.41
 dmap,core_area_um2,88980.5
 dmap,die_area_um2,90144.1
 dmap,excepted_endpoints,1268
 dmap,exceptions,26
-dmap,hold_slack_ns,0.002687
+dmap,hold_slack_ns,0.00496
 dmap,max_delays_ns,5.6779
 dmap,period_ns,0.6779
 dmap,power_mw,278.53
-dmap,setup_slack_ns,0.010296
+dmap,setup_slack_ns,0.010209
 dmap,synth_cells,16020
 dmap,timed_endpoints,54002
-dmap,wire_length_um,808703
+dmap,wire_length_um,808630
 dmap_slice,bench_cycles,5710
 dmap_slice,bench_gbaud,23.6
 dmap_slice,bench_steady_end_ns,2418.4
