@@ -803,6 +803,21 @@ typical view and carry a 10% derate, and their 50 ps hold needs delay cells
 on every input. The 32 products of a slice are the largest SLVT user, at
 about 15% of its cells.
 
+At the top, the east ports' windows are set after the routed repair, on the
+routed database (``flow/dmap/eco_after.tcl``, Run 22). The repair gives the
+posterior inputs' hold cells in SLVT, whose delay at FF comes back about 1.7
+times at SS against 1.9 times in LVT, and stops once a round gains too
+little. Each posterior input's cells then go back to LVT, one at a time,
+while its setup at SS keeps 13 ps in the router's reading: that adds hold at
+FF where setup has room, and keeps SLVT only where the window is narrow.
+Flat timing and the hand-off's read-back count an output's budget from a
+register at the mean of all of the chip's registers, with less of the clock
+path in common than the top's sign-off, and read the east outputs 14 to 45 ps
+later. Each east output under 60 ps of setup therefore takes SLVT twins for
+the inverter and buffers between its register and its pin, and up to two
+sizes larger where that gains; the registers keep their Vt, because their
+scan hops would lose hold. The top's SLVT share is held to 10% of its cells.
+
 
 Size
 ====
