@@ -231,3 +231,23 @@ placed cell area without macros.
      - 0
      - slice 6,660, top 4,744
      - Run 20: release 1.1, the hand-off's timing model and the test misses
+   * - 21
+     - top, the clock as a structured tree of matched branches (trials a to c14)
+     - sign-off of the top (main build: goals fail on hold)
+     - top +10.3 (sign-off)
+     - 0
+     - top +2.7 (sign-off)
+     - 0
+     - 0
+     - top 4,582
+     - Run 21: the top's clock as a structured tree of matched branches
+   * - 22
+     - top, the east ports after the routed repair (trials A to I); both, clean checkout of ``577e338`` (release 1.2)
+     - ``make signoff``, release runs
+     - slice +55.2, top +10.2 (sign-off)
+     - 0
+     - slice +3.4, top +5.0 (sign-off)
+     - 438 in the ECO's incremental route
+     - 0
+     - slice 6,660, top 4,604
+     - Run 22: release 1.2, the east ports after the routed repair
