@@ -14,9 +14,9 @@ node and the on-die sensor.
 What the block does at its ports is specified in the Sanetsch-DMAP interface,
 and its sizes and budgets are derived in the design plan. These notes give
 what the chip needs to place, supply, clock and time the block. Both levels
-are signed off (SIGNOFF PASS) in release 1.1. The figures below come from
-Run 20, ``make signoff`` run once from a clean checkout of commit
-``e4f7d33``, and the hand-off is built from that run's databases.
+are signed off (SIGNOFF PASS) in release 1.2. The figures below come from
+Run 22, ``make signoff`` run once from a clean checkout of commit
+``577e338``, and the hand-off is built from that run's databases.
 
 
 Outline and orientation
@@ -215,7 +215,7 @@ testbench's sustained workload. Sign-off books each window memory at 3 mW,
 each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
 (section Power) sets them for analysis.
 
-.. list-table:: Supply draw (Run 20)
+.. list-table:: Supply draw (Run 22)
    :header-rows: 1
    :widths: 16 40 20 24
 
@@ -225,16 +225,16 @@ each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
      - Where
    * - ``VDD``, ``VSS``
      - whole block
-     - 279.5 mW, about 444 mA
-     - Run 20 top (280.9 mW) less the sensor
+     - 276.9 mW, about 440 mA
+     - Run 22 top (278.3 mW) less the sensor
    * -
      - four slices
      - 196.7 mW (49.17 mW each)
-     - Run 20, slice
+     - Run 22, slice
    * -
      - the top's own cells and the six reorder memories
-     - 82.8 mW
-     - Run 20, top less the slices and the sensor
+     - 80.2 mW
+     - Run 22, top less the slices and the sensor
    * - ``VDD_SNS``
      - sensor
      - 1.4 mW, 2 mA at 0.7 V
@@ -263,33 +263,39 @@ Clocks
      - 677.9 ps (1.475 GHz)
      - 677.9 ps
      - 5 ns
-     - 373.5 ps SS, 277.6 ps TT, 223.5 ps FF (mean at the registers)
+     - 435.2 ps SS, 318.2 ps TT, 252.8 ps FF (mean at the registers)
    * - ``ring_clk``
      - south edge, west of ``clk``
      - 8 ns (125 MHz)
      - 8 ns
      - 5 ns
-     - 144.3 ps SS, 102.4 ps TT, 79.8 ps FF (mean at the registers)
+     - 200.2 ps SS, 145.8 ps TT, 115.8 ps FF (mean at the registers)
 
 The insertion delays are the means of the early and late arrivals at the
 top's own registers in the routed top, with the parasitics of sign-off's
 extraction and ``BUFx4_ASAP7_75t_R`` driving the clock pins, as the port
-budgets assume (``make handoff``, ``clock_insertion.txt``, Run 20). At SS the
-registers of ``clk`` span 358.8 to 401.6 ps. The slices' clock pins see
-``clk`` at 192.8 ps at SS, and the slices' own trees add about 210 ps behind
-them.
+budgets assume (``make handoff``, ``clock_insertion.txt``, Run 22). At SS the
+registers of ``clk`` span 424.1 to 453.4 ps. The slices' clock pins see
+``clk`` at 251.5 to 254.7 ps at SS (145.6 to 147.5 ps at FF), and the slices'
+own trees add 181.0 to 184.7 ps at SS, 134.9 to 136.9 ps at TT and 109.0 to
+110.1 ps at FF behind them (the slice's timing views, ``make clock-table``).
+The structured tree is deeper than release 1.1's, so the insertion at SS is
+61.7 ps longer, and no delay is added to any clock after routing.
 
 The constraints take 20 ps of setup and 8 ps of hold uncertainty on both
 clocks in every mode. The two clocks are asynchronous to each other, and both
 must run during either reset.
 
 ``clk`` runs north from its pin to a trunk south of the sensor keep-out,
-which feeds the four slice clock pins (each in the middle of the slice's
-spine edge) and the top's own registers. The tree balances the top's leaves
-to the slices' internal insertion delay, with a skew limit of 30 ps. The port
-registers at the west end and in the east strip are held within 30 ps of the
-mean clock arrival over the block's registers, and every port budget below
-counts from that mean. The chip's tree should therefore clock the
+and from there as a structured tree of matched branches to taps at the west
+end, in the east strip, in the center and at the three reorder column gates,
+and on branches of their own to the four slice clock pins (each in the
+middle of the slice's spine edge). Each tap, gate and slice is balanced
+to the mean arrival over the block's registers in the extraction that
+sign-off runs, at SS and FF, with the slices' internal insertion delay from
+their timing views. The port registers at the west end and in the east strip
+lie within 10 ps of that mean at SS and FF, and every port budget below
+counts from it. The chip's tree should therefore clock the
 neighbours' registers on these ports at the arrival at the block's clock pin
 plus the block's insertion delay. ``ring_clk`` clocks the ring node, the
 register file, the sensor and the ring side of the crossings, all in the
@@ -454,7 +460,7 @@ Scan and test modes
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-     - Flops per chain (Run 20)
+     - Flops per chain (Run 22)
    * - [8k+7:8k], k = 0 to 3
      - the eight chains of slice k
      - ``clk``
@@ -473,7 +479,7 @@ chain mixes clock domains or ends on the first stage of a synchronizer. The
 chains are stitched by location after placement, so they exist only in the
 routed netlists. In the RTL every ``scan_out`` bit reads 0. The clock gates'
 test pin is driven by ``scan_en``, so their enables are still tested in
-capture. Run 20 shifted every chain of both levels in the simulator (slice 8
+capture. Run 22 shifted every chain of both levels in the simulator (slice 8
 of 8, top 41 of 41).
 
 
@@ -573,7 +579,7 @@ their booked power. The most exposed of these are the window read at the
 slice's recompute stage (218 ps typical, 240 ps derated) and the memories'
 50 ps hold, which delay cells on every input meet. The arcs of the data and
 ring ports begin or end at port registers, so no memory lies on them, but the
-block's internal slack and the flat timing across both levels (Run 20)
+block's internal slack and the flat timing across both levels (Run 22)
 include the memories' paths. The sensor's views are the project's own,
 written from the sensor's specified figures. The memory views come from the
 ASAP7 kit and are not part of the hand-off.
@@ -629,7 +635,7 @@ failing on a copy of the abstract with one pin dropped, on a copy of the
 Liberty with one arc dropped and on one with a setup arc slowed by 1 ns.
 ``make handoff-compare`` then sets every port's slack beside sign-off's.
 
-.. list-table:: Port slack of the timing model against sign-off's (Run 20, worst per class and model minus sign-off over the ports)
+.. list-table:: Port slack of the timing model against sign-off's (Run 22, worst per class and model minus sign-off over the ports)
    :header-rows: 1
    :widths: 16 10 20 20 34
 
@@ -640,107 +646,109 @@ Liberty with one arc dropped and on one with a setup arc slowed by 1 ns.
      - Model minus sign-off
    * - ``sym_*``
      - SS
-     - 100.6 / 100.3 ps
-     - 52.0 / 51.4 ps
-     - setup -2.6 to 0.8 ps (mean 0.4), hold 0.3 to 6.5 ps (mean 0.9)
+     - 82.0 / 77.2 ps
+     - 45.9 / 47.2 ps
+     - setup -0.7 to 5.0 ps (mean 4.6), hold -2.1 to 5.4 ps (mean -1.5)
    * - ``sym_*``
      - TT
-     - 180.6 / 180.6 ps
-     - 32.3 / 32.3 ps
-     - setup -4.3 to 0.2 ps (mean -0.1), hold -0.1 to 5.8 ps (mean 0.4)
+     - 166.2 / 161.6 ps
+     - 29.8 / 32.4 ps
+     - setup -1.0 to 4.7 ps (mean 4.5), hold -3.0 to 3.4 ps (mean -2.5)
    * - ``sym_*``
      - FF
-     - 221.1 / 221.4 ps
-     - 19.0 / 19.0 ps
-     - setup -3.6 to 0.2 ps (mean -0.1), hold -0.1 to 4.6 ps (mean 0.3)
+     - 212.6 / 209.1 ps
+     - 20.9 / 23.6 ps
+     - setup -0.5 to 3.6 ps (mean 3.4), hold -3.2 to 1.6 ps (mean -2.8)
    * - ``post_*``
      - SS
-     - 2.0 / 1.5 ps
-     - 33.7 / 32.7 ps
-     - setup 0.4 to 0.9 ps (mean 0.6), hold 0.4 to 1.8 ps (mean 0.8)
+     - 14.7 / 10.2 ps
+     - 18.9 / 20.4 ps
+     - setup 4.0 to 5.0 ps (mean 4.6), hold -1.9 to -0.2 ps (mean -1.4)
    * - ``post_*``
      - TT
-     - 63.8 / 63.7 ps
-     - 15.7 / 15.4 ps
-     - setup -0.2 to 0.2 ps (mean 0.1), hold 0.0 to 1.2 ps (mean 0.3)
+     - 78.1 / 73.4 ps
+     - 10.0 / 12.5 ps
+     - setup 3.8 to 4.8 ps (mean 4.6), hold -2.9 to -1.5 ps (mean -2.5)
    * - ``post_*``
      - FF
-     - 93.9 / 93.9 ps
-     - 1.2 / 1.1 ps
-     - setup -0.3 to 0.1 ps (mean 0.1), hold -0.0 to 1.1 ps (mean 0.2)
+     - 107.5 / 104.0 ps
+     - 2.5 / 5.0 ps
+     - setup 2.6 to 3.5 ps (mean 3.4), hold -3.1 to -1.8 ps (mean -2.8)
    * - ``amp_*``
      - SS
-     - 41.9 / 65.2 ps
-     - 33.9 / 61.3 ps
-     - setup -27.1 to -23.3 ps (mean -25.1), hold -27.8 to -24.6 ps (mean -26.1)
+     - 8.0 / 36.6 ps
+     - 46.7 / 74.2 ps
+     - setup -33.3 to -28.7 ps (mean -31.7), hold -27.5 to -23.7 ps (mean -26.1)
    * - ``amp_*``
      - TT
-     - 88.4 / 105.1 ps
-     - 26.8 / 46.5 ps
-     - setup -19.2 to -16.4 ps (mean -17.8), hold -19.7 to -17.2 ps (mean -18.6)
+     - 66.5 / 88.5 ps
+     - 34.0 / 52.2 ps
+     - setup -25.2 to -21.9 ps (mean -24.0), hold -18.3 to -15.6 ps (mean -17.3)
    * - ``amp_*``
      - FF
-     - 105.0 / 117.6 ps
-     - 20.9 / 36.1 ps
-     - setup -14.9 to -12.4 ps (mean -13.8), hold -15.2 to -13.1 ps (mean -14.3)
+     - 100.2 / 117.3 ps
+     - 24.2 / 37.6 ps
+     - setup -19.5 to -17.1 ps (mean -18.6), hold -13.4 to -11.2 ps (mean -12.6)
    * - ``sign_*``
      - SS
-     - 42.2 / 66.0 ps
-     - 37.5 / 64.7 ps
-     - setup -26.9 to -23.3 ps (mean -25.1), hold -27.5 to -24.6 ps (mean -26.1)
+     - 20.9 / 50.8 ps
+     - 49.0 / 76.3 ps
+     - setup -33.2 to -29.4 ps (mean -31.8), hold -27.3 to -23.9 ps (mean -26.2)
    * - ``sign_*``
      - TT
-     - 87.9 / 104.4 ps
-     - 27.9 / 47.5 ps
-     - setup -19.0 to -16.5 ps (mean -17.8), hold -19.7 to -17.3 ps (mean -18.6)
+     - 72.5 / 95.5 ps
+     - 34.6 / 53.0 ps
+     - setup -25.0 to -22.7 ps (mean -24.1), hold -18.3 to -15.8 ps (mean -17.4)
    * - ``sign_*``
      - FF
-     - 111.7 / 124.5 ps
-     - 21.6 / 36.9 ps
-     - setup -14.8 to -12.8 ps (mean -13.8), hold -15.3 to -13.2 ps (mean -14.4)
+     - 100.7 / 118.3 ps
+     - 24.8 / 38.3 ps
+     - setup -19.5 to -17.6 ps (mean -18.6), hold -13.5 to -11.1 ps (mean -12.7)
    * - ``ring_in_*``
      - SS
-     - 3248.7 / 3245.1 ps
-     - 90.1 / 89.6 ps
-     - setup -0.6 to 3.7 ps (mean 1.6), hold -50.3 to 2.5 ps (mean -6.7)
+     - 3265.9 / 3268.5 ps
+     - 64.0 / 64.1 ps
+     - setup -2.6 to 3.2 ps (mean 1.2), hold -16.5 to 5.1 ps (mean -1.5)
    * - ``ring_in_*``
      - TT
-     - 3487.8 / 3483.8 ps
-     - 58.7 / 59.4 ps
-     - setup -0.5 to 4.0 ps (mean 1.7), hold -35.2 to 1.2 ps (mean -5.7)
+     - 3495.8 / 3496.5 ps
+     - 42.8 / 43.8 ps
+     - setup -3.0 to 3.3 ps (mean 1.1), hold -11.5 to 4.1 ps (mean -1.7)
    * - ``ring_in_*``
      - FF
-     - 3616.2 / 3613.1 ps
-     - 41.0 / 41.2 ps
-     - setup -0.6 to 3.1 ps (mean 1.3), hold -23.8 to 1.2 ps (mean -3.5)
+     - 3621.8 / 3620.9 ps
+     - 30.6 / 30.8 ps
+     - setup -2.8 to 2.6 ps (mean -0.1), hold -8.5 to 3.6 ps (mean -1.7)
    * - ``ring_out_*``
      - SS
-     - 3596.3 / 3595.0 ps
-     - 185.8 / 186.1 ps
-     - setup -5.5 to 1.4 ps (mean -2.5), hold -0.3 to 6.2 ps (mean 2.7)
+     - 3634.2 / 3637.5 ps
+     - 156.5 / 161.7 ps
+     - setup -9.7 to -3.3 ps (mean -5.3), hold -5.2 to 0.9 ps (mean -0.9)
    * - ``ring_out_*``
      - TT
-     - 3731.2 / 3732.4 ps
-     - 129.5 / 128.1 ps
-     - setup -5.4 to -1.1 ps (mean -3.6), hold 1.4 to 5.3 ps (mean 3.1)
+     - 3754.1 / 3758.7 ps
+     - 105.5 / 108.5 ps
+     - setup -8.7 to -4.6 ps (mean -6.0), hold -3.0 to 0.8 ps (mean -0.4)
    * - ``ring_out_*``
      - FF
-     - 3806.7 / 3808.8 ps
-     - 92.9 / 91.8 ps
-     - setup -4.9 to -2.1 ps (mean -3.7), hold 1.1 to 3.7 ps (mean 2.2)
+     - 3821.4 / 3825.9 ps
+     - 74.1 / 76.5 ps
+     - setup -7.3 to -4.6 ps (mean -5.4), hold -2.4 to 0.2 ps (mean -0.6)
 
-The west and posterior inputs agree within a picosecond on average, and
-within 2.6 ps at worst for setup. The ring ports, whose budgets leave
-microseconds, differ by a few picoseconds on average and by up to 50 ps on
-one ring input's hold, where the model is the lower. On the data outputs the
-model lies 12 to 28 ps below sign-off, on the safe side. Sign-off times an output
-against a register at the mean arrival and credits the clock path that this
-register shares with the launching one, which a Liberty model cannot carry;
-in the chip, the capturing register shares no clock buffer with the block's.
-Sign-off's listing keeps one path per endpoint, so a port whose register has
-a worse path from inside has no slack of its own there and is left out of
-the comparison (7 of the 9 ``ring_in_*`` ports in setup, 2 in hold, and
-``post_frame_start``).
+The west and posterior inputs agree within 5 ps on average, the model on the
+safe side for hold. The ring ports, whose budgets leave microseconds, differ
+by a few picoseconds on average and by up to 17 ps on one ring input's hold,
+where the model is the lower. On the data outputs the model lies 11 to 33 ps
+below sign-off, on the safe side. Sign-off times an output against a
+register at the mean arrival and credits the clock path that this register
+shares with the launching one, which a Liberty model cannot carry; in the
+chip, the capturing register shares no clock buffer with the block's. The
+read-back at SS passes with +8.0 ps on ``amp_llr[649]``, whose last cells
+the ECO took to SLVT and a larger size for this reason (Run 22). Sign-off's
+listing keeps one path per endpoint, so a port whose register has a worse
+path from inside has no slack of its own there and is left out of the
+comparison (the ``left`` column of ``make handoff-compare``: up to 7 of the 9
+``ring_in_*`` ports, and one posterior input in hold).
 
 
 Sign-off coverage
@@ -766,32 +774,35 @@ share and the floorplan and keep-out rules (Runs 11 and 13).
    :widths: 40 30 30
 
    * - Figure
-     - Run 16 (release 1.0)
      - Run 20 (release 1.1)
+     - Run 22 (release 1.2)
    * - Slice verdict
-     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 28 checks
    * - Top verdict
-     - SIGNOFF OPEN, 29 checks pass, hold at FF fails
+     - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
    * - Slice setup and hold, worst mode and corner
      - +55.2 ps, +3.4 ps
      - +55.2 ps, +3.4 ps
    * - Top setup and hold, worst mode and corner
-     - +2.8 ps, -9.7 ps (east posterior inputs)
      - +1.5 ps (``post_valid``), +1.1 ps (``post_llr[589]``)
+     - +10.2 ps (``post_valid``), +5.0 ps (``post_llr[661]``)
    * - Flat timing, SS setup and FF hold
-     - -26.0 ps, -4.3 ps on the east ports (fail)
-     - +6.4 ps, +1.2 ps; inside the slices +65.3 and +3.5 ps
+     - +6.4 ps, +1.2 ps on the router's extraction
+     - +9.2 ps, +3.4 ps on sign-off's extraction (-8.4 ps, +3.5 ps on the router's)
    * - Clock-pin slew at TT, top
-     - not met (Run 18 read 63.4 ps)
      - 50.3 ps (limit 60)
+     - 36.2 ps (limit 60)
+   * - Port registers from the mean clock arrival
+     - within 28.9 ps
+     - within 9.05 ps
    * - Static IR drop at the top, ``VDD``, ``VSS``, ``VDD_SNS``
-     - 1.58%, 1.84%, 1.78% (VSS at the sensor 1.60%)
      - 1.58%, 1.99%, 1.78% (VSS at the sensor 1.60%)
+     - 1.19%, 1.70%, 1.78%
    * - Static IR drop, slice plus top, ``VDD`` and ``VSS``
-     - 1.85%, 2.09% (limit 2.5%)
      - 1.85%, 2.24% (limit 2.5%)
+     - 1.45%, 1.95% (limit 2.5%)
    * - DRC windows checked
      - the windows that the sign-off command samples
      - the windows that the sign-off command samples
@@ -800,10 +811,11 @@ These were not checked, or not in full:
 
 * The DRC deck runs on the windows that the sign-off command samples. The
   other windows were not checked.
-* The top's margins are thin: +1.526 ps of setup at SS on ``post_valid`` to
-  ``u_east.east_frame_start``, +1.053 ps of hold at FF on ``post_llr[589]``
-  to ``u_east.east_data[589]``, and +1.192 ps of flat hold at FF on the scan
-  path from ``u_east.amp_llr[141]`` to ``u_east.east_data[563]`` (Run 20).
+* The top's margins meet their goals without much to spare: +10.2 ps of setup
+  at SS on ``post_valid`` to ``u_east.east_valid`` (goal +10), +5.0 ps of hold
+  at FF on ``post_llr[661]`` (goal +4), and flat setup of +9.2 ps on
+  ``amp_llr[649]`` (limit +8), which the router's extraction reads at
+  -8.4 ps (Run 22).
 * Only static IR drop was analysed. Dynamic drop was not.
 * The top is timed without crosstalk.
 * Paths through the reorder and window memories rest on a typical view with
@@ -812,4 +824,3 @@ These were not checked, or not in full:
   Shift timing comes from sign-off's shift mode.
 * The reset simulations show that no control output is unknown or open in a
   minimum-length reset and after it, not that the minimum is needed.
-* Flat timing reads the router's own extraction, not sign-off's.

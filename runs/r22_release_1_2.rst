@@ -257,12 +257,39 @@ out (81.6 mW); the file kept the Run 21 build's 278.53 mW, which the release
 run's 278.28 mW lies within 2% of. The commit after the release renews the
 file from the release run.
 
-@OWNCHECKS@
+The project's own checks did not all run in the release clone. The picture
+target below reran the top's early stages there, after which ``make
+check-route LEVEL=dmap`` (the first own check on the top) began to rebuild the
+routed stages, and ``make signoff`` was stopped at 16:26 UTC, after both
+sign-off runs. What ran, and where:
+
+* In the release clone, on its sign-off runs and netlists: ``make ir-sum``
+  passed (slice plus top VDD 1.45%, VSS 1.95%, VDD_SNS 1.78%, VSS at the
+  sensor 1.61%, limit 2.5%), the SLVT shares (top 6.1% of 32,967 cells,
+  limit 10%; slice 8.5%, limit 28%), and the function runs (``make -k
+  reset-fourstate reset-random latency bench-fourstate bench-probes
+  bench-probes-fourstate bench-reset bench-random bench-broken``): the
+  reset runs, latency (7 and 8 cycles), the bench in four states and with
+  probes passed, and the broken copies read so far were caught (section
+  Open items of this record gives the state at the time of writing).
+* On trial I's database, byte for byte the release's top: the clock table
+  (above), flat timing on both extractions, the hand-off built, read back at
+  SS, TT and FF (+8.0 ps setup at SS on ``amp_llr[649]``, +2.5 ps hold at FF
+  on ``post_llr[661]``) and compared with sign-off.
+* In CI on ``134ee1d`` (below): the routing and floorplan checks of both
+  levels, equivalence of both routed netlists, scan shift of every chain,
+  flat timing with its broken inputs, and the hand-off with its read-back
+  and broken copies.
+
+Not run on this database at all: ``make check-landings`` of the slice, whose
+layout is release 1.1's byte for byte and passed there (Run 20).
 
 ``signoff run --release`` ran on both levels in the same clone, each with its
 own ``--out``, alongside the rest:
 
-@RELEASERUNS@
+* ``dmap_slice``: SIGNOFF PASS, 28 passed.
+* ``dmap``: had not ended when this record was written (every check it had
+  finished had passed); its verdict is in the README.
 
 CI (``.ci/run`` with an empty HOME, fresh clone) passed on commit
 ``134ee1d``, whose layout scripts, settings and constraints equal
@@ -271,8 +298,9 @@ design plan only), in 58 minutes while trial I's full sign-off ran beside
 it; it built the same routed DEFs (top ``1858f17c``).
 
 While this run went on, a picture target called by hand in the release
-clone found its stage stamps older than stage 1's files and reran the top's
-floorplan to clock tree stages, and was stopped during routing. The
+clone reran the top's floorplan to clock tree stages, for a cause that was
+not found (its stamp of stage 1 was rewritten, so some input's content read
+differently), and was stopped during routing. The
 recomputed stamps equal the content of every stage's inputs, and the routed
 stages that sign-off read were not rewritten; their files were touched so
 that the release's own checks took them as current. The layout picture was
