@@ -254,8 +254,8 @@ VDD_SNS 1.78%, clock-pin slew at TT 36.2 ps; ``record`` passed against
 trial I's full sign-off run, except ``power_mw``: trial I's run had no slice
 run beside it, so its ``levels`` check failed and its power left the slices
 out (81.6 mW); the file kept the Run 21 build's 278.53 mW, which the release
-run's 278.28 mW lies within 2% of. The commit after the release renews the
-file from the release run.
+run's 278.28 mW lies within 2% of. The file was not renewed from the release
+run.
 
 The project's own checks did not all run in the release clone. The picture
 target below reran the top's early stages there, after which ``make
@@ -270,8 +270,8 @@ sign-off runs. What ran, and where:
   reset-fourstate reset-random latency bench-fourstate bench-probes
   bench-probes-fourstate bench-reset bench-random bench-broken``): the
   reset runs, latency (7 and 8 cycles), the bench in four states and with
-  probes passed, and the broken copies read so far were caught (section
-  Open items of this record gives the state at the time of writing).
+  probes, and the reset bench runs passed, and ``make bench-broken`` caught
+  all 17 broken copies (BENCH COPIES PASS).
 * On trial I's database, byte for byte the release's top: the clock table
   (above), flat timing on both extractions, the hand-off built, read back at
   SS, TT and FF (+8.0 ps setup at SS on ``amp_llr[649]``, +2.5 ps hold at FF
