@@ -288,8 +288,7 @@ layout is release 1.1's byte for byte and passed there (Run 20).
 own ``--out``, alongside the rest:
 
 * ``dmap_slice``: SIGNOFF PASS, 28 passed.
-* ``dmap``: had not ended when this record was written (every check it had
-  finished had passed); its verdict is in the README.
+* ``dmap``: SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, faults.
 
 CI (``.ci/run`` with an empty HOME, fresh clone) passed on commit
 ``134ee1d``, whose layout scripts, settings and constraints equal
