@@ -12,7 +12,7 @@ PNR_SDC = constraints/$(LEVEL)/func.sdc
 export LEVEL PLATFORM_DIR FLOW_DIR PNR_DIR PNR_NETLIST PNR_SDC
 
 PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 7_finish
-FLOW_COMMON := $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) $(PNR_HOOKS)
+FLOW_COMMON = $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) $(PNR_HOOKS)
 FLOW_PYTHON := $(FLOW_DIR)/physical.py $(FLOW_DIR)/$(LEVEL)/settings.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.py)
 FLOORPLAN_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/floorplan.py) $(FLOW_DIR)/floorplan.py)
 PINS_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/pins.py) $(FLOW_DIR)/pins.py)
@@ -98,6 +98,12 @@ picture: $(PNR_DIR)/4_place.def
 	  openroad -no_splash -exit $(FLOW_DIR)/picture.tcl
 
 FORCE:
+
+# Each stage's inputs as its stamp reads them; the list must not depend on
+# whether make runs from the shell or under another make
+.PHONY: stage-inputs
+stage-inputs:
+	@$(foreach stage,$(PNR_STAGES),echo "$(stage): $(STAGE_INPUTS_$(stage))";)
 
 .PHONY: check-floorplan-broken
 check-floorplan-broken: $(PNR_DIR)/4_place.def
