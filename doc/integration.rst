@@ -15,8 +15,8 @@ What the block does at its ports is specified in the Sanetsch-DMAP interface,
 and its sizes and budgets are derived in the design plan. These notes give
 what the chip needs to place, supply, clock and time the block. Both levels
 are signed off (SIGNOFF PASS) in release 1.2. The figures below come from
-Run 22, ``make signoff`` run once from a clean checkout of commit
-``577e338``, and the hand-off is built from that run's databases.
+Run 22, ``make signoff`` run to the end as one command from a clean checkout
+of commit ``577e338``, and the hand-off is built from that run's databases.
 
 
 Outline and orientation

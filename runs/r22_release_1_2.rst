@@ -9,8 +9,9 @@ routed repair, in ``flow/dmap/eco_after.tcl``, on the same tree and the same
 routed database of stage ``6_route``. Its trials ran the ECO stage alone, on
 eight threads, from Run 21's committed build (routed DEF md5 ``27fbec36``,
 rebuilt byte for byte from an empty build folder at the start of this run).
-The release then ran ``make signoff`` once from a clean checkout with an
-empty build folder (section Release).
+The release then ran ``make signoff`` from a clean checkout with an empty
+build folder: the first clone's run was stopped after its sign-off runs, and
+a second clone ran it to the end (section Release).
 
 Tap table
 ---------
@@ -257,35 +258,63 @@ out (81.6 mW); the file kept the Run 21 build's 278.53 mW, which the release
 run's 278.28 mW lies within 2% of. The file was not renewed from the release
 run.
 
-The project's own checks did not all run in the release clone. The picture
-target below reran the top's early stages there, after which ``make
-check-route LEVEL=dmap`` (the first own check on the top) began to rebuild the
-routed stages, and ``make signoff`` was stopped at 16:26 UTC, after both
-sign-off runs. What ran, and where:
+That first clone's ``make signoff`` was stopped at 16:26 UTC, after both
+sign-off runs: a layout target called there by hand (the routed picture) had
+redone the top's floorplan to clock tree stages, and the own checks then began
+to rebuild the routed stages. The cause, found afterwards by repeating the
+call on a copy of a finished build with the layout command replaced by
+``false``: ``FLOW_COMMON`` in ``flow/flow.mk`` was expanded when the file was
+read, before the tool include sets ``PNR_HOOKS``, so only a make under another
+make (which exports the variable) listed the hooks among stage 1's inputs. A
+layout target called from the shell wrote a stage-1 stamp without
+``tools/pnr_hooks.tcl`` and redid every stage. The rule was mended after the
+release (``FLOW_COMMON`` expanded when used; under a parent make the lists,
+and so the stamps of existing builds, are unchanged), with
+``tests/test_stage_inputs.py``, which fails 4 of 4 on the old rule. The same
+copy, with the mended rule, remade nothing for the routed DEFs and
+``check-route`` of both levels.
 
-* In the release clone, on its sign-off runs and netlists: ``make ir-sum``
-  passed (slice plus top VDD 1.45%, VSS 1.95%, VDD_SNS 1.78%, VSS at the
-  sensor 1.61%, limit 2.5%), the SLVT shares (top 6.1% of 32,967 cells,
-  limit 10%; slice 8.5%, limit 28%), and the function runs (``make -k
-  reset-fourstate reset-random latency bench-fourstate bench-probes
-  bench-probes-fourstate bench-reset bench-random bench-broken``): the
-  reset runs, latency (7 and 8 cycles), the bench in four states and with
-  probes, and the reset bench runs passed, and ``make bench-broken`` caught
-  all 17 broken copies (BENCH COPIES PASS).
-* On trial I's database, byte for byte the release's top: the clock table
-  (above), flat timing on both extractions, the hand-off built, read back at
-  SS, TT and FF (+8.0 ps setup at SS on ``amp_llr[649]``, +2.5 ps hold at FF
-  on ``post_llr[661]``) and compared with sign-off.
-* In CI on ``134ee1d`` (below): the routing and floorplan checks of both
-  levels, equivalence of both routed netlists, scan shift of every chain,
-  flat timing with its broken inputs, and the hand-off with its read-back
-  and broken copies.
+``make signoff`` then ran again as one command from a second fresh clone of
+``577e338`` with an empty build folder, on eight threads, from 17:54 to 19:08
+UTC (74 minutes, exit status 0), with nothing called by hand in that clone
+while it ran. Both routed DEFs were again ``1858f17c`` and ``99ade294``; both
+sign-off runs passed as above, with the same figures in every field but the
+simulator's run time (setup +10.209 ps, hold +4.960 ps, ``power_mw``
+278.28). The own checks and the hand-off, in that run:
 
-Not run on this database at all: ``make check-landings`` of the slice, whose
-layout is release 1.1's byte for byte and passed there (Run 20).
+* ``check-route``: ROUTE CHECK PASS on both levels (router's figures: slice
+  +4.08/+10.55 ps, top +9.69/+6.20 ps, no router DRC violation), and the
+  routed top held to its floorplan (``check_floorplan_top: all passed``).
+* Clock table on sign-off's extraction: every target within 10 ps (east port
+  registers -9.9 to +8.8 ps at SS, -6.7 to +9.1 ps at FF; west -3.4 to +8.3
+  and -4.3 to +0.4 ps; slices -2.2 to +4.5 ps); means at SS, TT and FF
+  ``clk`` 435.2, 318.2, 252.8 ps and ``ring_clk`` 200.2, 145.8, 115.8 ps; the
+  slices' insertion 181.0 to 184.7 ps at SS, 134.9 to 136.9 at TT, 109.0 to
+  110.1 at FF.
+* Scan shift: 8 of 8 slice chains and 41 of 41 top chains pass.
+* Reset in four states and from random starts: RESET PASS at both levels;
+  latency PASS (amp 7, sign 8 cycles, limit 11).
+* Bench in four states, with probes (two-state and four-state), the reset
+  benches and the random-start benches: BENCH PASS everywhere;
+  ``make bench-broken``: BENCH COPIES PASS (all 17 copies caught).
+* Flat timing on sign-off's extraction: FLAT TIMING PASS, func setup at SS
+  +9.236 ps (``amp_llr[649]``), hold at FF +3.390 ps (inside the slices);
+  SENSOR TIMING PASS.
+* Slice landings: VDD at its 476 landing points, VSS at its 522.
+* Summed IR drop: IR SUM PASS (VDD 1.45%, VSS 1.95%, limit 2.5%).
+* SLVT: slice 8.5% of 46,584 cells (limit 28%), top 6.1% of 32,967 (limit
+  10%).
+* Hand-off: 25 files with their manifest on commit ``577e338``; read-back
+  setup +8.0 ps at SS (``amp_llr[649]``), +66.5 at TT, +100.2 at FF; hold
+  +18.9 at SS, +10.0 at TT, +2.5 at FF (``post_llr[661]``); the three broken
+  views caught; the comparison with sign-off as in the table of the
+  integration notes.
 
-``signoff run --release`` ran on both levels in the same clone, each with its
-own ``--out``, alongside the rest:
+Every step of ``make signoff`` ran in the second clone.
+
+``signoff run --release`` ran on both levels, each with its own ``--out``: in
+the first clone alongside its ``make signoff``, and in the second after it.
+In both clones:
 
 * ``dmap_slice``: SIGNOFF PASS, 28 passed.
 * ``dmap``: SIGNOFF PASS, 31 passed; not applicable: frozen, antenna, faults.
@@ -296,13 +325,6 @@ CI (``.ci/run`` with an empty HOME, fresh clone) passed on commit
 design plan only), in 58 minutes while trial I's full sign-off ran beside
 it; it built the same routed DEFs (top ``1858f17c``).
 
-While this run went on, a picture target called by hand in the release
-clone reran the top's floorplan to clock tree stages, for a cause that was
-not found (its stamp of stage 1 was rewritten, so some input's content read
-differently), and was stopped during routing. The
-recomputed stamps equal the content of every stage's inputs, and the routed
-stages that sign-off read were not rewritten; their files were touched so
-that the release's own checks took them as current. The layout picture was
-then drawn from the release's ``7_finish.def`` by the same script, called
-directly.
-
+The layout picture (``doc/images/dmap_routed.png``) was drawn from the first
+clone's ``7_finish.def``, the same bytes as the second's, by
+``flow/dmap/picture.tcl`` called directly.
