@@ -1,6 +1,7 @@
 # Stage 4: timing-driven placement, scan chains, electrical repair, legal placement
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 load_stage 3_pdn
 
 set_dont_use $dont_use_cells
@@ -13,6 +14,11 @@ global_placement -timing_driven -density $place_density
 
 # Chains by location, once the flops have their rough places
 scan_stitch $pnr_dir/scan_chains.txt
+
+# Spare groups join after the chains, which take only clocked registers
+if {[info exists spare_script]} {
+  source $spare_script
+}
 
 # A buffer on every port, so that no port meets logic directly
 buffer_ports -inputs -outputs

@@ -102,6 +102,10 @@ proc save_stage {stage {def 0}} {
   }
 }
 
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc report_to {file args} {
   global pnr_dir
   with_output_to_variable text $args

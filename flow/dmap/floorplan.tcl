@@ -1,9 +1,5 @@
 # Top keep-outs, sourced by the floorplan stage once the blocks are placed
 
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 proc box_dbu {box} {
   lassign $box x0 y0 x1 y1
   return [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]

@@ -3,10 +3,6 @@
 
 source $pnr_dir/floorplan.tcl
 
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 lassign $core_area core_x0 core_y0 core_x1 core_y1

@@ -2,10 +2,6 @@
 
 source $pnr_dir/floorplan.tcl
 
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
 }

@@ -67,3 +67,13 @@ set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_enable_port scan_en
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_exclude {}
+
+# Spare groups, created after global placement
+set spare_script flow/dmap_slice/spares.tcl
+set spare_pitch 25
+set spare_reach 20
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_masters {inv1 INVx1_ASAP7_75t_R inv4 INVx4_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R buf2l BUFx2_ASAP7_75t_L buf2s BUFx2_ASAP7_75t_SL nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R dff SDFHx1_ASAP7_75t_R hold HB1xp67_ASAP7_75t_R}
+set spare_mix {inv1 inv4 buf2 buf4 buf2l buf2s nand2 nor2 aoi21 oai21 xor2 dff hold}
+set spare_window_mix {hold hold hold hold buf2 buf2}
