@@ -1,5 +1,7 @@
 # Taps of the top's clock tree and the registers below them
 
+source $flow_dir/fanout.tcl
+
 proc is_register {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
@@ -24,25 +26,17 @@ proc tree_taps {} {
 }
 
 # Register clock pins below a net, through the tree's buffers
+proc is_tree_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc registers_below {net} {
   set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-          lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-        } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
+  foreach iterm [pins_below $net is_tree_repeater] {
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
     }
-    set nets $next
   }
   return $found
 }

@@ -84,6 +84,10 @@ proc drives_register {inst} {
   return 0
 }
 
+proc upper_level {inst} {
+  return [expr {[string match clkbuf_* [$inst getName]] && ![drives_register $inst]}]
+}
+
 set leaves {}
 set folded 0
 foreach net [tree_taps] {
@@ -93,25 +97,14 @@ foreach net [tree_taps] {
   set driver [[$net getFirstOutput] getInst]
   if {[string match clk_tap_* [$driver getName]]} {
     set upper {}
-    set nets [list $net]
-    while {[llength $nets]} {
-      set next {}
-      foreach current $nets {
-        foreach iterm [$current getITerms] {
-          set inst [$iterm getInst]
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          if {[string match clkbuf_* [$inst getName]] && ![drives_register $inst]} {
-            lappend upper $inst
-            lappend next [[$inst findITerm Y] getNet]
-          } elseif {$current ne $net} {
-            $iterm disconnect
-            $iterm connect $net
-          }
-        }
+    foreach iterm [pins_below $net upper_level] {
+      set inst [$iterm getInst]
+      if {[upper_level $inst]} {
+        lappend upper $inst
+      } elseif {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
       }
-      set nets $next
     }
     foreach inst $upper {
       set below [[$inst findITerm Y] getNet]

@@ -25,6 +25,8 @@ $(PNR_DIR)/floorplan.tcl: $(TOP_SLICE_DIR)/dmap_slice.lef
 $(PNR_DIR)/7_finish.gds: $(SLICE_PNR_DIR)/7_finish.gds
 STAGE_INPUTS_1_floorplan += $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib \
   $(TOP_SLICE_DIR)/dmap_slice_FF.lib
+STAGE_INPUTS_4_place += $(FLOW_DIR)/fanout.tcl
+STAGE_INPUTS_5_cts += $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/fanout.tcl
 
 .PHONY: check-floorplan-top check-floorplan-top-routed check-floorplan-top-broken congestion-top picture-top picture-top-routed
 check-floorplan-top: $(PNR_DIR)/4_place.def

@@ -1,6 +1,7 @@
 # Port registers of the top, held beside their pins before global placement
 
 source $pnr_dir/floorplan.tcl
+source $flow_dir/fanout.tcl
 
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
@@ -41,27 +42,10 @@ proc output_register {net} {
 # The registers that an input port feeds, through at most two buffers or inverters
 proc input_registers {net} {
   set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach current $nets {
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[is_register $inst]} {
-          lappend found $inst
-        } elseif {[is_repeater $inst]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
-          }
-        }
-      }
+  foreach iterm [pins_below $net is_repeater 3] {
+    if {[is_register [$iterm getInst]]} {
+      lappend found [$iterm getInst]
     }
-    set nets $next
   }
   return $found
 }
