@@ -1,5 +1,6 @@
 # Spare groups in the base layers, placed after global placement and legalized with the rest
 
+# Row boxes in um, less the boxes that a level keeps free of spares
 proc spare_rows {} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
@@ -8,6 +9,26 @@ proc spare_rows {} {
     set box [$row getBBox]
     lappend boxes [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
       [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+  }
+  if {[info exists ::spare_blocked]} {
+    foreach blocked $::spare_blocked {
+      lassign $blocked bx0 by0 bx1 by1
+      set kept {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$y1 <= $by0 || $y0 >= $by1 || $x1 <= $bx0 || $x0 >= $bx1} {
+          lappend kept $box
+          continue
+        }
+        if {$x0 < $bx0} {
+          lappend kept [list $x0 $y0 $bx0 $y1]
+        }
+        if {$x1 > $bx1} {
+          lappend kept [list $bx1 $y0 $x1 $y1]
+        }
+      }
+      set boxes $kept
+    }
   }
   return $boxes
 }
@@ -85,6 +106,16 @@ proc spare_group {name x y kinds} {
   return [llength $cells]
 }
 
+proc spare_covered {points x y reach2} {
+  foreach point $points {
+    lassign $point px py
+    if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $reach2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Grid points inside the rows, then a group beside every cell that is still out of reach
 proc place_spares {} {
   global spare_pitch spare_reach spare_mix
@@ -122,16 +153,14 @@ proc place_spares {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
-    set covered 0
-    foreach point $points {
-      lassign $point px py
-      if {($px - $x) * ($px - $x) + ($py - $y) * ($py - $y) <= $reach2} {
-        set covered 1
-        break
-      }
+    if {[spare_covered $points $x $y $reach2]} {
+      continue
     }
-    if {!$covered} {
-      lappend points [spare_snap $rows $x $y]
+
+    # A cell over a blockage is legalized into the nearest row, so it is judged there
+    set snapped [spare_snap $rows $x $y]
+    if {![spare_covered $points {*}$snapped $reach2]} {
+      lappend points $snapped
     }
   }
 

@@ -109,6 +109,7 @@ set spare_tie_pin L
 set spare_masters {inv1 INVx1_ASAP7_75t_R inv4 INVx4_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R buf4 BUFx4_ASAP7_75t_R buf2l BUFx2_ASAP7_75t_L buf2s BUFx2_ASAP7_75t_SL nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R dff SDFHx1_ASAP7_75t_R}
 set spare_mix {inv1 inv4 buf2 buf4 buf2l buf2s nand2 nor2 aoi21 oai21 xor2 dff}
 set spare_posterior_mix {buf2l buf2l buf2s buf2s}
+set spare_corner_clearance 14
 
 # Clock tree and repair behind it
 # The tree builder balances the slices' clock pins with their own insertion

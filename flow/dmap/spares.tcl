@@ -1,5 +1,15 @@
 # Top spares: the grid, and extra LVT and SLVT buffers beside the posterior registers
 
+# The east buses turn into the strip at the spine's two east corners, where the
+# first routes of the base left their violations once spare groups were legalized
+# there; no group stands within the clearance of either corner
+set strip_x0 [lindex $strip_box 0]
+set spare_blocked {}
+foreach corner_y [list [lindex $spine_box 1] [lindex $spine_box 3]] {
+  lappend spare_blocked [list [expr {$strip_x0 - $spare_corner_clearance}] [expr {$corner_y - $spare_corner_clearance}] \
+    [expr {$strip_x0 + $spare_corner_clearance}] [expr {$corner_y + $spare_corner_clearance}]]
+}
+
 place_spares
 
 set rows [spare_rows]
