@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macro-gds", nargs="*", help="layouts of the level's hardened blocks, in place of its settings' list")
     args = parser.parse_args()
 
     flow_dir = os.path.dirname(os.path.abspath(__file__))
@@ -33,7 +34,8 @@ def main():
     config.read_lef_with_def = False
     config.macro_layout_files = [os.path.join(kit, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds")
                                  for flavor in ("R", "L", "SL")]
-    config.macro_layout_files += [os.path.abspath(path) for path in settings.get("extra_gds", [])]
+    macro_gds = settings.get("extra_gds", []) if args.macro_gds is None else args.macro_gds
+    config.macro_layout_files += [os.path.abspath(path) for path in macro_gds]
 
     layout = db.Layout()
     layout.read(args.def_file, options)
