@@ -42,7 +42,11 @@ def main():
     top = layout.top_cell()
     if top.name != settings["design"]:
         raise SystemExit(f"merge_gds: top cell {top.name}, expected {settings['design']}")
-    layout.write(args.out)
+    # No dates in the file, so that the same layout gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.set_format_from_filename(args.out)
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"merge_gds: {args.out} with {layout.cells()} cells")
 
 
