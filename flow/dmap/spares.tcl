@@ -30,3 +30,8 @@ foreach key [lsort -integer [dict keys $bins]] {
   incr index
 }
 puts "spares: $index groups beside the posterior registers"
+
+# The placer spreads the cells round the new groups again. Left to the legalizer,
+# the cells that the groups displace gathered at the spine's east corners, where the
+# first routes of the base did not converge.
+global_placement -incremental -timing_driven -density $place_density
