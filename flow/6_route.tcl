@@ -45,6 +45,9 @@ for {set seed 1} {$seed <= $route_retries && [router_violations] > 0} {incr seed
   detailed_route -output_drc $pnr_dir/6_route_drc.rpt -or_seed $seed
 }
 run_hook after_route
+
+# The repair after the route reroutes its nets, so the report is taken again on the final wires
+detailed_route -check_only -output_drc $pnr_dir/6_route_drc.rpt
 check_placement -verbose
 
 save_stage 6_route 1

@@ -60,6 +60,21 @@ proc spare_inside_row {rows x y} {
   return 0
 }
 
+proc spare_region_group {x y} {
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+
 # One group: its cells in a short cluster at the point, every input on the group's tie cell
 proc spare_group {name x y kinds} {
   set db [ord::get_db]
@@ -86,6 +101,14 @@ proc spare_group {name x y kinds} {
       }
     }
     lappend cells $inst
+  }
+
+  # Cells in a region's box join its group, since the legalizer keeps others out of it
+  set group [spare_region_group [dbu $x] [dbu $y]]
+  if {$group ne ""} {
+    foreach inst $cells {
+      $group addInst $inst
+    }
   }
 
   set step [dbu 0.6]

@@ -33,5 +33,16 @@ puts "spares: $index groups beside the posterior registers"
 
 # The placer spreads the cells round the new groups again. Left to the legalizer,
 # the cells that the groups displace gathered at the spine's east corners, where the
-# first routes of the base did not converge.
+# first routes of the base did not converge. The groups themselves are held, since
+# nothing but their tie cell pulls on them and the spreading carried them off.
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend spares $inst
+  }
+}
 global_placement -incremental -timing_driven -density $place_density
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
