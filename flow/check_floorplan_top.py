@@ -26,14 +26,10 @@ EDGE_OF_PORT = [
 
 
 def lef_sizes(settings):
-    kit = physical.platform_dir()
-    paths = [os.path.join(kit, path) for path in physical.KIT_LEFS]
-    for path in settings["extra_lefs"]:
-        paths.append(path if os.path.isfile(path) else os.path.join(kit, path))
-    missing = [path for path in paths if not os.path.isfile(path)]
-    if missing:
-        sys.exit(f"check_floorplan_top: missing LEF {' '.join(missing)}")
-    return physical.read_lef_macros(paths)
+    try:
+        return physical.read_lef_macros(physical.lef_paths(settings))
+    except FileNotFoundError as error:
+        sys.exit(f"check_floorplan_top: {error}")
 
 
 def read_blockages(text, units):

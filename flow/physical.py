@@ -5,7 +5,6 @@ import gzip
 import importlib.util
 import os
 import re
-import shlex
 
 KIT_LEFS = [
     "lef/asap7sc7p5t_28_R_1x_220121a.lef",
@@ -30,6 +29,18 @@ def platform_dir():
     if "PLATFORM_DIR" in os.environ:
         return os.environ["PLATFORM_DIR"]
     return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+
+def lef_paths(settings):
+    """The kit's cell LEFs and the level's extra LEFs, each from the work area or else the kit."""
+    kit = platform_dir()
+    paths = [os.path.join(kit, path) for path in KIT_LEFS]
+    for path in settings["extra_lefs"]:
+        paths.append(path if os.path.isfile(path) else os.path.join(kit, path))
+    missing = [path for path in paths if not os.path.isfile(path)]
+    if missing:
+        raise FileNotFoundError(f"missing LEF {' '.join(missing)}")
+    return paths
 
 
 def read_settings(path):
@@ -94,28 +105,57 @@ def load_level_module(flow_dir, level):
     return module
 
 
+def open_text(path):
+    return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+
+
+def lef_words(paths):
+    """Yields the words of every line of the LEF files that is not blank."""
+    for path in paths:
+        with open_text(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if words:
+                    yield words
+
+
 def read_lef_macros(paths):
     """Returns {master: (width, height, class)} from LEF files."""
     macros = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as handle:
+    name = None
+    for words in lef_words(paths):
+        if words[0] == "MACRO":
+            name = words[1]
+            macros[name] = [0.0, 0.0, ""]
+        elif name and words[0] == "SIZE":
+            macros[name][0] = float(words[1])
+            macros[name][1] = float(words[3])
+        elif name and words[0] == "CLASS" and not macros[name][2]:
+            macros[name][2] = " ".join(words[1:])
+        elif words[0] == "END" and len(words) > 1 and words[1] == name:
             name = None
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    macros[name] = [0.0, 0.0, ""]
-                elif name and words[0] == "SIZE":
-                    macros[name][0] = float(words[1])
-                    macros[name][1] = float(words[3])
-                elif name and words[0] == "CLASS" and not macros[name][2]:
-                    macros[name][2] = " ".join(words[1:]).rstrip(" ;")
-                elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = None
     return {name: tuple(value) for name, value in macros.items()}
+
+
+def read_lef_directions(paths):
+    """Returns {master: {pin: direction}} of the signal pins in LEF files."""
+    directions = {}
+    master = None
+    pin = None
+    for words in lef_words(paths):
+        if words[0] == "MACRO":
+            master = words[1]
+            directions[master] = {}
+        elif master and words[0] == "PIN":
+            pin = words[1]
+        elif pin and words[0] == "DIRECTION":
+            directions[master][pin] = words[1]
+        elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+            directions[master].pop(pin, None)
+            pin = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+    return directions
 
 
 def read_lef_pins(path, master):
@@ -235,7 +275,7 @@ def read_def(path):
     components = []
     section = section_text(text, "COMPONENTS")
     for entry in section.split(";"):
-        words = shlex.split(entry.replace("(", " ( ").replace(")", " ) "), posix=False)
+        words = entry.replace("(", " ( ").replace(")", " ) ").split()
         if len(words) < 3 or words[0] != "-":
             continue
         record = {"name": words[1].replace("\\", ""), "master": words[2], "status": None}
