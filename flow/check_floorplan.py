@@ -7,6 +7,7 @@ import re
 import sys
 
 import physical
+import spare_cells
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -149,6 +150,8 @@ def check_scan(check, design, lefs, settings):
             pin_net[(inst, pin)] = net
     masters = {component["name"]: component["master"] for component in design["components"]}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    spares = spare_cells.find_spares(design, spare_cells.pin_directions(settings), settings)
+    idle = spare_cells.idle_spares(spares) & scan_flops
     on_chain = set()
     chained = {}
 
@@ -183,8 +186,9 @@ def check_scan(check, design, lefs, settings):
                          f"through {length} flops")
             on_chain |= seen
             chained.setdefault(clock, set()).update(seen)
-    missed = scan_flops - on_chain
-    check.expect(not missed, f"all {len(scan_flops)} scan flops on a chain"
+    missed = scan_flops - on_chain - idle
+    check.expect(not missed, f"all {len(scan_flops) - len(idle)} scan flops on a chain"
+                 + (f", {len(idle)} unused spare flops aside" if idle else "")
                  + (f"; off: {' '.join(sorted(missed)[:3])}" if missed else ""))
     for clock, flops in chained.items():
         roots = clock_roots(design, flops)

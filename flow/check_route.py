@@ -7,11 +7,15 @@ import os
 import re
 import sys
 
+import physical
+import spare_cells
+
 STAGE_LOGS = ["1_floorplan", "2_pins", "3_pdn", "4_place", "5_cts", "6_route", "7_finish"]
 UNMATCHED = re.compile(r"^\[WARNING STA-\d+\] (.* not found\.|.* does nothing: .*)$")
 FIGURE = re.compile(r"^(unplaced_macros|unconnected_supply_pins|unrouted_nets|wiring_faults|unconstrained_endpoints) (\d+)$")
 SLACK = re.compile(r"^worst slack (max|min) (-?[\d.]+)$")
 SETUP_WARNING = re.compile(r"^Warning: There (is|are) \d+ .*$")
+UNCLOCKED = re.compile(r"^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$")
 
 
 class Check:
@@ -59,16 +63,43 @@ def check_constraints(check, pnr_dir):
     check.expect(not unmatched, f"{len(unmatched)} constraint lines that match nothing")
 
 
-def check_figures(check, pnr_dir):
+def idle_spares(level, def_file):
+    settings = physical.read_settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), level, "settings.tcl"))
+    design = physical.read_def(def_file)
+    return spare_cells.idle_spares(spare_cells.find_spares(design, spare_cells.pin_directions(settings), settings))
+
+
+def listed_pins(lines, start):
+    pins = []
+    for line in lines[start + 1:]:
+        if not line.startswith(" ") or not line.strip():
+            break
+        pins.append(line.strip().replace("\\", ""))
+    return pins
+
+
+def check_figures(check, pnr_dir, level, def_file):
     lines = read_lines(os.path.join(pnr_dir, "7_finish_checks.rpt"))
     figures = {}
     warnings = []
-    for line in lines:
+    for number, line in enumerate(lines):
         match = FIGURE.match(line)
         if match:
             figures[match.group(1)] = int(match.group(2))
-        elif SETUP_WARNING.match(line.strip()):
-            warnings.append(line.strip())
+            continue
+        if not SETUP_WARNING.match(line.strip()):
+            continue
+        # Unused spare flops keep their clock pin on the tie net, so only their pins may stand unclocked
+        unclocked = UNCLOCKED.match(line.strip())
+        pins = listed_pins(lines, number) if unclocked else []
+        if unclocked and len(pins) == int(unclocked.group(1)):
+            idle = idle_spares(level, def_file)
+            others = [pin for pin in pins if pin.rpartition("/")[0] not in idle]
+            if not others:
+                print(f"ok    {len(pins)} unclocked register pins, all of unused spare flops on their tie nets")
+                continue
+            line = f"{line.strip()} ({len(others)} not of unused spares: {' '.join(others[:3])})"
+        warnings.append(line.strip())
     for name in ["unplaced_macros", "unconnected_supply_pins", "unrouted_nets", "wiring_faults", "unconstrained_endpoints"]:
         check.expect(name in figures, f"figure {name} is reported")
         if name in figures:
@@ -114,16 +145,17 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--pnr-dir", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--def", dest="def_file", help="the routed DEF (default: 7_finish.def of --pnr-dir)")
     args = parser.parse_args()
 
     check = Check()
     try:
         keys = pending_keys(args.pending)
         check_constraints(check, args.pnr_dir)
-        check_figures(check, args.pnr_dir)
+        check_figures(check, args.pnr_dir, args.level, args.def_file or os.path.join(args.pnr_dir, "7_finish.def"))
         check_slack(check, args.pnr_dir, args.level, keys)
         check_drc(check, args.pnr_dir, args.level, keys)
-    except (OSError, ValueError) as error:
+    except (OSError, ValueError, KeyError) as error:
         check.expect(False, str(error))
     if check.failures:
         print(f"ROUTE CHECK FAIL: {len(check.failures)} of the landing rules broken")

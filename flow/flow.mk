@@ -114,8 +114,8 @@ check-floorplan-broken: $(PNR_DIR)/4_place.def
 
 # Landing rules of a routed level: constraints, macros, supplies, routes, router DRC and slack
 .PHONY: check-route check-route-broken
-check-route: $(PNR_DIR)/7_finish.odb
+check-route: $(PNR_DIR)/7_finish.def
 	$(PYTHON) $(FLOW_DIR)/check_route.py --level $(LEVEL) --pnr-dir $(PNR_DIR)
 
-check-route-broken: $(PNR_DIR)/7_finish.odb
+check-route-broken: $(PNR_DIR)/7_finish.def
 	$(PYTHON) tests/check_route_broken.py --level $(LEVEL) --pnr-dir $(PNR_DIR)

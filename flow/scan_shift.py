@@ -8,6 +8,8 @@ import random
 import re
 import sys
 
+import spare_cells
+
 RESULT_FILE = "chains.json"
 BENCH_FILE = "scan_shift_tb.sv"
 CELL_FILE = "cells_vt.v"
@@ -642,11 +644,13 @@ def check_chain(tracer, top, clocks, index, segment, entry):
 
 
 def trace_level(design, listings, top, clocks):
+    """Traces every chain of the level; returns the chains and the level's own flops that they account for."""
     tracer = Tracer(design, listings)
     module = design.modules[top]
     if "scan_in" not in module.ports or "scan_out" not in module.ports:
         raise NetlistError(f"{top} has no scan_in and scan_out ports")
     chains = []
+    chained = set()
     unseen = set(listings.get(top, {}))
     for port_bit in module.port_bits("scan_in"):
         index = chain_index(port_bit)
@@ -657,15 +661,42 @@ def trace_level(design, listings, top, clocks):
         try:
             segment = tracer.trace(module, port_bit)
         except NetlistError as error:
+            # The chain fails on its own row, so its listed flops are not failed again as flops off the chains
             entry["problems"].append(str(error))
+            chained.update(listings.get(top, {}).get(index, {}).get("flops", []))
             continue
         entry["length"] = len(segment.flops)
         entry["parity"] = segment.inversions % 2
+        chained.update(segment.own)
         check_chain(tracer, top, clocks, index, segment, entry)
     for index in sorted(unseen):
         chains.append({"chain": index, "clock": None, "length": None, "listed": None, "parity": None,
                        "through": [], "problems": [f"listed, but {top} has no scan_in[{index}]"]})
-    return sorted(chains, key=lambda entry: entry["chain"])
+    return sorted(chains, key=lambda entry: entry["chain"]), chained
+
+
+# Flops off the chains
+
+def idle_spare(design, module, instance):
+    """An unused spare flop: every input on its group's tie net, driven by the group's tie cell, and no output."""
+    parts = spare_cells.spare_name(instance.name)
+    cell = design.cell(instance.master)
+    if parts is None or cell is None:
+        return False
+    low = spare_cells.tie_net(parts[0])
+    driver = module.drivers.get(low)
+    if driver is None or driver[0].name != spare_cells.tie_cell(parts[0]):
+        return False
+    return all(instance.pins.get(pin) == [low] for pin in cell.inputs) \
+        and not any(instance.pins.get(pin) for pin in cell.outputs)
+
+
+def unchained_flops(design, top, chained):
+    """The level's own scan flops on no chain, and the unused spare flops that may stay off them."""
+    module = design.modules[top]
+    flops = [instance for instance in module.instances if design.kind(instance) == "scan_flop"]
+    idle = {instance.name for instance in flops if idle_spare(design, module, instance)}
+    return sorted(instance.name for instance in flops if instance.name not in chained | idle), sorted(idle)
 
 
 # Testbench
@@ -782,14 +813,16 @@ def bench(args):
     if missing:
         raise NetlistError("no simulation model for " + ", ".join(missing))
 
-    chains = trace_level(design, listings, args.top, clocks)
+    chains, chained = trace_level(design, listings, args.top, clocks)
+    unchained, idle = unchained_flops(design, args.top, chained)
     shift = write_bench(os.path.join(args.out, BENCH_FILE), modules[args.top], chains, clocks, holds, args.seed)
     with open(os.path.join(args.out, RESULT_FILE), "w") as handle:
-        json.dump({"top": args.top, "seed": args.seed, "holds": holds, "clocks": shift, "chains": chains},
-                  handle, indent=1)
+        json.dump({"top": args.top, "seed": args.seed, "holds": holds, "clocks": shift, "chains": chains,
+                   "unchained": unchained, "idle_spares": idle}, handle, indent=1)
     traced = sum(1 for entry in chains if entry["length"])
     print(f"{args.top}: {traced} of {len(chains)} chains traced, {len(wrapped)} cell flavors wrapped, "
-          f"held {', '.join(f'{name}={value}' for name, value in holds.items())}")
+          f"held {', '.join(f'{name}={value}' for name, value in holds.items())}; "
+          f"{len(idle)} unused spare flops and {len(unchained)} other flops off the chains")
     for entry in chains:
         for problem in entry["problems"]:
             print(f"  chain {entry['chain']}: {problem}")
@@ -833,6 +866,9 @@ def report(args):
         general.append(f"the log names unknown chains {extra}")
     if not chains:
         general.append("no chains")
+    unchained = record["unchained"]
+    if unchained:
+        general.append(f"{len(unchained)} scan flops of {record['top']} on no chain: {' '.join(unchained[:3])}")
 
     rows = []
     for entry in chains:
@@ -854,7 +890,8 @@ def report(args):
         return "-" if value is None else str(value)
 
     clocks = ", ".join(f"{port} {shift['period']:g} ns x {shift['cycles']}" for port, shift in record["clocks"].items())
-    print(f"Scan shift of {record['top']}: {clocks}, seed {record['seed']}")
+    print(f"Scan shift of {record['top']}: {clocks}, seed {record['seed']}; "
+          f"{len(record['idle_spares'])} unused spare flops on their tie nets stay off the chains")
     print(f"{'chain':>5}  {'clock':<9} {'length':>6} {'listed':>6} {'parity':>6}  {'through':<12} result")
     for entry, verdict, problems in rows:
         through = ",".join(entry["through"]) or "-"

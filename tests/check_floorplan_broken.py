@@ -6,7 +6,8 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
+
+import def_edits
 
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_floorplan.py")
 
@@ -30,11 +31,14 @@ def cut_a_chain(text):
     return head + re.sub(r"\( \S+ SI \) ", "", tail, count=1)
 
 
-BREAKS = {
-    "clock pin on the north edge": move_clock_pin_north,
-    "window macro turned": turn_first_macro,
-    "scan chain cut": cut_a_chain,
-}
+# Name, edit and the words of the failure that it must cause
+BREAKS = [
+    ("clock pin on the north edge", move_clock_pin_north, "signal pins on the bottom edge"),
+    ("window macro turned", turn_first_macro, "plan"),
+    ("scan chain cut", cut_a_chain, "runs from scan_in to scan_out"),
+    ("spare flop with its D off the tie net", def_edits.untie_spare_flop, "scan flops on a chain"),
+    ("used spare flop off the chains", def_edits.use_spare_flop, "scan flops on a chain"),
+]
 
 
 def run(level, path):
@@ -56,24 +60,7 @@ def main():
         sys.exit("the placed DEF itself fails the check")
     print("placed DEF: passes")
 
-    failed = 0
-    with tempfile.TemporaryDirectory() as folder:
-        for name, breaker in BREAKS.items():
-            broken = breaker(text)
-            if broken == text:
-                print(f"{name}: the DEF could not be broken this way")
-                failed += 1
-                continue
-            path = os.path.join(folder, "broken.def")
-            with open(path, "w") as handle:
-                handle.write(broken)
-            status, output = run(args.level, path)
-            caught = [line.strip() for line in output.splitlines() if line.strip().startswith("FAIL")]
-            if status == 0:
-                print(f"{name}: NOT caught")
-                failed += 1
-            else:
-                print(f"{name}: caught ({caught[0] if caught else 'no message'})")
+    failed = def_edits.try_breaks(text, BREAKS, lambda path: run(args.level, path))
     print(f"{len(BREAKS) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

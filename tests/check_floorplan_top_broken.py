@@ -9,7 +9,8 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
+
+import def_edits
 
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_floorplan_top.py")
 
@@ -41,6 +42,8 @@ BREAKS = {
     "a buffer inside the sensor keep-out": cell_into_keepout,
     "no M2 blockage over the sensor": drop_m2_blockage,
     "channel widened by 2 um": widen_channel,
+    "spare flop with its D off the tie net": def_edits.untie_spare_flop,
+    "used spare flop off the chains": def_edits.use_spare_flop,
 }
 
 
@@ -63,24 +66,11 @@ def main():
     for line in sorted(known):
         print(f"  {line}")
 
-    missed = 0
-    with tempfile.TemporaryDirectory() as folder:
-        for name, breaker in BREAKS.items():
-            broken = breaker(text)
-            if broken == text:
-                print(f"{name}: the DEF could not be broken this way")
-                missed += 1
-                continue
-            path = os.path.join(folder, "broken.def")
-            with open(path, "w") as handle:
-                handle.write(broken)
-            status, found = failures(path, args.floorplan)
-            new = sorted(found - known)
-            if status != 0 and new:
-                print(f"{name}: fails as it should ({new[0]})")
-            else:
-                print(f"{name}: NOT caught")
-                missed += 1
+    def new_failures(path):
+        status, found = failures(path, args.floorplan)
+        return status, "\n".join(sorted(found - known))
+
+    missed = def_edits.try_breaks(text, [(name, breaker, "") for name, breaker in BREAKS.items()], new_failures)
     if missed:
         sys.exit(f"{missed} broken copies were not caught")
     print("every broken copy was caught")

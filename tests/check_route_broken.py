@@ -9,6 +9,8 @@ import subprocess
 import sys
 import tempfile
 
+import def_edits
+
 CHECKER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_route.py")
 REPORTS = ["1_floorplan.log", "2_pins.log", "3_pdn.log", "4_place.log", "5_cts.log", "6_route.log", "7_finish.log",
            "6_eco.rpt", "6_route_drc.rpt", "7_finish_checks.rpt"]
@@ -26,6 +28,15 @@ def edit(name, change):
 
 def remove(name):
     return lambda folder: os.remove(os.path.join(folder, name))
+
+
+def unclock_register(text):
+    """Lists one more unclocked pin, of a register that is no spare."""
+    match = re.search(r"^Warning: There are (\d+) unclocked register/latch pins\.\n", text, re.M)
+    if not match:
+        return text
+    return (text[:match.start()] + f"Warning: There are {int(match.group(1)) + 1} unclocked register/latch pins.\n"
+            + "  u_window.read_data_deep1[120]$_DFF_P_/CLK\n" + text[match.end():])
 
 
 BREAKS = {
@@ -48,12 +59,19 @@ BREAKS = {
                                             "[WARNING STA-0366] port 'nosuch_port' not found.\n"),
     "missing DRC report": remove("6_route_drc.rpt"),
     "figure missing": edit("7_finish_checks.rpt", lambda text: re.sub(r"wiring_faults \d+\n", "", text)),
+    "unclocked register that is no spare": edit("7_finish_checks.rpt", unclock_register),
+}
+
+# Copies of the routed DEF, whose spare flops' clock pins the reports list as unclocked
+DEF_BREAKS = {
+    "unclocked spare flop with its D off the tie net": def_edits.untie_spare_flop,
+    "unclocked spare flop that a revision used": def_edits.use_spare_flop,
 }
 
 
-def run(level, folder, pending):
-    result = subprocess.run([sys.executable, CHECKER, "--level", level, "--pnr-dir", folder, "--pending", pending],
-                            capture_output=True, text=True)
+def run(level, folder, pending, def_file):
+    result = subprocess.run([sys.executable, CHECKER, "--level", level, "--pnr-dir", folder, "--pending", pending,
+                             "--def", def_file], capture_output=True, text=True)
     return result.returncode
 
 
@@ -62,7 +80,9 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--pnr-dir", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--def", dest="def_file", help="the routed DEF (default: 7_finish.def of --pnr-dir)")
     args = parser.parse_args()
+    def_file = args.def_file or os.path.join(args.pnr_dir, "7_finish.def")
 
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
@@ -74,7 +94,7 @@ def main():
         os.makedirs(original)
         for name in REPORTS:
             shutil.copy(os.path.join(args.pnr_dir, name), original)
-        status = run(args.level, original, pending)
+        status = run(args.level, original, pending, def_file)
         print(f"{'ok  ' if status == 0 else 'FAIL'}  the level's own reports pass (exit {status})")
         failures += status != 0
 
@@ -82,7 +102,17 @@ def main():
             broken = os.path.join(scratch, label.replace(" ", "_"))
             shutil.copytree(original, broken)
             damage(broken)
-            status = run(args.level, broken, pending)
+            status = run(args.level, broken, pending, def_file)
+            print(f"{'ok  ' if status == 1 else 'FAIL'}  {label}: check exits {status}")
+            failures += status != 1
+
+        with open(def_file) as handle:
+            text = handle.read()
+        for label, damage in DEF_BREAKS.items():
+            broken = os.path.join(scratch, "7_finish.def")
+            with open(broken, "w") as handle:
+                handle.write(damage(text))
+            status = run(args.level, original, pending, broken)
             print(f"{'ok  ' if status == 1 else 'FAIL'}  {label}: check exits {status}")
             failures += status != 1
 
@@ -94,7 +124,7 @@ def main():
         broken = os.path.join(scratch, "listed_hold")
         shutil.copytree(original, broken)
         BREAKS["negative setup slack"](broken)
-        status = run(args.level, broken, hold_only)
+        status = run(args.level, broken, hold_only, def_file)
         print(f"{'ok  ' if status == 1 else 'FAIL'}  negative setup slack under a hold row: check exits {status}")
         failures += status != 1
 
@@ -104,7 +134,7 @@ def main():
         broken = os.path.join(scratch, "listed_slack")
         shutil.copytree(original, broken)
         BREAKS["negative setup slack"](broken)
-        status = run(args.level, broken, pending)
+        status = run(args.level, broken, pending, def_file)
         print(f"{'ok  ' if status == 0 else 'FAIL'}  negative setup slack under a pending row: check exits {status}")
         failures += status != 0
 

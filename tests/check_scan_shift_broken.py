@@ -85,14 +85,47 @@ def add_inverter_before(text, flop):
     return edited.replace("\nendmodule", "\n" + cell + "endmodule", 1)
 
 
+def first_spare_flop(text):
+    match = re.search(r"^\s*SDF\w+\s+(spare_[a-z]\d+_dff(?:_\d+)?)\s*\(", text, re.M)
+    return match.group(1) if match else None
+
+
+def declare_wires(text, names):
+    first_wire = text.index("\n wire ") + 1
+    return text[:first_wire] + "".join(f" wire {name};\n" for name in names) + text[first_wire:]
+
+
+def untie_spare_flop(text, _):
+    spare = first_spare_flop(text)
+    if spare is None:
+        return text
+    edited = edit_instance(text, spare, lambda master, pins: (master, re.sub(r"\.D\([^()]*\)", ".D(spare_loose_d)",
+                                                                           pins)))
+    return declare_wires(edited, ["spare_loose_d"])
+
+
+def use_spare_flop(text, _):
+    """A revision's use of a spare flop: D and QN on wires of their own, the flop left off the chains."""
+    spare = first_spare_flop(text)
+    if spare is None:
+        return text
+
+    def change(master, pins):
+        pins = re.sub(r"\.D\([^()]*\)", ".D(spare_revision_d)", pins)
+        return master, re.sub(r"\.QN\([^()]*\),?\s*", "", pins) + ",\n    .QN(spare_revision_q)"
+    return declare_wires(edit_instance(text, spare, change), ["spare_revision_d", "spare_revision_q"])
+
+
 # Name, edit and what the check must say: fail on the broken chain, fail anywhere,
-# or pass with the broken chain's parity flipped
+# fail naming the spare flop, or pass with the broken chain's parity flipped
 BREAKS = [
     ("SI pin moved onto the flop's D net", move_si_onto_d, "chain"),
     ("chain flop swapped for a plain flop", swap_for_plain_flop, "chain"),
     ("scan enable of a chain flop tied low", tie_scan_enable_low, "chain"),
     ("clock gate with SE tied low", clock_gate_in_function_mode, "any"),
     ("inverter added before a chain flop", add_inverter_before, "parity"),
+    ("spare flop with its D off the tie net", untie_spare_flop, "spare"),
+    ("used spare flop off the chains", use_spare_flop, "spare"),
 ]
 
 
@@ -157,6 +190,11 @@ def main():
         elif status == 0:
             print(f"{name}: NOT caught")
             failed += 1
+        elif expected == "spare":
+            named = [reason for reason in reasons if first_spare_flop(text) in reason]
+            print(f"{name}: " + (f"caught ({named[0]})" if named else f"failed without naming the spare flop "
+                                 f"({reasons[0] if reasons else 'no message'})"))
+            failed += not named
         elif expected == "chain" and failed_chains != {chain}:
             print(f"{name}: failed, but on chains {sorted(failed_chains)} instead of {chain}")
             failed += 1
