@@ -13,6 +13,7 @@ help:
 	@echo "bench bench-fourstate bench-probes bench-probes-fourstate bench-reset bench-random bench-broken   testbench runs"
 	@echo "floorplan pins pdn place   layout stages (LEVEL=dmap_slice or dmap)"
 	@echo "check-route clock-table scan-shift flat-timing reset-fourstate latency ir-sum   the project's own checks"
+	@echo "check-spares spare-list spare-report   spare cells of a routed level (LEVEL=dmap_slice or dmap)"
 	@echo "ci                      the landing check that .ci/run calls"
 	@echo "handoff handoff-readback   hand-off views of the routed top (build/handoff) and their read-back"
 	@echo "signoff                 every level to GDS, the sign-off command, the own checks and the hand-off"

@@ -43,16 +43,20 @@ def placed_box(component, lefs):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_utilization(check, design, lefs, settings):
-    core = core_box(design["rows"])
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def core_utilization(components, rows, lefs):
+    """Cells, taps and macros over the core, as sign-off counts them."""
+    core = core_box(rows)
     used = 0.0
-    for component in design["components"]:
+    for component in components:
         if FILL_MASTERS.match(component["master"]):
             continue
         width, height, _ = lefs[component["master"]]
         used += width * height
-    utilization = used / core_area
+    return used / ((core[2] - core[0]) * (core[3] - core[1])), core
+
+
+def check_utilization(check, design, lefs, settings):
+    utilization, core = core_utilization(design["components"], design["rows"], lefs)
     target = settings["target_utilization"]
     tolerance = settings["utilization_tolerance"]
     check.expect(abs(utilization - target) <= tolerance,

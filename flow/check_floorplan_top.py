@@ -275,17 +275,22 @@ def check_sources(check, def_text, units, sources_path):
                          + (f"; {len(off)} off them, first at {off[0]}" if off else ""))
 
 
-def check_utilization(check, design, lefs, settings, boxes):
-    die = design["die"]
+def row_fill(components, rows, lefs):
+    """Standard cells over the rows, which leave out macros and their halos: (fill, cell area, row area)."""
     used = 0.0
-    for component in design["components"]:
+    for component in components:
         master = component["master"]
         if check_floorplan.FILL_MASTERS.match(master) or lefs[master][2].startswith("BLOCK"):
             continue
         width, height, _ = lefs[master]
         used += width * height
-    rows = sum(row[3] * row[5] * physical.ROW_HEIGHT for row in design["rows"])
-    utilization = used / rows if rows else 1.0
+    area = sum(row[3] * row[5] * physical.ROW_HEIGHT for row in rows)
+    return (used / area if area else 1.0), used, area
+
+
+def check_utilization(check, design, lefs, settings, boxes):
+    die = design["die"]
+    utilization, used, rows = row_fill(design["components"], design["rows"], lefs)
     limit = settings["place_density"]
     check.expect(utilization <= limit,
                  f"top cells fill {100 * utilization:.1f} % of the {rows:.0f} um2 of rows "
