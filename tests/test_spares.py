@@ -1,6 +1,7 @@
 """The spare rules judge a small made-up layout and netlist: tied, untied, used and far from a spare."""
 
 import csv
+import os
 import pathlib
 import subprocess
 import sys
@@ -19,7 +20,9 @@ SETTINGS = physical.read_settings(ROOT / "flow" / LEVEL / "settings.tcl")
 def write_def(folder, cells, nets):
     """A DEF of placed cells [(name, master, x, y)] and nets {name: [(instance, pin)]}, in um."""
     lines = ["VERSION 5.8 ;", "DESIGN made_up ;", "UNITS DISTANCE MICRONS 1000 ;",
-             "DIEAREA ( 0 0 ) ( 100000 100000 ) ;", f"COMPONENTS {len(cells)} ;"]
+             "DIEAREA ( 0 0 ) ( 100000 100000 ) ;"]
+    lines += [f"ROW ROW_{index} asap7sc7p5t 0 {index * 270} N DO 1800 BY 1 STEP 54 0 ;" for index in range(100)]
+    lines.append(f"COMPONENTS {len(cells)} ;")
     lines += [f"    - {name} {master} + PLACED ( {round(x * 1000)} {round(y * 1000)} ) N ;" for name, master, x, y in cells]
     lines += ["END COMPONENTS", f"NETS {len(nets)} ;"]
     for net, connections in nets.items():
@@ -133,3 +136,29 @@ def test_only_the_tied_spare_flop_may_stay_off_the_chains():
     unchained, idle = scan_shift.unchained_flops(design, "made_up", set())
     assert idle == ["spare_g000_dff"]
     assert unchained == ["spare_g001_dff", "spare_g002_dff"]
+
+
+def report(path, out, environment=None):
+    return subprocess.run([sys.executable, str(ROOT / "flow" / "spare_report.py"), "--level", LEVEL, "--def", str(path),
+                           "--out", str(out)], cwd=ROOT, capture_output=True, text=True, env=environment)
+
+
+def test_spare_report_sums_the_group(tmp_path):
+    result = report(layout(tmp_path), tmp_path / "report.txt")
+    assert result.returncode == 0, result.stderr
+    lefs = physical.read_lef_macros(physical.lef_paths(SETTINGS))
+    masters = [master for _, master, _, _ in spare_group("g000", 0, 0)[0]]
+    area = sum(lefs[master][0] * lefs[master][1] for master in masters)
+    total = next(line for line in result.stdout.splitlines() if line.startswith("total")).split()
+    assert int(total[1]) == len(masters) and abs(float(total[2]) - area) < 1e-3
+    assert "inv1    INVx1_ASAP7_75t_R          1       0.044                 51.2" in result.stdout
+    assert (tmp_path / "report.txt").read_text() == result.stdout
+
+
+def test_spare_report_without_the_tt_libraries_cannot_pass(tmp_path):
+    kit = tmp_path / "kit"
+    (kit / "lib" / "NLDM").mkdir(parents=True)
+    (kit / "lef").symlink_to(pathlib.Path(physical.platform_dir()) / "lef")
+    result = report(layout(tmp_path), tmp_path / "report.txt", {**os.environ, "PLATFORM_DIR": str(kit)})
+    assert result.returncode == 1
+    assert "no TT Liberty files" in result.stderr
