@@ -48,21 +48,25 @@ def check_coverage(check, design, lefs, spares, kinds):
              and spare_cells.is_logic(lefs[component["master"]][2])]
     check.expect(bool(cells), f"{len(cells)} logic cells to cover")
     worst = {}
+    beyond = set()
     for kind in kinds:
         points = [centre(components[spare["name"]], lefs) for spare in spares
                   if spare["kind"] == kind and spare["name"] in idle]
         if not points:
             worst[kind] = (float("inf"), "no idle spare", 0)
+            beyond.update(name for name, _, _ in cells)
             continue
         distance, cell = 0.0, None
         for name, x, y in cells:
             nearest = min((px - x) ** 2 + (py - y) ** 2 for px, py in points)
+            if nearest > REACH ** 2:
+                beyond.add(name)
             if nearest > distance:
                 distance, cell = nearest, name
         worst[kind] = (distance ** 0.5, cell, len(points))
     far = [f"{kind} {distance:.2f} um at {cell}" for kind, (distance, cell, _) in worst.items() if distance > REACH]
     check.expect(not far, f"every logic cell within {REACH:.0f} um of an idle spare of each of the {len(kinds)} "
-                 f"grid kinds" + (f"; beyond: {', '.join(far[:4])}" if far else ""))
+                 f"grid kinds" + (f"; {len(beyond)} cells beyond, worst {', '.join(far[:4])}" if far else ""))
     return len(cells), worst
 
 
