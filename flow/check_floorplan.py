@@ -7,6 +7,7 @@ import re
 import sys
 
 import physical
+import spare_cells
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -42,16 +43,20 @@ def placed_box(component, lefs):
     return component["x"], component["y"], component["x"] + width, component["y"] + height
 
 
-def check_utilization(check, design, lefs, settings):
-    core = core_box(design["rows"])
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def core_utilization(components, rows, lefs):
+    """Cells, taps and macros over the core, as sign-off counts them."""
+    core = core_box(rows)
     used = 0.0
-    for component in design["components"]:
+    for component in components:
         if FILL_MASTERS.match(component["master"]):
             continue
         width, height, _ = lefs[component["master"]]
         used += width * height
-    utilization = used / core_area
+    return used / ((core[2] - core[0]) * (core[3] - core[1])), core
+
+
+def check_utilization(check, design, lefs, settings):
+    utilization, core = core_utilization(design["components"], design["rows"], lefs)
     target = settings["target_utilization"]
     tolerance = settings["utilization_tolerance"]
     check.expect(abs(utilization - target) <= tolerance,
@@ -149,6 +154,8 @@ def check_scan(check, design, lefs, settings):
             pin_net[(inst, pin)] = net
     masters = {component["name"]: component["master"] for component in design["components"]}
     scan_flops = {name for name, master in masters.items() if master.startswith("SDF")}
+    spares = spare_cells.find_spares(design, spare_cells.pin_directions(settings), settings)
+    idle = spare_cells.idle_spares(spares) & scan_flops
     on_chain = set()
     chained = {}
 
@@ -183,8 +190,9 @@ def check_scan(check, design, lefs, settings):
                          f"through {length} flops")
             on_chain |= seen
             chained.setdefault(clock, set()).update(seen)
-    missed = scan_flops - on_chain
-    check.expect(not missed, f"all {len(scan_flops)} scan flops on a chain"
+    missed = scan_flops - on_chain - idle
+    check.expect(not missed, f"all {len(scan_flops) - len(idle)} scan flops on a chain"
+                 + (f", {len(idle)} unused spare flops aside" if idle else "")
                  + (f"; off: {' '.join(sorted(missed)[:3])}" if missed else ""))
     for clock, flops in chained.items():
         roots = clock_roots(design, flops)
