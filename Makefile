@@ -33,8 +33,8 @@ CI_THREADS ?= 8
 # but does not stop the run; any other failure does
 listed_miss = $(1) || { grep -q '^$(2) ' signoff/pending && echo "open  $(2), listed in signoff/pending"; }
 
-.PHONY: ci ci-model ci-function ci-slice ci-top
-ci: ci-model ci-function ci-slice ci-top
+.PHONY: ci ci-model ci-function ci-slice ci-top ci-revision
+ci: ci-model ci-function ci-slice ci-top ci-revision
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
@@ -50,6 +50,7 @@ ci-slice:
 	$(SIGNOFF) run signoff/dmap_slice.toml --early build/dmap_slice/pnr/4_place.def -j $(SIGNOFF_CORES) \
 	  --out $(CI_OUT)/dmap_slice.early
 	$(MAKE) views gds check-route check-route-broken check-landings LEVEL=dmap_slice PNR_THREADS=$(CI_THREADS)
+	$(MAKE) check-spares check-spares-broken spare-report LEVEL=dmap_slice
 	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=build/dmap_slice/pnr/7_finish.v
 	$(MAKE) scan-shift scan-shift-broken LEVEL=dmap_slice
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
@@ -65,7 +66,18 @@ ci-top:
 	$(call listed_miss,$(MAKE) flat-timing,flat_timing)
 	$(MAKE) flat-timing-broken
 	$(call listed_miss,$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v --limit 10,slvt_top)
-	$(MAKE) handoff handoff-readback handoff-readback-broken
+	$(MAKE) check-spares check-spares-broken spare-report LEVEL=dmap
+
+# The slice's metal revision on the base, held to the base by sign-off's frozen check
+ci-revision:
+	$(MAKE) revision revision-broken PNR_THREADS=$(CI_THREADS)
+	$(SIGNOFF) run signoff/dmap_slice_rev1.toml --only frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_slice_rev1.frozen
+	$(MAKE) check-spares LEVEL=dmap_slice $(REVISION_SPARES)
+	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=$(REVISION_SLICE_NETLIST)
+	$(MAKE) scan-shift LEVEL=dmap_slice SCAN_NETLIST=$(REVISION_SLICE_NETLIST) SCAN_OUT=build/scan_shift/dmap_slice_rev1
+	$(MAKE) revision-top
+	$(SIGNOFF) run signoff/dmap_rev1.toml --only frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_rev1.frozen
+	$(MAKE) handoff handoff-readback handoff-readback-broken $(REVISION_HANDOFF)
 
 # Whole sign-off
 # Every level from the committed files to GDS, the sign-off command on each,
@@ -73,8 +85,15 @@ ci-top:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-slice signoff-top own-checks handoff-checks
-signoff: signoff-slice signoff-top own-checks handoff-checks
+# The slice's first metal revision and the top on it, with the views that they hand on
+REVISION_SLICE_NETLIST := build/dmap_slice_rev1/pnr/8_revision.v
+REVISION_SLICE_SPEF := build/dmap_slice_rev1/pnr/8_revision_signoff.spef
+REVISION_SPARES := SPARES_DEF=build/dmap_slice_rev1/pnr/8_revision.def SPARES_DIR=build/dmap_slice_rev1/spares
+REVISION_HANDOFF := HANDOFF_TOP_PNR=build/dmap_rev1/pnr HANDOFF_SLICE_PNR=build/dmap_slice_rev1/stage \
+  HANDOFF_SLICE_VIEWS=build/dmap_slice_rev1/views
+
+.PHONY: signoff signoff-slice signoff-top signoff-revision own-checks own-checks-revision handoff-checks
+signoff: signoff-slice signoff-top signoff-revision own-checks own-checks-revision handoff-checks
 
 signoff-slice:
 	$(MAKE) synth-slice
@@ -86,6 +105,12 @@ signoff-top: signoff-slice
 	$(MAKE) gds LEVEL=dmap
 	$(MAKE) pin-order
 	$(SIGNOFF) run signoff/dmap.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap
+
+signoff-revision: signoff-top
+	$(MAKE) revision
+	$(SIGNOFF) run signoff/dmap_slice_rev1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap_slice_rev1
+	$(MAKE) revision-top
+	$(SIGNOFF) run signoff/dmap_rev1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap_rev1
 
 own-checks:
 	$(MAKE) check-route LEVEL=dmap_slice
@@ -100,9 +125,24 @@ own-checks:
 	$(MAKE) ir-sum SLICE_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_slice TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
 	$(PYTHON) flow/check_slvt.py --netlist build/dmap_slice/pnr/7_finish.v
 	$(call listed_miss,$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v --limit 10,slvt_top)
+	$(MAKE) check-spares spare-report spare-list LEVEL=dmap_slice
+	$(MAKE) check-spares spare-report spare-list LEVEL=dmap
 
-# Hand-off of the signed-off databases, read back as chip integration would
+# The checks that a metal revision can move, on the revised slice and the top on it
+own-checks-revision:
+	$(MAKE) check-spares spare-list LEVEL=dmap_slice $(REVISION_SPARES)
+	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=$(REVISION_SLICE_NETLIST)
+	$(MAKE) scan-shift LEVEL=dmap_slice SCAN_NETLIST=$(REVISION_SLICE_NETLIST) SCAN_OUT=build/scan_shift/dmap_slice_rev1
+	$(MAKE) scan-shift LEVEL=dmap SCAN_BLOCK_NETLISTS_dmap=$(REVISION_SLICE_NETLIST) SCAN_OUT=build/scan_shift/dmap_rev1
+	$(call listed_miss,$(MAKE) clock-table CLOCK_TABLE_PNR=build/dmap_rev1/pnr CLOCK_TABLE_SLICE_VIEWS=build/dmap_slice_rev1/views,clock_table)
+	$(call listed_miss,$(MAKE) flat-timing ROUTED_NETLIST_dmap_slice=$(REVISION_SLICE_NETLIST) \
+	  SPEF_dmap_slice=$(REVISION_SLICE_SPEF) FLAT_DIR=build/dmap_rev1/pnr/flat_timing,flat_timing)
+	$(MAKE) ir-sum SLICE_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_slice_rev1 TOP_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_rev1 \
+	  IR_SUM_OUT=build/ir_sum_rev1
+	$(PYTHON) flow/check_slvt.py --netlist $(REVISION_SLICE_NETLIST)
+
+# Hand-off of the revision's signed-off databases, read back as chip integration would
 handoff-checks:
-	$(MAKE) handoff
-	$(MAKE) handoff-readback handoff-readback-broken
-	$(MAKE) handoff-compare HANDOFF_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
+	$(MAKE) handoff $(REVISION_HANDOFF)
+	$(MAKE) handoff-readback handoff-readback-broken $(REVISION_HANDOFF)
+	$(MAKE) handoff-compare HANDOFF_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_rev1 $(REVISION_HANDOFF)

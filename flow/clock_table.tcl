@@ -1,6 +1,13 @@
 # Clock arrival at every tap, gate, slice and port register of the top, at one corner
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
+
+# Partition views of the build that made the database
+if {[info exists ::env(TABLE_VIEW_MAP)]} {
+  foreach name [info vars extra_*] {
+    set $name [string map $::env(TABLE_VIEW_MAP) [set $name]]
+  }
+}
 read_libraries
 read_db $pnr_dir/$::env(TABLE_STAGE).odb
 read_constraints
