@@ -6,7 +6,11 @@
 
 CLOCK_TABLE_SPEF ?= signoff
 CLOCK_TABLE_STAGE ?= 7_finish
-CLOCK_TABLE_DIR ?= build/dmap/pnr/clock_table_$(CLOCK_TABLE_SPEF)
+# A top on other slice views (a metal revision's) reads them through the map
+CLOCK_TABLE_PNR ?= build/dmap/pnr
+CLOCK_TABLE_VIEW_MAP ?= build/dmap/pnr/slice $(CLOCK_TABLE_PNR)/slice build/dmap_slice/views $(CLOCK_TABLE_SLICE_VIEWS)
+CLOCK_TABLE_SLICE_VIEWS ?= build/dmap_slice/views
+CLOCK_TABLE_DIR ?= $(CLOCK_TABLE_PNR)/clock_table_$(CLOCK_TABLE_SPEF)
 CLOCK_TABLE_CORNERS := SS TT FF
 CLOCK_TABLE_SPEF_FILE = $(if $(filter signoff,$(CLOCK_TABLE_SPEF)),$(SIGNOFF_SPEF_dmap),$(if $(filter router,$(CLOCK_TABLE_SPEF)),build/dmap/pnr/7_finish.spef))
 CLOCK_TABLE_FILES = $(foreach corner,$(CLOCK_TABLE_CORNERS),$(CLOCK_TABLE_DIR)/$(corner).json)
@@ -14,10 +18,10 @@ CLOCK_TABLE_FILES = $(foreach corner,$(CLOCK_TABLE_CORNERS),$(CLOCK_TABLE_DIR)/$
 $(CLOCK_TABLE_DIR):
 	mkdir -p $@
 
-$(CLOCK_TABLE_DIR)/%.json: build/dmap/pnr/$(CLOCK_TABLE_STAGE).odb $(CLOCK_TABLE_SPEF_FILE) flow/clock_table.tcl \
+$(CLOCK_TABLE_DIR)/%.json: $(CLOCK_TABLE_PNR)/$(CLOCK_TABLE_STAGE).odb $(CLOCK_TABLE_SPEF_FILE) flow/clock_table.tcl \
     flow/clock_sinks.tcl flow/fanout.tcl | $(CLOCK_TABLE_DIR)
-	LEVEL=dmap PNR_DIR=build/dmap/pnr PNR_SDC=constraints/dmap/func.sdc PNR_CORNER=$* TABLE_STAGE=$(CLOCK_TABLE_STAGE) TABLE_SPEF=$(CLOCK_TABLE_SPEF_FILE) \
-	  TABLE_FILE=$@ $(PNR_RUN) $(CLOCK_TABLE_DIR)/$*.log flow/clock_table.tcl > /dev/null
+	LEVEL=dmap PNR_DIR=$(CLOCK_TABLE_PNR) PNR_SDC=constraints/dmap/func.sdc PNR_CORNER=$* TABLE_STAGE=$(CLOCK_TABLE_STAGE) TABLE_SPEF=$(CLOCK_TABLE_SPEF_FILE) \
+	  TABLE_VIEW_MAP="$(CLOCK_TABLE_VIEW_MAP)" TABLE_FILE=$@ $(PNR_RUN) $(CLOCK_TABLE_DIR)/$*.log flow/clock_table.tcl > /dev/null
 
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE_FILES)
