@@ -895,7 +895,7 @@ def spare_settings(path):
     return dict(zip(words[0::2], words[1::2]))
 
 
-def write_allowed(arguments):
+def write_barred(arguments):
     masters = spare_settings(arguments.settings)
     library = Library()
     for path in arguments.liberty:
@@ -1228,10 +1228,10 @@ def main():
     cone.add_argument("--changed", required=True)
     cone.add_argument("--netlist", required=True)
 
-    allowed = commands.add_parser("barred", help="cells that the cone's synthesis may not use")
-    allowed.add_argument("--settings", required=True)
-    allowed.add_argument("--liberty", nargs="+", required=True)
-    allowed.add_argument("--out", required=True)
+    barred = commands.add_parser("barred", help="cells that the cone's synthesis may not use")
+    barred.add_argument("--settings", required=True)
+    barred.add_argument("--liberty", nargs="+", required=True)
+    barred.add_argument("--out", required=True)
 
     apply = commands.add_parser("apply", help="map the synthesized cone onto spares and write the patched DEF")
     layout_inputs(apply)
@@ -1257,7 +1257,7 @@ def main():
     result.add_argument("--registers")
 
     arguments = parser.parse_args()
-    {"compare": compare, "cone": extract, "barred": write_allowed, "apply": apply_patch, "config": write_config,
+    {"compare": compare, "cone": extract, "barred": write_barred, "apply": apply_patch, "config": write_config,
      "verdict": verdict}[
         arguments.command](arguments)
 
