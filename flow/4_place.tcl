@@ -38,6 +38,9 @@ report_tns
 # Setup repair without SLVT, which the products already use up to their share
 set_dont_use $repair_dont_use
 repair_timing -setup
+if {[info procs restore_port_buffers] ne {}} {
+  restore_port_buffers
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -130,3 +130,26 @@ proc hold_port_buffers {} {
   remove_buffers {*}$output_buffers
   puts "place: [llength $output_buffers] buffers taken off the LLR outputs"
 }
+
+# Setup repair may take out a port's buffer where its load is light, which
+# leaves the port meeting logic; such an input gets a buffer again. Clock ports
+# and the inputs that case analysis holds in every mode keep none.
+proc restore_port_buffers {} {
+  global port_buffer_exempt
+  set restored {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    if {$name in $port_buffer_exempt || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend restored $name
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer
+        break
+      }
+    }
+  }
+  puts "place: [llength $restored] input ports buffered again ([join $restored {, }])"
+}

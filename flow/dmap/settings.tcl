@@ -82,6 +82,7 @@ set timing_tables_alone 1
 
 # Placement
 set place_script flow/dmap/place.tcl
+set port_buffer_exempt {test_mode}
 set place_density 0.60
 # Repair put clock inverters (CKINVDC) on long scan hops; they stay for the clock tree alone
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN* CKINVDC*}
@@ -143,20 +144,24 @@ set repair_max_utilization 80
 
 # ECO on the routed database, against sign-off's reading. Its setup margin makes the
 # repair give back hold cells of the posterior inputs where setup needs them (Run 21).
+# On the base with spares the router read the ports' hold 3.5 to 4 ps over sign-off's,
+# so the hold margins are set that much higher than release 1.2's.
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 8
 # The ECO also bars the kit's hold cells, which slow down most from FF to SS
 set eco_dont_use {HB*_ASAP7_75t_*}
 set eco_script flow/dmap/eco.tcl
 # The posterior inputs' buffers in SLVT, and the ECO's hold cells in SLVT alone: an SLVT
 # cell's delay at FF comes back about 1.7 times at SS, an LVT one's about 1.9 times
-set slvt_input_ports {^post_llr}
+set slvt_input_ports {^post_(llr|valid)}
 # After the repair, the posterior inputs' cells take their LVT twins while setup at SS
-# keeps 13 ps, and inputs under 8 ps of hold at FF get LVT buffers (flow/dmap/eco_after.tcl).
-# The router's extraction reads these inputs' hold about 2 ps over sign-off's (Run 22).
+# keeps 6 ps, and inputs under 11 ps of hold at FF get LVT buffers (flow/dmap/eco_after.tcl).
+# On the base with spares the router read these inputs' setup about 6.5 ps under
+# sign-off's and their hold about 4.5 ps over it, so 6 ps and 11 ps here are about
+# 12.5 ps and 6.5 ps in sign-off.
 set eco_after_script flow/dmap/eco_after.tcl
-set eco_balance_setup 13
-set eco_balance_hold 8
+set eco_balance_setup 6
+set eco_balance_hold 11
 set eco_balance_buffer BUFx2_ASAP7_75t_L
 set eco_balance_buffer_cost 20
 # and the east outputs under 60 ps of setup at SS take SLVT inverters and buffers, and up to two
