@@ -143,26 +143,58 @@ def print_worst(sessions, count):
         print()
 
 
-def print_references(sessions):
-    seen = set()
-    lines = []
+REFERENCE_KEYS = ("clock", "register", "arrival", "mean", "registers", "shift", "rule_register",
+                  "helper_register", "mean_all", "registers_all")
+
+
+def places(count):
+    return f"{count} place" if count == 1 else f"{count} places"
+
+
+def judge_references(sessions, problems):
+    """The port budgets must count from the top's own register that the sign-off's rule takes."""
     for (mode, corner, check), summary in sessions.items():
         if summary is None:
             continue
+        label = f"{mode} {check} at {corner}"
         for reference in summary["references"]:
-            key = (mode, corner, reference["clock"])
-            if key in seen or reference["mean_all"] is None:
+            missing = [key for key in REFERENCE_KEYS if reference.get(key) is None]
+            if missing:
+                problems.append(f"{label}: a reference register can't be read (missing {', '.join(missing)})")
                 continue
-            seen.add(key)
-            own = reference["mean_top"]
-            shift = "" if own is None else f", {reference['mean_all'] - own:+.1f} ps from the top's own"
-            lines.append(f"  {mode:<8} {corner:<3} {reference['clock']:<9} mean {reference['mean_all']:.1f} ps over "
-                         f"{reference['registers_all']} registers; top's own {picoseconds(own, 0).strip()} ps over "
-                         f"{reference['registers_top']}{shift}")
-    if lines:
-        print("Mean clock arrival that the port budgets count from")
-        print("\n".join(lines))
-        print()
+            clock, register = reference["clock"], reference["register"]
+            head = register.split("/")[0]
+            if "/" in register and head in summary["instances"]:
+                problems.append(f"{label}: the port budgets of {clock} count from {register}, "
+                                f"a register of the block {head}")
+            if reference["shift"] != 0:
+                problems.append(f"{label}: the port budgets of {clock} count from {register}, "
+                                f"{places(reference['shift'])} from the rule's register {reference['rule_register']}")
+
+
+def print_references(sessions):
+    rows = []
+    for (mode, corner, check), summary in sessions.items():
+        if summary is None:
+            continue
+        rows += [(mode, corner, reference) for reference in summary["references"]
+                 if all(reference.get(key) is not None for key in REFERENCE_KEYS)]
+    if not rows:
+        return
+    heading = f"  {'Mode':<8} {'Corner':<6} {'Clock':<9} {'Mean (ps)':>10} {'Registers':>10}  Register"
+    print("Reference register of the port budgets, nearest the mean clock arrival over the top's own registers")
+    print(heading)
+    for mode, corner, reference in rows:
+        shifted = f" ({places(reference['shift'])} from {reference['rule_register']})" if reference["shift"] else ""
+        print(f"  {mode:<8} {corner:<6} {reference['clock']:<9} {reference['mean']:>10.3f} {reference['registers']:>10}"
+              f"  {reference['register']} at {reference['arrival']:.3f} ps{shifted}")
+    print()
+    print("The constraints' own choice, nearest the mean over every register of the session")
+    print(heading)
+    for mode, corner, reference in rows:
+        print(f"  {mode:<8} {corner:<6} {reference['clock']:<9} {reference['mean_all']:>10.3f} "
+              f"{reference['registers_all']:>10}  {reference['helper_register']}")
+    print()
 
 
 def judge_sensor(sessions, sensor, problems):
@@ -262,8 +294,8 @@ def main():
     print_table(sessions)
     print_limits(sessions)
     print_worst(sessions, args.paths)
-    if instances:
-        print_references(sessions)
+    print_references(sessions)
+    judge_references(sessions, problems)
 
     sensor_problems = []
     if args.sensor:

@@ -56,11 +56,114 @@ if {$block ne ""} {
   }
 }
 
+proc block_of {name} {
+  set head [lindex [split $name /] 0]
+  if {$head ne $name && $head in $::block_instances} {
+    return $head
+  }
+  return ""
+}
+
+# Reference register of the port budgets
+# The constraints' helper takes its register among all the registers that it
+# sees, the blocks' and the memories' too, where the top's sign-off sees only
+# the top's own. Each port delay that names a reference pin gets the register
+# of the sign-off's rule instead (flat_reference.tcl). The register is picked
+# at the first such delay of its clock, right after the helper has measured.
+source [file join [file dirname [info script]] flat_reference.tcl]
+set reference_shift 0
+if {[info exists ::env(FLAT_REFERENCE_SHIFT)] && $::env(FLAT_REFERENCE_SHIFT) ne ""} {
+  set reference_shift $::env(FLAT_REFERENCE_SHIFT)
+}
+set references {}
+
+proc measure_reference {clock helper_pin} {
+  if {![llength [info procs ::clock_arrival::sinks]]} {
+    error "the constraints' helper gives no clock arrivals, so no reference register can be picked for $clock"
+  }
+  set arrivals {}
+  set pins {}
+  dict for {corner latencies} [::clock_arrival::sinks $clock] {
+    dict for {pin latency} $latencies {
+      dict set arrivals $corner [get_full_name $pin] $latency
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no register of $clock has a clock arrival"
+  }
+
+  set outside $::block_instances
+  dict for {name pin} $pins {
+    if {[block_of $name] ne ""} {
+      continue
+    }
+    set instance [get_property $pin instance]
+    set cell [get_lib_cells -of_objects $instance]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+      lappend outside [get_full_name $instance]
+    }
+  }
+  set chosen [reference_register $arrivals $outside $::reference_shift]
+
+  # One corner per session
+  set corner [lindex [dict keys $arrivals] 0]
+  set every [dict get $arrivals $corner]
+  set name [dict get $chosen pin]
+  dict set chosen clock $clock
+  dict set chosen object [dict get $pins $name]
+  dict set chosen arrival [dict get $every $name]
+  dict set chosen mean [dict get $chosen means $corner]
+  dict set chosen helper_pin [get_full_name $helper_pin]
+  dict set chosen registers_all [dict size $every]
+  dict set chosen mean_all [expr {[tcl::mathop::+ {*}[dict values $every]] / [dict size $every]}]
+
+  dict with chosen {
+    puts [format "Port budgets of %s count from %s at %.3f ps, %.3f ps from the mean of %d top registers (%.3f ps)" \
+      $clock $pin $arrival $distance $registers $mean]
+    if {$shift} {
+      puts "  taken $shift down the ranking from the rule's register $rule_pin"
+    }
+    puts [format "  the constraints' helper had taken %s, over %d registers with a mean of %.3f ps" \
+      $helper_pin $registers_all $mean_all]
+  }
+  return $chosen
+}
+
+proc own_reference {arguments} {
+  set at [lsearch -exact $arguments -reference_pin]
+  if {$at < 0} {
+    return $arguments
+  }
+  set clock_at [lsearch -exact $arguments -clock]
+  if {$clock_at < 0} {
+    error "a port delay names a reference pin but no clock"
+  }
+  set clock [get_name [get_clocks [lindex $arguments $clock_at+1]]]
+  if {![dict exists $::references $clock]} {
+    dict set ::references $clock [measure_reference $clock [lindex $arguments $at+1]]
+  }
+  lset arguments $at+1 [dict get $::references $clock object]
+  return $arguments
+}
+
 # Constraints of the mode, with the built tree
 # The parasitics come first, because the port budgets are measured against
 # the mean clock arrival while the constraints are read.
 set ::clock_tree_built 1
+rename set_input_delay sdc_input_delay
+rename set_output_delay sdc_output_delay
+proc set_input_delay {args} {
+  uplevel 1 [list sdc_input_delay {*}[own_reference $args]]
+}
+proc set_output_delay {args} {
+  uplevel 1 [list sdc_output_delay {*}[own_reference $args]]
+}
 read_sdc $::env(FLAT_SDC)
+rename set_input_delay {}
+rename set_output_delay {}
+rename sdc_input_delay set_input_delay
+rename sdc_output_delay set_output_delay
 set_propagated_clock [all_clocks]
 
 # The block's window macros have a typical view only. The top's constraints
@@ -99,14 +202,6 @@ proc json_object {pairs} {
     lappend fields "[json_string $key]: $value"
   }
   return "{[join $fields {, }]}"
-}
-
-proc block_of {name} {
-  set head [lindex [split $name /] 0]
-  if {$head ne $name && $head in $::block_instances} {
-    return $head
-  }
-  return ""
 }
 
 proc path_class {start end} {
@@ -198,36 +293,15 @@ regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated_drivers
 regexp {Found (\d+) partially unannotated drivers} $annotation_text -> partial_drivers
 
 # Reference of the port budgets
-# The constraints measure the port budgets from the mean arrival over every
-# register they see. Flat, that takes in the block's registers, which the
-# sign-off of the top, with the block as a macro, leaves out.
-set references {}
-foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set mean_all ""
-  set mean_top ""
-  set registers_all 0
-  set registers_top 0
-  if {[llength [info procs ::clock_arrival::sinks]]} {
-    set sinks [::clock_arrival::sinks $name]
-    if {[dict size $sinks]} {
-      set latencies [lindex [dict values $sinks] 0]
-      set own {}
-      dict for {pin latency} $latencies {
-        if {[block_of [get_full_name $pin]] eq ""} {
-          dict set own $pin $latency
-        }
-      }
-      set registers_all [dict size $latencies]
-      set registers_top [dict size $own]
-      set mean_all [::clock_arrival::mean $latencies]
-      if {$registers_top} {
-        set mean_top [::clock_arrival::mean $own]
-      }
-    }
+set reference_entries {}
+foreach chosen [dict values $references] {
+  set fields {}
+  foreach {key name kind} {clock clock string pin register string arrival arrival number mean mean number
+      registers registers count distance distance number shift shift count rule_pin rule_register string
+      helper_pin helper_register string mean_all mean_all number registers_all registers_all count} {
+    lappend fields $name [json_$kind [dict get $chosen $key]]
   }
-  lappend references [json_object [list clock [json_string $name] mean_all [json_number $mean_all] \
-    registers_all $registers_all mean_top [json_number $mean_top] registers_top $registers_top]]
+  lappend reference_entries [json_object $fields]
 }
 
 # Sensor pins
@@ -339,7 +413,7 @@ set summary [json_object [list \
   max_delay_only [json_list [lmap name $max_delay_only {json_string $name}]] \
   setup_warnings [json_list [lmap warning $setup_warnings {json_string $warning}]] \
   unannotated_drivers [json_count $unannotated_drivers] partial_drivers [json_count $partial_drivers] \
-  references [json_list $references] \
+  references [json_list $reference_entries] \
   sensor [json_string $sensor] sensor_pins [json_list $sensor_entries] \
   seconds [expr {([clock milliseconds] - $started) / 1000.0}] complete true]]
 set handle [open $out.json w]

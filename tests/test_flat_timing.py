@@ -13,23 +13,27 @@ def figures(wns):
             "tns": min(wns or 0.0, 0.0), "wns": wns}
 
 
-def write_session(folder, corner, check, wns):
+def write_session(folder, corner, check, wns, references=()):
     """A finished session of func mode as the timing script leaves it, with one worst slack."""
     groups = {name: figures(wns) for name in ("all", "top")}
     groups.update({name: {"endpoints": 0, "failing": 0, "tns": 0.0, "wns": None} for name in ("inside", "crossing")})
-    summary = {"top": "dmap", "mode": "func", "corner": corner, "check": check, "block": "", "instances": [],
+    instances = ["u_slice0", "u_slice1"] if references else []
+    for name in instances:
+        groups[name] = {"endpoints": 0, "failing": 0, "tns": 0.0, "wns": None}
+    summary = {"top": "dmap", "mode": "func", "corner": corner, "check": check,
+               "block": "dmap_slice" if instances else "", "instances": instances,
                "top_spef": "dmap.spef", "block_spef": "", "groups": groups,
                "worst": [{"slack": wns, "start": "a", "end": "b/D", "class": "top"}],
-               "unconstrained": [], "max_delay_only": [], "partial_drivers": 0, "references": [],
+               "unconstrained": [], "max_delay_only": [], "partial_drivers": 0, "references": list(references),
                "sensor": "", "sensor_pins": [], "complete": True}
     (folder / f"func_{corner}.json").write_text(json.dumps(summary))
     (folder / f"func_{corner}.log").write_text("")
     (folder / f"func_{corner}.status").write_text("0\n")
 
 
-def run_judge(tmp_path, setup, hold):
-    write_session(tmp_path, "SS", "setup", setup)
-    write_session(tmp_path, "FF", "hold", hold)
+def run_judge(tmp_path, setup, hold, references=()):
+    write_session(tmp_path, "SS", "setup", setup, references)
+    write_session(tmp_path, "FF", "hold", hold, references)
     return subprocess.run([sys.executable, "flow/flat_timing.py", "--top", "dmap", "--dir", str(tmp_path),
                            "--modes", "func"], cwd=ROOT, capture_output=True, text=True)
 
@@ -66,3 +70,44 @@ def test_missing_session_fails(tmp_path):
     assert result.returncode == 1
     assert "func hold at FF: the session ended with status unknown" in result.stdout
     assert "func     hold  at FF     no result  limit +3.0 ps  FAIL" in result.stdout
+
+
+def reference(register="u_col0.column_data[127]$_DFF_P_/CLK", shift=0):
+    """The register that a session took for clk, as the timing script records it."""
+    return {"clock": "clk", "register": register, "arrival": 435.226, "mean": 435.226, "registers": 6424,
+            "distance": 0.0, "shift": shift, "rule_register": "u_col0.column_data[127]$_DFF_P_/CLK",
+            "helper_register": "u_slice1/g_sign[7].u_lane.metric_five[4]$_DFF_P_/CLK",
+            "mean_all": 434.278, "registers_all": 33586}
+
+
+def test_top_reference_register_passes_and_is_listed(tmp_path):
+    result = run_judge(tmp_path, 20.0, 5.0, [reference()])
+    assert result.returncode == 0, result.stdout
+    assert "func     SS     clk          435.226       6424  u_col0.column_data[127]$_DFF_P_/CLK at 435.226 ps" \
+        in result.stdout
+    assert "func     SS     clk          434.278      33586  u_slice1/g_sign[7]" in result.stdout
+
+
+def test_reference_register_in_a_block_fails(tmp_path):
+    # The rule of the constraints alone, which takes the mean over the blocks' registers too
+    inside = reference("u_slice1/g_sign[7].u_lane.metric_five[4]$_DFF_P_/CLK")
+    result = run_judge(tmp_path, 20.0, 5.0, [inside])
+    assert result.returncode == 1
+    assert ("FAIL  func setup at SS: the port budgets of clk count from "
+            "u_slice1/g_sign[7].u_lane.metric_five[4]$_DFF_P_/CLK, a register of the block u_slice1") in result.stdout
+
+
+def test_shifted_reference_register_fails(tmp_path):
+    shifted = reference("u_col1.column_data[48]$_DFF_P_/CLK", shift=1)
+    result = run_judge(tmp_path, 20.0, 5.0, [shifted])
+    assert result.returncode == 1
+    assert ("FAIL  func hold at FF: the port budgets of clk count from u_col1.column_data[48]$_DFF_P_/CLK, "
+            "1 place from the rule's register u_col0.column_data[127]$_DFF_P_/CLK") in result.stdout
+
+
+def test_unreadable_reference_register_fails(tmp_path):
+    broken = reference()
+    del broken["mean"]
+    result = run_judge(tmp_path, 20.0, 5.0, [broken])
+    assert result.returncode == 1
+    assert "FAIL  func setup at SS: a reference register can't be read (missing mean)" in result.stdout
