@@ -37,8 +37,13 @@ FLAT_TOP ?= dmap
 FLAT_BLOCK_dmap := dmap_slice
 FLAT_SENSOR_dmap := u_sensor
 FLAT_MODES ?= func shift capture
-# Each extraction keeps its own folder, because make judges the sessions by date alone
-FLAT_DIR ?= build/$(FLAT_TOP)/pnr/flat_timing$(if $(filter router,$(FLAT_EXTRACTION)),_router)
+# The port budgets count from the register that the top's sign-off takes
+# (flow/flat_reference.tcl), or with a shift of n from the one n places further
+# down its ranking, to show how far the figures move with the reference.
+FLAT_REFERENCE_SHIFT ?= 0
+# Each extraction and each shifted reference keeps its own folder, because make judges the sessions by date alone
+FLAT_DIR ?= build/$(FLAT_TOP)/pnr/flat_timing$(if $(filter router,$(FLAT_EXTRACTION)),_router)$(if \
+  $(filter-out 0,$(FLAT_REFERENCE_SHIFT)),_shift$(FLAT_REFERENCE_SHIFT))
 FLAT_SDC_DIR ?= constraints/$(FLAT_TOP)
 FLAT_BLOCK = $(FLAT_BLOCK_$(FLAT_TOP))
 FLAT_LEVELS = $(FLAT_BLOCK) $(FLAT_TOP)
@@ -56,13 +61,14 @@ flat_session = rm -f $(FLAT_DIR)/$(1)_$(2).json $(FLAT_DIR)/$(1)_$(2).rpt; \
   FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP_SPEF=$(SPEF_$(FLAT_TOP)) \
   FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_SPEF=$(if $(FLAT_BLOCK),$(SPEF_$(FLAT_BLOCK))) \
   FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS_$(2))" FLAT_SENSOR=$(FLAT_SENSOR_$(FLAT_TOP)) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) \
+  FLAT_REFERENCE_SHIFT=$(FLAT_REFERENCE_SHIFT) \
   $(PNR) -threads $(FLAT_THREADS) -no_splash -exit -log $(FLAT_DIR)/$(1)_$(2).log flow/flat_timing.tcl > /dev/null; \
   echo $$? > $(FLAT_DIR)/$(1)_$(2).status
 
 # A level without its routed database gets no SPEF rule here, and the sessions
 # run without the missing files so that the check can name them and fail.
 FLAT_SPEF_RULES = $(foreach level,$(FLAT_LEVELS),$(if $(wildcard build/$(level)/pnr/7_finish.odb),$(SPEF_$(level))))
-FLAT_INPUTS = $(FLAT_SPEF_RULES) $(wildcard $(FLAT_NETLISTS) $(FLAT_SPEFS) $(FLAT_SDC_DIR)/*.sdc) flow/flat_timing.tcl
+FLAT_INPUTS = $(FLAT_SPEF_RULES) $(wildcard $(FLAT_NETLISTS) $(FLAT_SPEFS) $(FLAT_SDC_DIR)/*.sdc) flow/flat_timing.tcl flow/flat_reference.tcl
 
 $(FLAT_DIR):
 	mkdir -p $@
