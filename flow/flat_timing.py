@@ -10,7 +10,9 @@ import sys
 SESSIONS = (("SS", "setup"), ("FF", "hold"))
 CLASSES = ("all", "inside", "top", "crossing")
 CLASS_NAMES = {"all": "all", "inside": "inside a block", "top": "top only", "crossing": "crossing"}
+# OpenROAD's form, [WARNING STA-1212] text, and OpenSTA's, Warning 1212: text
 MESSAGE = re.compile(r"^\[(WARNING|ERROR) ([A-Z]+-\d+)\]\s*(.*)$")
+STA_MESSAGE = re.compile(r"^(Warning|Error) (\d+): (.*)$")
 REQUIRED_KEYS = ("top", "mode", "corner", "check", "instances", "groups", "worst", "unconstrained",
                  "max_delay_only", "partial_drivers", "references", "sensor", "sensor_pins", "top_spef",
                  "block_spef", "complete")
@@ -32,13 +34,20 @@ def read_log(path):
         return None
     for line in path.read_text(errors="replace").splitlines():
         match = MESSAGE.match(line)
+        sta_match = STA_MESSAGE.match(line)
         if match:
             kind, code, text = match.groups()
-            entry = found.setdefault(code, [kind, 0, text])
-            entry[1] += 1
+        elif sta_match:
+            kind, number, text = sta_match.groups()
+            kind, code = kind.upper(), f"STA-{number}"
         elif line.startswith("Error:"):
-            entry = found.setdefault("Tcl", ["ERROR", 0, line])
-            entry[1] += 1
+            kind, code, text = "ERROR", "Tcl", line
+        elif line.startswith("Warning:"):
+            kind, code, text = "WARNING", "untagged", line
+        else:
+            continue
+        entry = found.setdefault(code, [kind, 0, text])
+        entry[1] += 1
     return found
 
 

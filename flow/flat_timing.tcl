@@ -9,34 +9,44 @@ set platform_dir $::env(PLATFORM_DIR)
 set path_delay [dict get {setup max hold min} $check]
 set started [clock milliseconds]
 
+proc progress {step} {
+  puts [format "%s after %.1f s" $step [expr {([clock milliseconds] - $::started) / 1000.0}]]
+}
+
+# Libraries of the corner, the kit's first so that its picoseconds are the unit
+# The sequential ones are copies whose clock gates pass a rising edge while
+# scan_en holds them open (flat_liberty.py).
+set libraries {}
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz} {
+    lassign [split $group _] name issue
+    lappend libraries $platform_dir/lib/NLDM/asap7sc7p5t_${name}_${flavor}_${corner}_nldm_$issue
+  }
+  lappend libraries $::env(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+}
+lappend libraries {*}$::env(FLAT_MACRO_LIBS)
+
 set missing {}
-foreach name {FLAT_NETLISTS FLAT_TOP_SPEF FLAT_SDC FLAT_MACRO_LIBS FLAT_BLOCK_SPEF} {
-  foreach file $::env($name) {
-    if {![file isfile $file]} {
-      lappend missing $file
-    }
+foreach file [concat $libraries $::env(FLAT_NETLISTS) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC) $::env(FLAT_BLOCK_SPEF)] {
+  if {![file isfile $file]} {
+    lappend missing $file
   }
 }
 if {[llength $missing]} {
   error "missing inputs: [join $missing {, }]"
 }
 
-# Libraries of the corner, the kit's first so that its picoseconds are the unit
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
-    lassign [split $group _] name issue
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${name}_${flavor}_${corner}_nldm_$issue
-  }
+foreach library $libraries {
+  read_liberty $library
 }
-foreach lib $::env(FLAT_MACRO_LIBS) {
-  read_liberty $lib
-}
+progress "Liberty read"
 
 # Netlists, the block's module ahead of the top that instantiates it
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design -hier $top
+link_design $top
+progress "Netlists linked"
 
 # Parasitics, the top's own and the block's once per instance
 # A run without the top's file is only a trial of the mechanics, and the
@@ -55,6 +65,7 @@ if {$block ne ""} {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
   }
 }
+progress "Parasitics read"
 
 proc block_of {name} {
   set head [lindex [split $name /] 0]
@@ -78,16 +89,17 @@ if {[info exists ::env(FLAT_REFERENCE_SHIFT)] && $::env(FLAT_REFERENCE_SHIFT) ne
 set references {}
 
 proc measure_reference {clock helper_pin} {
-  if {![llength [info procs ::clock_arrival::sinks]]} {
+  if {![llength [info procs ::clock_arrival::measure]]} {
     error "the constraints' helper gives no clock arrivals, so no reference register can be picked for $clock"
   }
+  set latencies [lindex [::clock_arrival::measure $clock] 1]
   set arrivals {}
   set pins {}
-  dict for {corner latencies} [::clock_arrival::sinks $clock] {
-    dict for {pin latency} $latencies {
-      dict set arrivals $corner [get_full_name $pin] $latency
-      dict set pins [get_full_name $pin] $pin
+  dict for {pin corners} $latencies {
+    dict for {corner latency} $corners {
+      dict set arrivals $corner [get_full_name $pin] [sta::time_sta_ui $latency]
     }
+    dict set pins [get_full_name $pin] $pin
   }
   if {![dict size $arrivals]} {
     error "no register of $clock has a clock arrival"
@@ -98,13 +110,13 @@ proc measure_reference {clock helper_pin} {
     if {[block_of $name] ne ""} {
       continue
     }
-    set instance [get_property $pin instance]
-    set cell [get_lib_cells -of_objects $instance]
-    if {[get_property $cell is_memory] || [get_property $cell is_macro]} {
+    set instance [get_cells -of_objects $pin]
+    if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
       lappend outside [get_full_name $instance]
     }
   }
   set chosen [reference_register $arrivals $outside $::reference_shift]
+  progress "Reference of $clock measured"
 
   # One corner per session
   set corner [lindex [dict keys $arrivals] 0]
@@ -164,7 +176,15 @@ rename set_input_delay {}
 rename set_output_delay {}
 rename sdc_input_delay set_input_delay
 rename sdc_output_delay set_output_delay
-set_propagated_clock [all_clocks]
+
+# Clocks that the helper left ideal
+# Only those are set, because setting a clock propagated has every delay
+# computed again.
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    set_propagated_clock $clock
+  }
+}
 
 # The block's window macros have a typical view only. The top's constraints
 # never see them, so they get the block's own 10% derate here.
@@ -173,6 +193,7 @@ if {[llength $window_macros]} {
   set_timing_derate -early 0.90 -cell_delay $window_macros
   set_timing_derate -late 1.10 -cell_delay $window_macros
 }
+progress "Constraints read"
 
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""
@@ -254,6 +275,7 @@ dict for {end entry} $worst {
   }
 }
 set ranked [lsort -real -index 0 $ranked]
+progress "Endpoints timed"
 
 # Endpoints that the constraints leave untimed
 # check_setup also lists data pins that only a set_max_delay times (the chain
@@ -284,6 +306,8 @@ foreach line [split $setup_text \n] {
     }
   }
 }
+
+progress "Constraint check made"
 
 # Completeness of the parasitics
 with_output_to_variable annotation_text {report_parasitic_annotation}
@@ -344,6 +368,8 @@ if {$sensor ne ""} {
   }
 }
 
+progress "Sensor pins timed"
+
 # Path report
 proc append_report {args} {
   global out
@@ -387,6 +413,8 @@ if {$sensor ne ""} {
 }
 append_report puts "Constraint check"
 append_report puts $setup_text
+
+progress "Report written"
 
 # Summary for the check's table
 set classes {}

@@ -2,6 +2,7 @@
 """Shows that the flat timing check fails on broken copies of its inputs."""
 
 import argparse
+import concurrent.futures
 import json
 import pathlib
 import re
@@ -87,6 +88,7 @@ def run_check(command, folder, overrides, old_files):
     arguments += [f"FLAT_DIR={folder}"] + [f"{name}={value}" for name, value in overrides.items()]
     result = subprocess.run(arguments, capture_output=True, text=True)
     output = result.stdout + result.stderr
+    folder.mkdir(parents=True, exist_ok=True)
     (folder / "check.txt").write_text(output)
     failures = [line.strip() for line in output.splitlines() if line.startswith("FAIL")]
     return result.returncode, failures
@@ -99,6 +101,7 @@ def main():
     parser.add_argument("--spef-variable", required=True, help="make variable that names the block's SPEF")
     parser.add_argument("--spef", required=True, type=pathlib.Path)
     parser.add_argument("--sensor", default="")
+    parser.add_argument("--threads", type=int, default=4, help="threads of all the sessions that run at a time")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- and the command that runs the check")
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -108,10 +111,14 @@ def main():
     shutil.rmtree(args.out, ignore_errors=True)
     args.out.mkdir(parents=True)
 
+    # Each run times func mode at two corners, one session on a thread each.
+    case_threads = min(args.threads, 2)
+    cases_at_once = max(1, args.threads // 2)
+
     # A case is caught only by a failure of its own kind that the inputs as
     # they are do not show already, so the cases still tell while the design
     # itself fails.
-    status, known = run_check(command, args.out / "inputs", {}, [])
+    status, known = run_check(command, args.out / "inputs", {"FLAT_THREADS": case_threads}, [])
     if status == 0:
         print("inputs as they are: pass")
     else:
@@ -142,12 +149,13 @@ def main():
         "block SPEF cut short": (lambda target: cut_short(args.spef, target, 0.4), mentions("spef")),
     }
 
+    # Broken inputs
+    runs = {}
     failed = 0
-    total = len(sdc_cases) + len(spef_cases)
     for name, (breaker, expected) in list(sdc_cases.items()) + list(spef_cases.items()):
         folder = args.out / re.sub(r"\W+", "_", name)
         folder.mkdir()
-        overrides = {}
+        overrides = {"FLAT_THREADS": case_threads}
         old_files = []
         if name in sdc_cases:
             sdc_dir = folder / "sdc"
@@ -165,8 +173,15 @@ def main():
             breaker(spef)
             overrides[args.spef_variable] = spef
             old_files.append(spef)
+        runs[name] = (expected, folder, overrides, old_files)
 
-        status, failures = run_check(command, folder, overrides, old_files)
+    # Cases side by side, each with its two sessions
+    with concurrent.futures.ThreadPoolExecutor(max_workers=cases_at_once) as pool:
+        results = {name: pool.submit(run_check, command, folder, overrides, old_files)
+                   for name, (expected, folder, overrides, old_files) in runs.items()}
+    total = len(sdc_cases) + len(spef_cases)
+    for name, (expected, folder, overrides, old_files) in runs.items():
+        status, failures = results[name].result()
         for path in old_files:
             path.unlink()
         caught = [line for line in failures if expected(line) and line not in known]

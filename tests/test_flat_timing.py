@@ -13,7 +13,7 @@ def figures(wns):
             "tns": min(wns or 0.0, 0.0), "wns": wns}
 
 
-def write_session(folder, corner, check, wns, references=()):
+def write_session(folder, corner, check, wns, references=(), log=""):
     """A finished session of func mode as the timing script leaves it, with one worst slack."""
     groups = {name: figures(wns) for name in ("all", "top")}
     groups.update({name: {"endpoints": 0, "failing": 0, "tns": 0.0, "wns": None} for name in ("inside", "crossing")})
@@ -27,15 +27,16 @@ def write_session(folder, corner, check, wns, references=()):
                "unconstrained": [], "max_delay_only": [], "partial_drivers": 0, "references": list(references),
                "sensor": "", "sensor_pins": [], "complete": True}
     (folder / f"func_{corner}.json").write_text(json.dumps(summary))
-    (folder / f"func_{corner}.log").write_text("")
+    (folder / f"func_{corner}.log").write_text(log)
     (folder / f"func_{corner}.status").write_text("0\n")
 
 
-def run_judge(tmp_path, setup, hold, references=()):
-    write_session(tmp_path, "SS", "setup", setup, references)
+def run_judge(tmp_path, setup, hold, references=(), log="", allowed=()):
+    write_session(tmp_path, "SS", "setup", setup, references, log)
     write_session(tmp_path, "FF", "hold", hold, references)
+    options = [f"--allow-message={code}" for code in allowed]
     return subprocess.run([sys.executable, "flow/flat_timing.py", "--top", "dmap", "--dir", str(tmp_path),
-                           "--modes", "func"], cwd=ROOT, capture_output=True, text=True)
+                           "--modes", "func", *options], cwd=ROOT, capture_output=True, text=True)
 
 
 def test_slack_at_both_limits_passes(tmp_path):
@@ -111,3 +112,29 @@ def test_unreadable_reference_register_fails(tmp_path):
     result = run_judge(tmp_path, 20.0, 5.0, [broken])
     assert result.returncode == 1
     assert "FAIL  func setup at SS: a reference register can't be read (missing mean)" in result.stdout
+
+
+# Lines as the timer writes them
+PERIOD_WARNING = "Warning 1010: No common period was found between clocks clk and ring_clk.\n"
+SPEF_ERROR = "Error: 1670 build/broken/block.spef line 918057, syntax error\n"
+
+
+def test_timer_warning_fails_unless_allowed(tmp_path):
+    result = run_judge(tmp_path, 20.0, 5.0, log=PERIOD_WARNING * 3)
+    assert result.returncode == 1
+    assert ("FAIL  func setup at SS: warning STA-1010 x3: No common period was found between clocks clk "
+            "and ring_clk.") in result.stdout
+    allowed = run_judge(tmp_path, 20.0, 5.0, log=PERIOD_WARNING * 3, allowed=["STA-1010"])
+    assert allowed.returncode == 0, allowed.stdout
+
+
+def test_timer_error_fails(tmp_path):
+    result = run_judge(tmp_path, 20.0, 5.0, log=SPEF_ERROR)
+    assert result.returncode == 1
+    assert f"FAIL  func setup at SS: error Tcl x1: {SPEF_ERROR.strip()}" in result.stdout
+
+
+def test_untagged_warning_fails(tmp_path):
+    result = run_judge(tmp_path, 20.0, 5.0, log="Warning: a message without a code\n")
+    assert result.returncode == 1
+    assert "FAIL  func setup at SS: warning untagged x1: Warning: a message without a code" in result.stdout
