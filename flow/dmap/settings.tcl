@@ -145,7 +145,7 @@ set repair_max_utilization 80
 # ECO on the routed database, against sign-off's reading. Its setup margin makes the
 # repair give back hold cells of the posterior inputs where setup needs them (Run 21).
 # On the base with spares the router read the ports' hold 3.5 to 4 ps over sign-off's,
-# so the hold margins are set that much higher than release 1.2's.
+# so the ECO's hold margin is set that much higher than release 1.2's.
 set eco_setup_margin 10
 set eco_hold_margin 8
 # The ECO also bars the kit's hold cells, which slow down most from FF to SS
@@ -155,12 +155,13 @@ set eco_script flow/dmap/eco.tcl
 # cell's delay at FF comes back about 1.7 times at SS, an LVT one's about 1.9 times
 set slvt_input_ports {^post_(llr|valid)}
 # After the repair, the posterior inputs' cells take their LVT twins while setup at SS
-# keeps 6 ps, and inputs under 11 ps of hold at FF get LVT buffers (flow/dmap/eco_after.tcl).
-# On the base with spares the router read these inputs' setup about 6.5 ps under
-# sign-off's and their hold about 4.5 ps over it, so 6 ps and 11 ps here are about
-# 12.5 ps and 6.5 ps in sign-off.
+# keeps 5 ps and hold at FF is under 11 ps, and inputs still under 11 ps of hold get
+# LVT buffers (flow/dmap/eco_after.tcl).
+# On the base with spares the router read the thinnest of these inputs' setup 5.7 to
+# 7.9 ps under sign-off's and their hold about 4 ps over it, so 5 ps and 11 ps here
+# are about 11 ps and 7 ps in sign-off.
 set eco_after_script flow/dmap/eco_after.tcl
-set eco_balance_setup 6
+set eco_balance_setup 5
 set eco_balance_hold 11
 set eco_balance_buffer BUFx2_ASAP7_75t_L
 set eco_balance_buffer_cost 20
