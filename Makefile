@@ -77,6 +77,7 @@ ci-revision:
 	$(MAKE) scan-shift LEVEL=dmap_slice SCAN_NETLIST=$(REVISION_SLICE_NETLIST) SCAN_OUT=build/scan_shift/dmap_slice_rev1
 	$(MAKE) revision-top
 	$(SIGNOFF) run signoff/dmap_rev1.toml --only frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_rev1.frozen
+	$(MAKE) $(REVISION_SLICE_STAGE)
 	$(MAKE) handoff handoff-readback handoff-readback-broken $(REVISION_HANDOFF)
 
 # Whole sign-off
@@ -89,6 +90,7 @@ SIGNOFF_JOBS ?= 8
 REVISION_SLICE_NETLIST := build/dmap_slice_rev1/pnr/8_revision.v
 REVISION_SLICE_SPEF := build/dmap_slice_rev1/pnr/8_revision_signoff.spef
 REVISION_SPARES := SPARES_DEF=build/dmap_slice_rev1/pnr/8_revision.def SPARES_DIR=build/dmap_slice_rev1/spares
+REVISION_SLICE_STAGE := $(addprefix build/dmap_slice_rev1/stage/7_finish.,odb def v)
 REVISION_HANDOFF := HANDOFF_TOP_PNR=build/dmap_rev1/pnr HANDOFF_SLICE_PNR=build/dmap_slice_rev1/stage \
   HANDOFF_SLICE_VIEWS=build/dmap_slice_rev1/views
 
@@ -143,6 +145,7 @@ own-checks-revision:
 
 # Hand-off of the revision's signed-off databases, read back as chip integration would
 handoff-checks:
+	$(MAKE) $(REVISION_SLICE_STAGE)
 	$(MAKE) handoff $(REVISION_HANDOFF)
 	$(MAKE) handoff-readback handoff-readback-broken $(REVISION_HANDOFF)
 	$(MAKE) handoff-compare HANDOFF_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_rev1 $(REVISION_HANDOFF)

@@ -16,7 +16,8 @@ HANDOFF_SLICE_SPEF := $(HANDOFF_OUT)/dmap_slice.spef
 HANDOFF_FILES := $(HANDOFF_OUT)/dmap.gds $(HANDOFF_OUT)/dmap.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/dmap_$(corner).lib) $(HANDOFF_OUT)/clock_insertion.txt \
   $(HANDOFF_OUT)/dmap.v $(HANDOFF_OUT)/dmap_slice.v $(HANDOFF_TOP_SPEF) $(HANDOFF_SLICE_SPEF) \
-  $(HANDOFF_SDC) $(HANDOFF_SENSOR) $(HANDOFF_OUT)/dmap_pin_order.csv
+  $(HANDOFF_SDC) $(HANDOFF_SENSOR) $(HANDOFF_OUT)/dmap_pin_order.csv \
+  $(HANDOFF_OUT)/dmap_spares.csv $(HANDOFF_OUT)/dmap_slice_spares.csv
 
 $(HANDOFF_OUT) $(HANDOFF_WORK):
 	mkdir -p $@
@@ -96,6 +97,13 @@ $(HANDOFF_OUT)/ondie_sensor%: views/ondie_sensor% | $(HANDOFF_OUT)
 # Pin order from the routed top
 $(HANDOFF_OUT)/dmap_pin_order.csv: $(HANDOFF_TOP_STAMP) flow/dmap/pin_order.py | $(HANDOFF_OUT)
 	$(PYTHON) flow/dmap/pin_order.py --def $(HANDOFF_TOP_PNR)/7_finish.def --out $@
+
+# Spare lists of both levels, from the databases that the hand-off packs
+$(HANDOFF_OUT)/dmap_spares.csv: $(HANDOFF_TOP_STAMP) flow/spare_list.py | $(HANDOFF_OUT)
+	$(PYTHON) flow/spare_list.py --level dmap --def $(HANDOFF_TOP_PNR)/7_finish.def --out $@
+
+$(HANDOFF_OUT)/dmap_slice_spares.csv: $(HANDOFF_SLICE_STAMP) flow/spare_list.py | $(HANDOFF_OUT)
+	$(PYTHON) flow/spare_list.py --level dmap_slice --def $(HANDOFF_SLICE_PNR)/7_finish.def --out $@
 
 # The commit can change without any file, so the manifest is always written again
 $(HANDOFF_OUT)/manifest.txt: $(HANDOFF_FILES) FORCE
