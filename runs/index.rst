@@ -251,3 +251,33 @@ placed cell area without macros.
      - 0
      - slice 6,660, top 4,604
      - Run 22: release 1.2, the east ports after the routed repair
+   * - 23
+     - both, spare groups in the base layers (four top builds, a to d)
+     - sign-off of both levels (top goals listed as pending)
+     - slice +63.7, top +8.3 (sign-off)
+     - 0
+     - slice +4.6, top +3.2 (sign-off)
+     - 0
+     - 0
+     - slice 6,783, top 4,658
+     - Run 23: the base with spare cells
+   * - 24
+     - slice, first metal revision on the base's spares; top on the revised slice
+     - sign-off of the revised slice and of the top on it, frozen checks against the base
+     - slice +53.7 (sign-off)
+     - 0
+     - slice +7.5 (sign-off)
+     - 0
+     - 0
+     - slice 6,783 (no cell added)
+     - Run 24: the slice's first metal revision
+   * - 25
+     - top, a trial functional patch on the spares in a scratch build
+     - sign-off's ``equiv`` and ``rtl`` on the patched netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8 spares, no new cell
+     - Run 25: trial functional patch on the top's spare cells

@@ -7,9 +7,9 @@
 # its rounds once a round gains too little: it then leaves inputs under its hold
 # margin whose setup at SS still has 25 to 45 ps to spare (Run 22). Here each
 # input's buffers, from its register back to its port, take their LVT twins one
-# at a time while the input's setup at SS stays at eco_balance_setup or more and
-# its hold at FF is still under eco_balance_hold, so that an input with hold to
-# spare keeps its setup. An
+# at a time while the input's setup at SS stays at eco_balance_setup or more, and
+# at eco_balance_setup_spare or more once its hold at FF reaches eco_balance_hold,
+# so that an input with hold to spare keeps some setup and the rest go to LVT. An
 # LVT cell is slower at both corners, so each swap adds hold at FF and costs
 # setup at SS, about 1.9 times as much, and takes one cell out of the SLVT
 # share. A swap that would take setup under that bound is undone, and the input
@@ -147,14 +147,15 @@ foreach port [get_ports -quiet *] {
   }
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
     foreach inst [balance_path_cells $pin] {
-      if {[get_property $pin slack_min] >= $eco_balance_hold} {
-        break
-      }
       if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
         continue
       }
+      set floor $eco_balance_setup
+      if {[get_property $pin slack_min] >= $eco_balance_hold} {
+        set floor $eco_balance_setup_spare
+      }
       balance_swap $inst L
-      if {[get_property $pin slack_max] < $eco_balance_setup} {
+      if {[get_property $pin slack_max] < $floor} {
         balance_swap $inst SL
         incr balance_kept
         break

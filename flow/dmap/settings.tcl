@@ -155,13 +155,14 @@ set eco_script flow/dmap/eco.tcl
 # cell's delay at FF comes back about 1.7 times at SS, an LVT one's about 1.9 times
 set slvt_input_ports {^post_(llr|valid)}
 # After the repair, the posterior inputs' cells take their LVT twins while setup at SS
-# keeps 5 ps and hold at FF is under 11 ps, and inputs still under 11 ps of hold get
-# LVT buffers (flow/dmap/eco_after.tcl).
+# keeps 5 ps, or 8 ps once hold at FF reaches 11 ps, and inputs still under 11 ps of
+# hold get LVT buffers (flow/dmap/eco_after.tcl).
 # On the base with spares the router read the thinnest of these inputs' setup 5.7 to
 # 7.9 ps under sign-off's and their hold about 4 ps over it, so 5 ps and 11 ps here
 # are about 11 ps and 7 ps in sign-off.
 set eco_after_script flow/dmap/eco_after.tcl
 set eco_balance_setup 5
+set eco_balance_setup_spare 8
 set eco_balance_hold 11
 set eco_balance_buffer BUFx2_ASAP7_75t_L
 set eco_balance_buffer_cost 20

@@ -1,5 +1,5 @@
-Trial functional patch on the top's spare cells
-===============================================
+Run 25: trial functional patch on the top's spare cells
+=========================================================
 
 A functional change after tape-out has to be built from the spare groups of
 the base layers, which hold a few cell functions only, while synthesis maps a
