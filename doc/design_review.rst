@@ -245,6 +245,65 @@ the review, because no FF insertion delay of the slice was on record. The
 clock table now records it at SS, TT and FF (182.8 to 185.5 ps, 135.8 to
 137.3 ps and 109.5 to 110.3 ps in Run 21).
 
+Review of spare cells and metal-only changes
+============================================
+
+For release 1.3 both levels take spare cells in their base layers, and the
+slice gets a first metal revision on them. This review read the requirements,
+the whole plan and release 1.2's run records, flow scripts, project checks
+and sign-off configurations, and worked cases through the planned spares and
+revision. Its labels S1 to S5 are its own.
+
+=== ============================ ======== ============================ =============================
+No. Failing case                 Severity Fix                          Covered by
+=== ============================ ======== ============================ =============================
+S1  A spare scan flip-flop that  serious  Spare flip-flops are held by ``make check-floorplan``,
+    is kept from optimization             their ``spare_`` prefix, not ``check-route`` and
+    stops the tree builder, and           kept. The floorplan, route   ``scan-shift`` on the base
+    an unused one fails the               and scan-shift checks exempt (Run 23), each seen to fail
+    floorplan check (every scan           exactly the unused, fully    on an untied spare flip-flop
+    flop on a chain) and the              tied ones; a used one must   and on a used one left off
+    route check (unclocked                be on a chain of its clock.  its chain (the checks'
+    registers).                                                        broken targets)
+S2  The router moves neighbours  serious  The revision routes only its sign-off ``frozen`` of the
+    and clock trunks on a routed          changed nets, in a scratch   slice's revision against the
+    block, so a rerouted leaf             session in which every other base (``base_layers``,
+    net can move a goal and the           net is held as special       ``clock_tree``, pins,
+    claimed unchanged layers              wiring, and splices their    outline and ``layers``, Run
+    cannot hold.                          wiring in.                   24); the clock table and
+                                                                       flat timing on the revision
+S3  The top's thinnest paths     serious  The top's margins are held   the base's sign-off at the
+    (posterior inputs, post_valid)        in the base, where size and  top (Run 23); the revision's
+    cannot be mended with spares,         Vt are free. The first       sign-off at the slice and the
+    since a spare up to 25 um             revision lifts the slice's   top (Run 24)
+    away costs more setup at SS           thinnest hold paths. The
+    than it gives hold at FF.             strip's spares carry LVT and
+                                          SLVT buffers, no hold cells.
+S4  A revised slice written to   serious  The revision builds into a   ``make signoff`` from a clean
+    the slice's build folder              folder of its own. The       checkout rebuilds the base;
+    rebuilds the top's base, and          top's base keeps the base    the top's revision is signed
+    one written elsewhere leaves          slice's views; the top's     off on the revised slice
+    the top signed off and handed         revision, flat timing and    (sign-off ``levels``, Run 24)
+    off on the base slice.                the hand-off name the
+                                          revised slice's views.
+S5  A resynthesized cone maps    serious  A functional patch is        the trial patch of the ID
+    onto most of the kit, while           synthesized against a        value, proved by sign-off's
+    the spares hold a few                 library of the spares'       ``equiv`` and ``rtl`` in a
+    functions, so a remap by hand         functions, assigned by       scratch build, with the base
+    is first proved at sign-off.          position and proved by       as a failing control (trial
+                                          sign-off's equivalence       patch record)
+                                          checks.
+=== ============================ ======== ============================ =============================
+
+Checked and found sound by the review: the die keeps its 90,144 um2, since
+the spares arrive after the outline is sized; the slice's utilization rises
+by about 0.3 points (62.6% to 62.9% of its rows in Run 23); the size check
+counts the synthesized netlist, so spares do not count against the cell
+ceilings; spare leakage is small (0.4 uW a slice and 1.3 uW at the top at TT,
+Run 23); no group lies in the sensor's keep-out; and scan stitching and the
+tree take their sinks from clocked registers, so unused spares are not picked
+up.
+
 Reset coverage
 ==============
 

@@ -14,9 +14,10 @@ node and the on-die sensor.
 What the block does at its ports is specified in the Sanetsch-DMAP interface,
 and its sizes and budgets are derived in the design plan. These notes give
 what the chip needs to place, supply, clock and time the block. Both levels
-are signed off (SIGNOFF PASS) in release 1.2. The figures below come from
-Run 22, ``make signoff`` run to the end as one command from a clean checkout
-of commit ``577e338``, and the hand-off is built from that run's databases.
+carry spare cells in their base layers from release 1.3 on, and the slice is
+handed off in its first metal revision (Run 24). Figures not named otherwise
+come from Run 22 (release 1.2, commit ``577e338``); the release 1.3 figures
+and what is still open are in the README.
 
 
 Outline and orientation
@@ -749,6 +750,45 @@ listing keeps one path per endpoint, so a port whose register has a worse
 path from inside has no slack of its own there and is left out of the
 comparison (the ``left`` column of ``make handoff-compare``: up to 7 of the 9
 ``ring_in_*`` ports, and one posterior input in hold).
+
+
+Spare cells and metal revisions
+===============================
+
+Both levels carry spare groups in their base layers (design plan, section
+Spare cells). The hand-off lists every spare of each level in
+``dmap_slice_spares.csv`` and ``dmap_spares.csv`` (instance, master, place in
+um, orientation, group, kind, and whether a revision has used it), written by
+``flow/spare_list.py`` from the databases that the hand-off packs. An unused
+spare has every input on its group's ``TIELOx1`` and its output open. The
+slice's list shows the 32 spares that its first revision uses.
+
+A metal revision starts from the base's routed database, rebuilt from the
+base's committed inputs, and a committed change script. The script maps each
+new cell onto a nearby unused spare of its function and rewires it; the
+changed nets are routed in a scratch session in which every other net, the
+clock nets first, is held as fixed wiring, and their wiring is spliced into
+the database. The revision builds into a folder of its own, so the top's base
+keeps the base slice's views. Sign-off's ``frozen`` check judges it against
+the base (same cells in the same places, fill included; the same clock tree,
+pins and outline), and its list of unchanged layers names the masks that the
+respin keeps.
+
+=========================== ======================= =========================
+Revision                    Masks changed           Masks kept
+=========================== ======================= =========================
+Slice, first (hold at FF)   M1, V1, M2, V2, M3, V3, V0 and V4 to V9, M5 to M9,
+                            M4 (cuts only)          all base layers
+Top on the revised slice    none of the top's own   every layer of the top's
+                                                    own
+=========================== ======================= =========================
+
+The slice's first revision keeps its clock tree and pins, so its abstract is
+the base's and its insertion delay moved by under 0.02 ps at SS, TT and FF
+(Run 24). A functional change is synthesized cone by cone against a library
+of the spares' functions, assigned to spares by position and proved by
+sign-off's equivalence checks; one trial of this kind, a new ID value at the
+top, took 8 spares in 6 groups (Run 25).
 
 
 Sign-off coverage

@@ -819,6 +819,72 @@ sizes larger where that gains; the registers keep their Vt, because their
 scan hops would lose hold. The top's SLVT share is held to 10% of its cells.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a later fix
+changes only metal and via masks. A group holds one cell of each kind that a
+small patch is built from:
+
+======== ================================ =================================
+Kind     Cell                             Use
+======== ================================ =================================
+inv1     INVx1 (RVT)                      inversion, small loads
+inv4     INVx4 (RVT)                      inversion, long wires
+buf2     BUFx2 (RVT)                      hold delay, short repeaters
+buf4     BUFx4 (RVT)                      repeaters
+buf2l    BUFx2 (LVT)                      repeaters where setup is tight
+buf2s    BUFx2 (SLVT)                     repeaters where setup is tightest
+nand2    NAND2x1 (RVT)                    logic
+nor2     NOR2x1 (RVT)                     logic
+aoi21    AOI21x1 (RVT)                    logic, muxing
+oai21    OAI21x1 (RVT)                    logic, muxing
+xor2     XOR2x1 (RVT)                     comparisons, bit flips
+dff      SDFHx1 (RVT)                     a register
+hold     HB1xp67 (RVT), slice only        hold delay, as the slice's repair
+======== ================================ =================================
+
+A group's inputs are all tied low through one ``TIELOx1`` of its own, and its
+outputs are open. The cells are named ``spare_<group>_<kind>``, with a count
+where a kind repeats, and the tie cell ``spare_<group>_tie``. The gates are
+kept from optimization. The flip-flop is not, because a kept register stops
+the tree builder, so it is held by its prefix alone, and the optimizer may
+change its Vt like any other cell.
+
+The groups stand on a grid over each level's rows, so that every standard
+cell has a spare of every kind within 25 um. A square grid of pitch p puts
+every point within p / sqrt(2) of a grid point, so a pitch of 25 um leaves
+17.7 um, and the 7 um between that and 25 um covers legalization and the cells
+that the clock tree and repair add later. The slice's core (131.3 x 94.0 um)
+takes a grid of 6 x 4, 24 groups. At the top only the grid points that fall
+in a row are kept (38 of 144, in the spine, the channels and the strip), and a
+group is added wherever a placed cell is still more than 20 um from one: 22
+more, 60 in all. No group stands in the sensor's keep-out, whose rows are cut,
+or within 14 um of the spine's two east corners, where the east buses turn into
+the strip.
+
+Each window memory gets an extra group of four hold cells and two ``buf2``
+beside its address pins, where the slice's thinnest hold paths end. In the
+east strip, beside the posterior registers, each 25 um band of them gets an
+extra group of two LVT and two SLVT buffers, nine in all. The posterior inputs
+get no hold cells, because their repair bars them: a hold cell up to 25 um
+away costs more setup at SS than it gives hold at FF.
+
+The groups are created after global placement, the scan chains being
+stitched by then from clocked registers alone, and are legalized with the
+rest. At the top, the placer then spreads the other cells round the groups
+again while the groups stay put, and groups inside the east strip join its
+region. Without that, the legalizer pushed the cells that the groups
+displaced into the spine's east corners, and the first routes of the base did
+not converge there.
+
+The spares cost little. The slice's 364 spare and tie cells take 37.7 um2 (0.6%
+of its cell area) and 0.40 uW of leakage at TT, and its utilization over the
+rows goes from 62.6% to 62.9%. The top's 825 take 89.6 um2 and 1.26 uW at TT,
+most of it in the SLVT buffers. The synthesized cell count that the size
+limits read does not include them.
+
+
 Size
 ====
 
