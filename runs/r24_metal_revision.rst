@@ -75,3 +75,10 @@ Weak points
   revision, so flat hold over the whole chip stays at the base's +3.6 ps
   (the top's row in Run 23) and misses the revision's +5 ps aim; inside the
   slices flat hold follows the revised slice.
+* The new wires keep the default spacing to clock wires, not the clock nets'
+  double spacing; how close they come was not checked.
+* Chaining a second spare where one is not enough is in the script but never
+  ran, since every endpoint met its aim with one.
+* The revision's timing sessions turn off the router's sign-off aim stored in
+  the database, which read hold 20 ps away from sign-off; without it they
+  matched sign-off within 0.1 ps on the base.
