@@ -39,7 +39,7 @@ def check_connections(check, spares):
             print(f"  used  {spare['name']} {spare['master']}: {'; '.join(spare['drives'])}")
 
 
-def check_coverage(check, design, lefs, spares, kinds):
+def check_coverage(check, design, lefs, spares, kinds, spent=()):
     """Worst distance from a logic cell to the nearest idle spare of each kind of the grid mix."""
     idle = spare_cells.idle_spares(spares)
     components = {component["name"]: component for component in design["components"]}
@@ -64,7 +64,11 @@ def check_coverage(check, design, lefs, spares, kinds):
             if nearest > distance:
                 distance, cell = nearest, name
         worst[kind] = (distance ** 0.5, cell, len(points))
-    far = [f"{kind} {distance:.2f} um at {cell}" for kind, (distance, cell, _) in worst.items() if distance > REACH]
+    far = [f"{kind} {distance:.2f} um at {cell}" for kind, (distance, cell, _) in worst.items()
+           if distance > REACH and kind not in spent]
+    for kind in spent:
+        distance, cell, _ = worst[kind]
+        print(f"  note  {kind} spares spent by the revision: worst reach {distance:.2f} um at {cell}, not judged")
     check.expect(not far, f"every logic cell within {REACH:.0f} um of an idle spare of each of the {len(kinds)} "
                  f"grid kinds" + (f"; {len(beyond)} cells beyond, worst {', '.join(far[:4])}" if far else ""))
     return len(cells), worst
@@ -115,6 +119,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", help="floorplan.json of the level, for the sensor keep-out")
+    parser.add_argument("--revision", action="store_true",
+                        help="a metal revision: the reach of the kinds that it used is reported, not judged")
     args = parser.parse_args()
 
     flow_dir = os.path.dirname(os.path.abspath(__file__))
@@ -131,7 +137,10 @@ def main():
     check.expect(bool(spares), f"{len(spares)} spare cells in the layout")
     groups, ties = check_ties(check, design, spares)
     check_connections(check, spares)
-    cells, worst = check_coverage(check, design, lefs, spares, list(dict.fromkeys(settings["spare_mix"])))
+    # The reach is promised by the base; a revision spends spares of the kinds that it uses
+    idle = spare_cells.idle_spares(spares)
+    spent = sorted({spare["kind"] for spare in spares if spare["name"] not in idle}) if args.revision else []
+    cells, worst = check_coverage(check, design, lefs, spares, list(dict.fromkeys(settings["spare_mix"])), spent)
     if "sensor_keepout" in settings:
         check_keepout(check, design, lefs, args.floorplan)
     print_summary(spares, spare_cells.spare_masters(settings), groups, ties, cells, worst)
