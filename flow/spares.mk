@@ -6,8 +6,7 @@ SPARES_FLOORPLAN = $(PNR_DIR)/floorplan.json
 
 .PHONY: check-spares check-spares-broken spare-list spare-report
 check-spares: $(SPARES_DEF)
-	$(PYTHON) $(FLOW_DIR)/check_spares.py --level $(LEVEL) --def $(SPARES_DEF) --floorplan $(SPARES_FLOORPLAN) \
-	  $(SPARES_FLAGS)
+	$(PYTHON) $(FLOW_DIR)/check_spares.py --level $(LEVEL) --def $(SPARES_DEF) --floorplan $(SPARES_FLOORPLAN)
 
 check-spares-broken: $(SPARES_DEF)
 	$(PYTHON) tests/check_spares_broken.py --level $(LEVEL) --def $(SPARES_DEF) \
