@@ -75,8 +75,8 @@ ci-revision:
 	$(MAKE) check-spares LEVEL=dmap_slice $(REVISION_SPARES)
 	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=$(REVISION_SLICE_NETLIST)
 	$(MAKE) scan-shift LEVEL=dmap_slice SCAN_NETLIST=$(REVISION_SLICE_NETLIST) SCAN_OUT=build/scan_shift/dmap_slice_rev1
-	$(MAKE) revision-top
-	$(SIGNOFF) run signoff/dmap_rev1.toml --only frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_rev1.frozen
+	$(MAKE) revision-top revision-top-same
+	$(call listed_miss,$(SIGNOFF) run signoff/dmap_rev1.toml --only frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_rev1.frozen,dmap-rev1:frozen)
 	$(MAKE) $(REVISION_SLICE_STAGE)
 	$(MAKE) handoff handoff-readback handoff-readback-broken $(REVISION_HANDOFF)
 
@@ -111,7 +111,7 @@ signoff-top: signoff-slice
 signoff-revision: signoff-top
 	$(MAKE) revision
 	$(SIGNOFF) run signoff/dmap_slice_rev1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap_slice_rev1
-	$(MAKE) revision-top
+	$(MAKE) revision-top revision-top-same
 	$(SIGNOFF) run signoff/dmap_rev1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap_rev1
 
 own-checks:

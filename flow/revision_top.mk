@@ -22,3 +22,10 @@ $(REVISION_TOP_PNR)/7_finish.gds: $(REVISION_TOP_PNR)/7_finish.def $(REVISION_SL
 .PHONY: revision-top
 revision-top: $(REVISION_TOP_PNR)/7_finish.gds $(addprefix $(REVISION_TOP_PNR)/,$(REVISION_TOP_OWN)) \
   $(addprefix $(REVISION_TOP_PNR)/slice/,$(REVISION_TOP_SLICE))
+
+# The top's own layout in the revision is the base's, byte for byte
+.PHONY: revision-top-same
+revision-top-same: $(REVISION_TOP_PNR)/7_finish.def
+	cmp build/dmap/pnr/7_finish.def $(REVISION_TOP_PNR)/7_finish.def
+	cmp build/dmap/pnr/7_finish.v $(REVISION_TOP_PNR)/7_finish.v
+	@echo "revision-top-same: the top's own DEF and netlist are the base's"

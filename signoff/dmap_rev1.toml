@@ -1,6 +1,6 @@
 # The top on the slice's first metal revision; the top's own cells and wires are the base's
 include = "signoff/dmap.common.toml"
-name = "dmap"
+name = "dmap-rev1"
 
 [files]
 synth = "build/dmap/synth/dmap.v"
