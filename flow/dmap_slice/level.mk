@@ -10,7 +10,7 @@ $(VIEWS_DIR)/dmap_slice.lef: $(FLOW_DIR)/dmap_slice/landings.py $(FLOW_DIR)/dmap
 .PHONY: check-landings
 check-landings: $(VIEWS_DIR)/dmap_slice.lef
 	$(PYTHON) $(FLOW_DIR)/dmap_slice/landings.py --sources $(VIEWS_DIR)/power_sources.toml \
-	  --compare signoff/dmap_slice.toml
+	  --compare signoff/dmap_slice.common.toml
 
 # The outline follows the top's die, spine and strip
 $(PNR_DIR)/floorplan.tcl $(PNR_DIR)/floorplan.json: $(FLOW_DIR)/dmap/settings.tcl $(FLOW_DIR)/dmap/layout.py
