@@ -105,19 +105,19 @@ Base against release 1.2
      - +9.2 ps, +3.6 ps (goals +10 and +4, pending)
    * - Top port skew
      - 9.05 ps
-     - 12.2 ps (goal 10, pending; build d's run)
+     - 12.2 ps (goal 10, pending)
    * - Flat setup and hold, sign-off's extraction
      - +10.2 ps, +3.4 ps (read again with the reference rule, below)
-     - build d: +8.3 ps, +3.2 ps (capture mode)
+     - +9.2 ps, +3.6 ps (the top's own; inside the slices +75.6 ps and +4.6 ps)
    * - SLVT share
      - slice 8.5%, top 6.1%
      - slice 8.2%, top 10.3% (limit 10%, pending)
    * - Leakage (sign-off's power run)
      - slice 1.129 mW, top 1.085 mW
-     - slice 1.135 mW, top 1.217 mW (build d)
+     - slice 1.135 mW, top 1.157 mW
    * - Total power of the top
      - 278.28 mW
-     - 280.35 mW (build d; goal 280.9 mW)
+     - 279.99 mW (goal 280.9 mW)
    * - Slice utilization (sign-off)
      - 63.6%
      - 64.6%
@@ -147,6 +147,7 @@ Not run or not met
 ------------------
 
 The five top builds ran their layout and ``--only slack,electrical``; builds b
-and d also ran whole sign-offs. The figures of build e that need a whole run
-(port skew, power, record) come from the release run (README). Nothing was
+and d also ran whole sign-offs. Build e's port skew, power and leakage come
+from the release run's sign-off of the top, which built the same routed DEF
+(md5 ``18ab5ff8``; slice ``f9b13922``). Nothing was
 tried on the port skew beyond rewriting the tap offsets.
