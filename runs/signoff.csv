@@ -17,6 +17,24 @@ dmap,setup_slack_ns,0.010209
 dmap,synth_cells,16020
 dmap,timed_endpoints,54002
 dmap,wire_length_um,808630
+dmap-rev1,bench_cycles,5710
+dmap-rev1,bench_gbaud,23.6
+dmap-rev1,bench_steady_end_ns,2418.4
+dmap-rev1,bench_steady_start_ns,682.7
+dmap-rev1,bench_symbols_per_cycle,16
+dmap-rev1,cell_area_um2,4658.19
+dmap-rev1,core_area_um2,88980.5
+dmap-rev1,die_area_um2,90144.1
+dmap-rev1,excepted_endpoints,1268
+dmap-rev1,exceptions,26
+dmap-rev1,hold_slack_ns,0.003554
+dmap-rev1,max_delays_ns,5.6779
+dmap-rev1,period_ns,0.6779
+dmap-rev1,power_mw,280.051
+dmap-rev1,setup_slack_ns,0.009162
+dmap-rev1,synth_cells,16025
+dmap-rev1,timed_endpoints,54002
+dmap-rev1,wire_length_um,822641
 dmap_slice,bench_cycles,5710
 dmap_slice,bench_gbaud,23.6
 dmap_slice,bench_steady_end_ns,2418.4
