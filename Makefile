@@ -89,7 +89,8 @@ SIGNOFF_JOBS ?= 8
 # The slice's first metal revision and the top on it, with the views that they hand on
 REVISION_SLICE_NETLIST := build/dmap_slice_rev1/pnr/8_revision.v
 REVISION_SLICE_SPEF := build/dmap_slice_rev1/pnr/8_revision_signoff.spef
-REVISION_SPARES := SPARES_DEF=build/dmap_slice_rev1/pnr/8_revision.def SPARES_DIR=build/dmap_slice_rev1/spares
+REVISION_SPARES := SPARES_DEF=build/dmap_slice_rev1/pnr/8_revision.def SPARES_DIR=build/dmap_slice_rev1/spares \
+  SPARES_FLAGS=--revision
 REVISION_SLICE_STAGE := $(addprefix build/dmap_slice_rev1/stage/7_finish.,odb def v)
 REVISION_HANDOFF := HANDOFF_TOP_PNR=build/dmap_rev1/pnr HANDOFF_SLICE_PNR=build/dmap_slice_rev1/stage \
   HANDOFF_SLICE_VIEWS=build/dmap_slice_rev1/views

@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", help="floorplan.json of the level, for the sensor keep-out")
+    parser.add_argument("--revision", action="store_true",
+                        help="a metal revision: the reach of the kinds that it used is reported, not judged")
     args = parser.parse_args()
 
     flow_dir = os.path.dirname(os.path.abspath(__file__))
@@ -135,10 +137,9 @@ def main():
     check.expect(bool(spares), f"{len(spares)} spare cells in the layout")
     groups, ties = check_ties(check, design, spares)
     check_connections(check, spares)
-    # The reach is the base's promise: a metal revision spends spares, so the kinds
-    # that it used are reported and not judged, and a base has no used spare
+    # The reach is promised by the base; a revision spends spares of the kinds that it uses
     idle = spare_cells.idle_spares(spares)
-    spent = sorted({spare["kind"] for spare in spares if spare["name"] not in idle})
+    spent = sorted({spare["kind"] for spare in spares if spare["name"] not in idle}) if args.revision else []
     cells, worst = check_coverage(check, design, lefs, spares, list(dict.fromkeys(settings["spare_mix"])), spent)
     if "sensor_keepout" in settings:
         check_keepout(check, design, lefs, args.floorplan)

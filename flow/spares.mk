@@ -6,7 +6,8 @@ SPARES_FLOORPLAN = $(PNR_DIR)/floorplan.json
 
 .PHONY: check-spares check-spares-broken spare-list spare-report
 check-spares: $(SPARES_DEF)
-	$(PYTHON) $(FLOW_DIR)/check_spares.py --level $(LEVEL) --def $(SPARES_DEF) --floorplan $(SPARES_FLOORPLAN)
+	$(PYTHON) $(FLOW_DIR)/check_spares.py --level $(LEVEL) --def $(SPARES_DEF) --floorplan $(SPARES_FLOORPLAN) \
+	  $(SPARES_FLAGS)
 
 check-spares-broken: $(SPARES_DEF)
 	$(PYTHON) tests/check_spares_broken.py --level $(LEVEL) --def $(SPARES_DEF) \

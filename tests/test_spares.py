@@ -58,9 +58,9 @@ def layout(folder, far=False, untie=None, use=None):
     return write_def(folder, cells, nets)
 
 
-def check(path):
-    return subprocess.run([sys.executable, str(ROOT / "flow" / "check_spares.py"), "--level", LEVEL, "--def", str(path)],
-                          cwd=ROOT, capture_output=True, text=True)
+def check(path, *flags):
+    return subprocess.run([sys.executable, str(ROOT / "flow" / "check_spares.py"), "--level", LEVEL, "--def", str(path),
+                           *flags], cwd=ROOT, capture_output=True, text=True)
 
 
 def states(path):
@@ -96,6 +96,20 @@ def test_used_inverter_is_reported_and_leaves_the_coverage(tmp_path):
     assert result.returncode == 1
     assert "used  spare_g000_inv1 INVx1_ASAP7_75t_R: Y -> revision (u_logic/A)" in result.stdout
     assert "inv1 inf um" in result.stdout
+
+
+def test_revision_reports_the_reach_of_a_spent_kind_without_judging_it(tmp_path):
+    path = layout(tmp_path, untie=("spare_g000_inv1", "A"), use=("spare_g000_inv1", "Y"))
+    result = check(path, "--revision")
+    assert result.returncode == 0, result.stdout
+    assert "note  inv1 spares spent by the revision: worst reach inf um" in result.stdout
+
+
+def test_revision_still_judges_the_kinds_that_it_left_alone(tmp_path):
+    path = layout(tmp_path, far=True, untie=("spare_g000_inv1", "A"), use=("spare_g000_inv1", "Y"))
+    result = check(path, "--revision")
+    assert result.returncode == 1
+    assert "FAIL  every logic cell within 25 um" in result.stdout and "nand2" in result.stdout
 
 
 def test_spare_list_names_every_cell(tmp_path):
