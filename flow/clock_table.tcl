@@ -83,24 +83,32 @@ foreach inst [$block getInsts] {
   lappend slices [json_object [list name [$inst getName] pin [latency $pin] inside $inside registers [expr {[latency $pin] + $inside}]]]
 }
 
-# Port registers, found from the ports through buffers and inverters
+# Port registers: those that capture an input port's paths or launch an output
+# port's, found from the port through buffers and inverters, forward from an input
+# and backward from an output. A register that only loads a net of an output's
+# path (one that the port register also feeds) is no port register.
 proc port_register_pins {pattern} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![regexp $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list [$bterm getNet]]
     for {set depth 0} {$depth < 10 && [llength $nets]} {incr depth} {
       set next {}
       foreach net $nets {
         foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] == $forward} {
+            continue
+          }
           set inst [$iterm getInst]
           if {[is_register $inst]} {
             lappend found "[$inst getName]/CLK"
           } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             foreach other [$inst getITerms] {
-              if {$other ne $iterm && [$other getNet] ne "NULL" && [$other getNet] ne $net && [$other getSigType] eq "SIGNAL"} {
+              if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"
+                  && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
                 lappend next [$other getNet]
               }
             }
