@@ -1,7 +1,8 @@
 # Stage 7: the routed layout and its netlist and abstract for the level above
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
-load_stage 6_eco
+# A level may put a stage of its own between the ECO and this one (PNR_FINISH_FROM)
+load_stage $::env(PNR_FINISH_FROM)
 
 save_stage 7_finish 1
 write_verilog -remove_cells [concat $fill_cells $tap_master] $pnr_dir/7_finish.v

@@ -9,7 +9,9 @@ FLOW_DIR := flow
 PNR_DIR = build/$(LEVEL)/pnr
 PNR_NETLIST = build/$(LEVEL)/synth/$(LEVEL).v
 PNR_SDC = constraints/$(LEVEL)/func.sdc
-export LEVEL PLATFORM_DIR FLOW_DIR PNR_DIR PNR_NETLIST PNR_SDC
+# The stage that the finish starts from; a level's own level.mk may put one after the ECO
+PNR_FINISH_FROM = 6_eco
+export LEVEL PLATFORM_DIR FLOW_DIR PNR_DIR PNR_NETLIST PNR_SDC PNR_FINISH_FROM
 
 PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 7_finish
 FLOW_COMMON = $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(LEVEL)/*.tcl) $(PNR_HOOKS)
@@ -27,7 +29,7 @@ STAGE_INPUTS_4_place = $(PNR_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl 
 STAGE_INPUTS_5_cts = $(PNR_DIR)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/5_cts.tcl
 STAGE_INPUTS_6_route = $(PNR_DIR)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/6_route.tcl $(PNR_HOOKS)
 STAGE_INPUTS_6_eco = $(PNR_DIR)/6_route.odb $(FLOW_COMMON) $(FLOW_DIR)/6_eco.tcl
-STAGE_INPUTS_7_finish = $(PNR_DIR)/6_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/7_finish.tcl
+STAGE_INPUTS_7_finish = $(PNR_DIR)/$(PNR_FINISH_FROM).odb $(FLOW_COMMON) $(FLOW_DIR)/7_finish.tcl
 
 $(PNR_DIR):
 	mkdir -p $@

@@ -5,7 +5,12 @@ foreach name [info vars extra_*] {
 }
 set corner SS
 read_libraries
-read_def $pnr_dir/7_finish.def
+# The routed layout, or the stage that EXTRACT_DEF names
+if {[info exists ::env(EXTRACT_DEF)]} {
+  read_def $::env(EXTRACT_DEF)
+} else {
+  read_def $pnr_dir/7_finish.def
+}
 
 # The extraction takes cut resistance from the technology, which the kit's LEF
 # leaves empty, so the cuts get the platform's figures (setRC.tcl, in ohms).

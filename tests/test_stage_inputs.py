@@ -15,6 +15,9 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 HOOKS = "tools/pnr_hooks.tcl"
 STAGES = ["1_floorplan", "2_pins", "3_pdn", "4_place", "5_cts", "6_route", "6_eco", "7_finish"]
+# The top sets its port registers' clocks and balances its ports on sign-off's
+# extraction between the ECO and the finish
+LEVEL_STAGES = {"dmap_slice": STAGES, "dmap": STAGES[:7] + ["6_clock", "6_balance"] + STAGES[7:]}
 
 
 def stage_inputs(level, env_update, makefile_dir=ROOT):
@@ -27,10 +30,10 @@ def stage_inputs(level, env_update, makefile_dir=ROOT):
     lists = {}
     for line in result.stdout.splitlines():
         name, _, paths = line.partition(":")
-        if name not in STAGES:
+        if name not in LEVEL_STAGES[level]:
             raise AssertionError(f"unparsed line from make stage-inputs: {line!r}")
         lists[name] = paths.split()
-    missing = [stage for stage in STAGES if stage not in lists]
+    missing = [stage for stage in LEVEL_STAGES[level] if stage not in lists]
     if missing:
         raise AssertionError(f"make stage-inputs printed no list for {missing}")
     return lists
@@ -47,3 +50,9 @@ def test_shell_and_nested_make_agree(level):
 def test_every_stage_reads_the_hooks(level):
     for stage, paths in stage_inputs(level, {}).items():
         assert HOOKS in paths, f"{stage} of {level} does not list {HOOKS}"
+
+
+@pytest.mark.parametrize("level,start", [("dmap_slice", "6_eco"), ("dmap", "6_balance")])
+def test_finish_starts_from_the_stage_before_it(level, start):
+    lists = stage_inputs(level, {})
+    assert lists["7_finish"][0] == f"build/{level}/pnr/{start}.odb"

@@ -36,8 +36,20 @@ set_input_delay {*}$clk_outside -max 300 [get_ports sym_*]
 set_input_delay {*}$clk_outside -min 0 [get_ports sym_*]
 
 # East port
-set_input_delay {*}$clk_outside -max 440 [get_ports post_*]
-set_input_delay {*}$clk_outside -min 0 [get_ports post_*]
+# Sign-off times each corner in a session of its own, so its slow corner counts the
+# posterior inputs' late budget from one register and its fast corner the early
+# budget from another. The layout's balance stage, which has both corners in one
+# session, names these two registers (port_reference, found by
+# flow/port_reference.tcl) and times the inputs as sign-off does.
+if {[info exists ::port_reference]} {
+  set post_late [list -clock clk -reference_pin [get_pins [dict get $::port_reference SS]]]
+  set post_early [list -clock clk -reference_pin [get_pins [dict get $::port_reference FF]] -add_delay]
+} else {
+  set post_late $clk_outside
+  set post_early $clk_outside
+}
+set_input_delay {*}$post_late -max 440 [get_ports post_*]
+set_input_delay {*}$post_early -min 0 [get_ports post_*]
 set_output_delay {*}$clk_outside -max 440 [get_ports {amp_* sign_*}]
 set_output_delay {*}$clk_outside -min 0 [get_ports {amp_* sign_*}]
 

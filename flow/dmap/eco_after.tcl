@@ -23,12 +23,7 @@
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
-proc balance_swap {inst flavor} {
-  set twin [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] "_ASAP7_75t_$flavor"]
-  set cell [get_cells [$inst getName]]
-  unset_dont_touch $cell
-  replace_cell $cell [get_lib_cells */$twin]
-}
+source flow/dmap/port_paths.tcl
 
 # The east outputs: flat timing and the hand-off's read-back count their budget
 # from a register at the mean clock arrival, with less of the clock path in common
@@ -110,31 +105,6 @@ if {[info exists eco_output_setup]} {
   }
   puts "outputs: $output_swapped cells swapped to SLVT and $output_sized resized on $output_ports outputs under $eco_output_setup ps of setup"
 }
-
-# The buffers between an input port and its endpoint, the endpoint's end first
-proc balance_path_cells {pin} {
-  set block [ord::get_db_block]
-  set cells {}
-  set iterm [$block findITerm [get_full_name $pin]]
-  while {$iterm ne "NULL"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      break
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend cells $inst
-    set iterm [$inst findITerm A]
-  }
-  return $cells
-}
-
 
 set balance_swapped 0
 set balance_kept 0

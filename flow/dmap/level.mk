@@ -51,3 +51,38 @@ congestion-top: $(PNR_DIR)/4_place.odb
 
 check-floorplan-top-broken: $(PNR_DIR)/4_place.def
 	$(PYTHON) tests/check_floorplan_top_broken.py --def $(PNR_DIR)/4_place.def --floorplan $(PNR_DIR)/floorplan.json
+
+# The clock and balance stages between the ECO and the finish (flow/6_clock.tcl,
+# flow/6_balance.tcl): the ECO's layout extracted as sign-off extracts it, and the
+# registers that sign-off's session of each corner counts the port budgets from,
+# found on the ECO's layout for the clock stage and on the clock stage's for the
+# balance. Both stages change masters only, so the ECO's extraction serves both.
+PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 6_clock 6_balance 7_finish
+PNR_FINISH_FROM = 6_balance
+BALANCE_SPEF = $(PNR_DIR)/6_eco_signoff.spef
+ECO_REFERENCES = $(PNR_DIR)/6_eco_reference_SS.tcl $(PNR_DIR)/6_eco_reference_FF.tcl
+CLOCK_REFERENCES = $(PNR_DIR)/6_clock_reference_SS.tcl $(PNR_DIR)/6_clock_reference_FF.tcl
+STAGE_INPUTS_6_clock = $(PNR_DIR)/6_eco.odb $(BALANCE_SPEF) $(ECO_REFERENCES) $(FLOW_COMMON) $(FLOW_DIR)/6_clock.tcl \
+  $(FLOW_DIR)/clock_sinks.tcl
+STAGE_INPUTS_6_balance = $(PNR_DIR)/6_clock.odb $(BALANCE_SPEF) $(CLOCK_REFERENCES) $(FLOW_COMMON) \
+  $(FLOW_DIR)/6_balance.tcl
+$(PNR_DIR)/6_clock.stamp: $(PNR_DIR)/6_eco.odb $(BALANCE_SPEF) $(ECO_REFERENCES)
+$(PNR_DIR)/6_balance.stamp: $(PNR_DIR)/6_clock.odb $(BALANCE_SPEF) $(CLOCK_REFERENCES)
+$(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_balance.odb
+$(PNR_DIR)/6_clock.def: $(PNR_DIR)/6_clock.odb ;
+$(PNR_DIR)/6_balance.def: $(PNR_DIR)/6_balance.odb ;
+
+$(BALANCE_SPEF): $(PNR_DIR)/6_eco.def $(FLOW_DIR)/handoff_extract.tcl $(FLOW_DIR)/common.tcl
+	PNR_HOOKS= HANDOFF_VIEW_MAP= EXTRACT_DEF=$< SPEF_FILE=$@ \
+	  $(OPENROAD) -threads $(EXTRACT_THREADS) -no_splash -exit $(FLOW_DIR)/handoff_extract.tcl \
+	  > $(@:.spef=_extract.log) 2>&1 || (tail -20 $(@:.spef=_extract.log); false)
+
+# The register at the mean arrival of one corner, on the layout of one stage
+define port_reference_rule
+$$(PNR_DIR)/$(1)_reference_$(2).tcl: $$(PNR_DIR)/$(1).def $$(BALANCE_SPEF) $$(PNR_SDC) $$(FLOW_DIR)/port_reference.tcl \
+    $$(FLOW_DIR)/common.tcl
+	PNR_HOOKS= HANDOFF_VIEW_MAP= PNR_CORNER=$(2) REFERENCE_DEF=$$< REFERENCE_SPEF=$$(BALANCE_SPEF) REFERENCE_FILE=$$@ \
+	  $$(OPENROAD) -threads $$(EXTRACT_THREADS) -no_splash -exit $$(FLOW_DIR)/port_reference.tcl \
+	  > $$(@:.tcl=.log) 2>&1 || (tail -20 $$(@:.tcl=.log); false)
+endef
+$(foreach stage,6_eco 6_clock,$(foreach corner,SS FF,$(eval $(call port_reference_rule,$(stage),$(corner)))))

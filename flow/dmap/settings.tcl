@@ -172,6 +172,31 @@ set eco_output_ports {amp_* sign_*}
 set eco_output_setup 60
 set eco_output_drives {2 3 4 5 6 8 10 12}
 
+# Balance on sign-off's extraction (flow/6_balance.tcl, flow/dmap/balance.tcl): the
+# routed ECO's database is extracted as sign-off extracts it, its ports are timed
+# against the registers that sign-off's sessions of one corner take, and the
+# posterior inputs' cells change Vt only, which moves no wire. An input under
+# balance_setup_aim of setup at SS takes faster twins while its hold at FF keeps
+# balance_hold_aim; one under balance_hold_aim takes slower twins while its setup
+# keeps balance_setup_aim; then SLVT cells go to LVT where setup keeps
+# balance_setup_spare and hold balance_hold_aim; an input still short tries every
+# combination of Vt of up to balance_search_cells cells. On the base of release 1.3
+# this reading matched sign-off's to within 0.12 ps on all 771 endpoints, so the aims
+# stand half a ps over the goals.
+set balance_script flow/dmap/balance.tcl
+set port_reference_clock clk
+set balance_ports $slvt_input_ports
+set balance_setup_aim 10.5
+set balance_hold_aim 4.5
+set balance_setup_spare 12
+set balance_search_cells 5
+# and the port registers' clocks first, in a stage of their own (flow/6_clock.tcl,
+# flow/dmap/clock_leaves.tcl): leaves of port registers over 9 ps from the mean take
+# faster twins (sign-off's port skew goal is 10 ps)
+set clock_leaf_script flow/dmap/clock_leaves.tcl
+set balance_clock_aim 9
+set balance_constant_ports {scan_en test_mode}
+
 # Routing and fill
 # Clock nets are routed first, each within 1.5 times its pins' span and 10 um:
 # two leaf nets of the strip, whose buffers stand at the strip's corners with the

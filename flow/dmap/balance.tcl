@@ -1,0 +1,163 @@
+# The posterior inputs balanced on sign-off's extraction (flow/6_balance.tcl)
+#
+# Each input's buffers, from its registers back to its port, change Vt one at a
+# time: RVT, LVT and SLVT twins share footprint and pins, so no cell or wire moves.
+# A slower twin adds hold at FF and costs setup at SS; a faster one does the
+# opposite. Slack is read at the port, which covers all of its registers, in ps.
+#  1. An input under balance_hold_aim of hold takes slower twins, each kept while
+#     its setup stays at balance_setup_aim or more, until its hold reaches the aim.
+#  2. An input under balance_setup_aim of setup takes faster twins, each kept
+#     while its hold stays at balance_hold_aim or more, until its setup reaches the aim.
+#  3. Every SLVT cell left takes its LVT twin where the input's setup stays at
+#     balance_setup_spare or more and its hold at balance_hold_aim or more, which
+#     brings the level's SLVT share down.
+#  4. An input that is still short of an aim, where one step at a time overshoots
+#     (an RVT twin costs about three times the setup that it gives in hold), tries
+#     every Vt of each of its cells together, up to balance_search_cells cells, and
+#     keeps the combination that meets both aims with the fewest SLVT cells and
+#     then the most slack over the nearer aim; if none meets both, the one with
+#     the most slack over the nearer aim, if that is more than it had.
+
+source flow/dmap/port_paths.tcl
+
+proc balance_reading {port} {
+  return [list [get_property $port slack_max] [get_property $port slack_min]]
+}
+
+# One step of Vt along the ladder (+1 slower, -1 faster); kept only if the reading
+# after it passes the test, which gets setup and hold. Returns 1 if kept.
+proc balance_step {port inst step test} {
+  global balance_ladder
+  set flavor [balance_flavor $inst]
+  set at [lsearch -exact $balance_ladder $flavor]
+  set to [expr {$at + $step}]
+  if {$at < 0 || $to < 0 || $to >= [llength $balance_ladder]} {
+    return 0
+  }
+  balance_swap $inst [lindex $balance_ladder $to]
+  lassign [balance_reading $port] setup hold
+  if {[{*}$test $setup $hold]} {
+    return 1
+  }
+  balance_swap $inst $flavor
+  return 0
+}
+
+proc balance_keeps_setup {setup hold} {
+  expr {$setup >= $::balance_setup_aim}
+}
+proc balance_keeps_hold {setup hold} {
+  expr {$hold >= $::balance_hold_aim}
+}
+proc balance_keeps_spare {setup hold} {
+  expr {$setup >= $::balance_setup_spare && $hold >= $::balance_hold_aim}
+}
+
+# Every combination of the cells' Vt, as {score slvt flavors}, best first
+proc balance_search {port cells} {
+  global balance_ladder balance_setup_aim balance_hold_aim
+  set start [lmap inst $cells {balance_flavor $inst}]
+  set tried {}
+  set total [expr {int(pow([llength $balance_ladder], [llength $cells]))}]
+  for {set code 0} {$code < $total} {incr code} {
+    set flavors {}
+    set rest $code
+    foreach inst $cells {
+      lappend flavors [lindex $balance_ladder [expr {$rest % [llength $balance_ladder]}]]
+      set rest [expr {$rest / [llength $balance_ladder]}]
+    }
+    foreach inst $cells flavor $flavors {
+      if {[balance_flavor $inst] ne $flavor} {
+        balance_swap $inst $flavor
+      }
+    }
+    lassign [balance_reading $port] setup hold
+    set over [expr {min($setup - $balance_setup_aim, $hold - $balance_hold_aim)}]
+    lappend tried [list $over [llength [lsearch -all -exact $flavors SL]] $flavors]
+  }
+  foreach inst $cells flavor $start {
+    if {[balance_flavor $inst] ne $flavor} {
+      balance_swap $inst $flavor
+    }
+  }
+  # Sorted by slack, then (the sort keeps order among equals) by SLVT count
+  set meeting {}
+  foreach entry $tried {
+    if {[lindex $entry 0] >= 0} {
+      lappend meeting $entry
+    }
+  }
+  set meeting [lsort -integer -index 1 [lsort -real -decreasing -index 0 $meeting]]
+  if {[llength $meeting]} {
+    return [lindex $meeting 0]
+  }
+  return [lindex [lsort -real -decreasing -index 0 $tried] 0]
+}
+
+set counts [dict create slower 0 faster 0 lvt 0 inputs 0 searched 0]
+set short {}
+foreach port [get_ports -quiet *] {
+  set name [get_full_name $port]
+  if {![regexp $balance_ports $name] || [get_property $port direction] ne "input"} {
+    continue
+  }
+  dict incr counts inputs
+  # Registers' ends first, each cell once
+  set cells {}
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    foreach inst [balance_path_cells $pin] {
+      if {$inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+
+  lassign [balance_reading $port] setup hold
+  if {$hold < $balance_hold_aim} {
+    foreach inst $cells {
+      while {$hold < $balance_hold_aim && [balance_step $port $inst 1 balance_keeps_setup]} {
+        dict incr counts slower
+        lassign [balance_reading $port] setup hold
+      }
+    }
+  }
+  if {$setup < $balance_setup_aim} {
+    foreach inst $cells {
+      while {$setup < $balance_setup_aim && [balance_step $port $inst -1 balance_keeps_hold]} {
+        dict incr counts faster
+        lassign [balance_reading $port] setup hold
+      }
+    }
+  }
+  foreach inst $cells {
+    if {[balance_flavor $inst] eq "SL" && [balance_step $port $inst 1 balance_keeps_spare]} {
+      dict incr counts lvt
+    }
+  }
+  lassign [balance_reading $port] setup hold
+  if {($setup < $balance_setup_aim || $hold < $balance_hold_aim) && [llength $cells]
+      && [llength $cells] <= $balance_search_cells} {
+    lassign [balance_search $port $cells] over slvt flavors
+    if {$over > min($setup - $balance_setup_aim, $hold - $balance_hold_aim)} {
+      foreach inst $cells flavor $flavors {
+        if {[balance_flavor $inst] ne $flavor} {
+          balance_swap $inst $flavor
+        }
+      }
+      dict incr counts searched
+      lassign [balance_reading $port] setup hold
+    }
+  }
+  if {$setup < $balance_setup_aim || $hold < $balance_hold_aim} {
+    lappend short [format "%s: setup %.2f ps, hold %.2f ps" $name $setup $hold]
+  }
+}
+if {![dict get $counts inputs]} {
+  error "balance: no input matches $balance_ports"
+}
+puts [format "balance: %d inputs; %d steps to slower twins for hold, %d to faster ones for setup, %d SLVT cells to LVT, %d inputs set by search" \
+  [dict get $counts inputs] [dict get $counts slower] [dict get $counts faster] [dict get $counts lvt] \
+  [dict get $counts searched]]
+foreach line $short {
+  puts "balance: short of the aims at $line"
+}
