@@ -273,11 +273,14 @@ S2  The router moves neighbours  serious  The revision routes only its sign-off 
     cannot hold.                          wiring in.                   24); the clock table and
                                                                        flat timing on the revision
 S3  The top's thinnest paths     serious  The top's margins are held   the base's sign-off at the
-    (posterior inputs, post_valid)        in the base, where size and  top (Run 23); the revision's
-    cannot be mended with spares,         Vt are free. The first       sign-off at the slice and the
-    since a spare up to 25 um             revision lifts the slice's   top (Run 24)
-    away costs more setup at SS           thinnest hold paths. The
-    than it gives hold at FF.             strip's spares carry LVT and
+    (posterior inputs, post_valid)        in the base, where size and  top (Runs 23 and 26); the
+    cannot be mended with spares,         Vt are free: the base's      revision's sign-off at the
+    since a spare up to 25 um             clock and balance stages     slice and the top (Run 24)
+    away costs more setup at SS           set them by Vt on sign-off's
+    than it gives hold at FF.             extraction. The first
+                                          revision lifts the slice's
+                                          thinnest hold paths. The
+                                          strip's spares carry LVT and
                                           SLVT buffers, no hold cells.
 S4  A revised slice written to   serious  The revision builds into a   ``make signoff`` from a clean
     the slice's build folder              folder of its own. The       checkout rebuilds the base;

@@ -281,3 +281,13 @@ placed cell area without macros.
      - n/a
      - 8 spares, no new cell
      - Run 25: trial functional patch on the top's spare cells
+   * - 26
+     - top, clock leaves of port registers and the posterior inputs by Vt on sign-off's extraction (builds a to c)
+     - sign-off of the top (SIGNOFF PASS, all goals)
+     - top +10.7 (sign-off)
+     - 0
+     - top +4.8 (sign-off)
+     - 0
+     - 0
+     - top 4,658 (no cell added)
+     - Run 26: the top's margins on sign-off's extraction

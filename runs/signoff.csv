@@ -27,11 +27,11 @@ dmap-rev1,core_area_um2,88980.5
 dmap-rev1,die_area_um2,90144.1
 dmap-rev1,excepted_endpoints,1268
 dmap-rev1,exceptions,26
-dmap-rev1,hold_slack_ns,0.003554
+dmap-rev1,hold_slack_ns,0.004783
 dmap-rev1,max_delays_ns,5.6779
 dmap-rev1,period_ns,0.6779
-dmap-rev1,power_mw,280.051
-dmap-rev1,setup_slack_ns,0.009162
+dmap-rev1,power_mw,279.982
+dmap-rev1,setup_slack_ns,0.010658
 dmap-rev1,synth_cells,16025
 dmap-rev1,timed_endpoints,54002
 dmap-rev1,wire_length_um,822641
