@@ -120,6 +120,18 @@ The Run 23 column is the release clone's sign-off of build e. The clock table,
 flat timing and the SLVT share of build c ran in the working build on its
 routed database.
 
+Release run
+-----------
+
+``make signoff`` from a clean clone of ``8d6a6d6`` (05:31 to 07:20 UTC, eight
+threads, exit 0) rebuilt build c byte for byte (top DEF ``8eadbd7d``, slice
+``f9b13922``, revised slice ``45d297de``) and signed off the base at both
+levels (SIGNOFF PASS, 28 and 31 checks), the slice's revision (SIGNOFF PASS,
+30) and the top on it (SIGNOFF OPEN, 31 passed, the frozen tool row), then
+passed the project's own checks and the hand-off. ``signoff run --release``
+in that clone passed on the revised slice and failed on the top on it at its
+frozen check alone.
+
 Not run or not met
 ------------------
 
