@@ -4,19 +4,19 @@ dmap,bench_gbaud,23.6
 dmap,bench_steady_end_ns,2418.4
 dmap,bench_steady_start_ns,682.7
 dmap,bench_symbols_per_cycle,16
-dmap,cell_area_um2,4604.41
+dmap,cell_area_um2,4658.19
 dmap,core_area_um2,88980.5
 dmap,die_area_um2,90144.1
 dmap,excepted_endpoints,1268
 dmap,exceptions,26
-dmap,hold_slack_ns,0.00496
+dmap,hold_slack_ns,0.004783
 dmap,max_delays_ns,5.6779
 dmap,period_ns,0.6779
-dmap,power_mw,278.53
-dmap,setup_slack_ns,0.010209
-dmap,synth_cells,16020
+dmap,power_mw,279.923
+dmap,setup_slack_ns,0.010658
+dmap,synth_cells,16025
 dmap,timed_endpoints,54002
-dmap,wire_length_um,808630
+dmap,wire_length_um,822641
 dmap-rev1,bench_cycles,5710
 dmap-rev1,bench_gbaud,23.6
 dmap-rev1,bench_steady_end_ns,2418.4
