@@ -435,6 +435,24 @@ module dmap
     .cnt_collision  (cnt_collision)
   );
 
+  // Checks
+  // From a random power-up state the synchronized reset is itself random
+  // until the pin's level has passed the synchronizer, so the checks wait
+  // until it has been low at eight edges. Only the checks read this counter,
+  // and synthesis drops it.
+  logic [3:0] reset_low_edges = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n && !reset_low_edges[3]) begin
+      reset_low_edges <= reset_low_edges + 4'd1;
+    end
+  end
+
+  slices_amp_in_step : assert property (@(posedge clk) reset_low_edges[3] && clk_rst_n |->
+    (slice_amp_valid == '0 || slice_amp_valid == '1) && slice_amp_frame_start == {SLICES{slice_amp_frame_start[0]}});
+  slices_sign_in_step : assert property (@(posedge clk) reset_low_edges[3] && clk_rst_n |->
+    (slice_sign_valid == '0 || slice_sign_valid == '1) && slice_sign_frame_start == {SLICES{slice_sign_frame_start[0]}});
+
   // Top scan chains
   assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 

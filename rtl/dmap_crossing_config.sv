@@ -2,7 +2,9 @@
 // committed set in a register that is never reset and raises a four-phase
 // request, the clk side copies the set when it sees the request and answers
 // with an acknowledge. Transfers start on COMMIT, or on a reload request that
-// the clk side keeps raised from its reset until it holds a set again.
+// the clk side raises once it is out of reset and keeps until a transfer
+// requested after its reset has landed. That transfer takes the newest
+// committed set, so COMMITs written during a clk reset land with the reload.
 module dmap_crossing_config #(
   parameter int               WIDTH = 59,
   parameter logic [WIDTH-1:0] RESET_SET = '0
@@ -28,6 +30,9 @@ module dmap_crossing_config #(
   logic             acknowledge;
   logic             request_clk;
   logic             acknowledge_ring;
+  logic             reload_request;
+  logic             reload_ring;
+  logic             request_seen_low;
   logic             commit_pending;
   logic             reload;
   logic             idle;
@@ -47,6 +52,12 @@ module dmap_crossing_config #(
     .clk     (ring_clk),
     .async_in(acknowledge),
     .sync_out(acknowledge_ring)
+  );
+
+  dmap_sync u_reload_sync (
+    .clk     (ring_clk),
+    .async_in(reload_request),
+    .sync_out(reload_ring)
   );
 
   dmap_sync u_configured_sync (
@@ -69,9 +80,11 @@ module dmap_crossing_config #(
   end
 
   // Ring side
-  assign reload = !configured_ring;
+  assign reload = reload_ring;
   assign idle = !request && !acknowledge_ring;
-  assign start = idle && reset_aged && (commit_pending || reload);
+  // While the clk side is unconfigured a COMMIT waits for the reload, which
+  // carries the newest committed set.
+  assign start = idle && reset_aged && (reload || (commit_pending && configured_ring));
   assign busy = commit_pending || request || acknowledge_ring;
 
   always_ff @(posedge ring_clk) begin
@@ -103,18 +116,27 @@ module dmap_crossing_config #(
   end
 
   // Clk side
+  // A request that is already up when the reset ends was raised before it,
+  // possibly with an older set. It is answered and applied, but only a
+  // request that rose after the reset configures the clk side.
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
       acknowledge <= 1'b0;
       cfg_valid <= 1'b0;
       clk_configured <= 1'b0;
+      reload_request <= 1'b0;
+      request_seen_low <= 1'b0;
       cfg_set <= RESET_SET;
     end else begin
       cfg_valid <= 1'b0;
+      reload_request <= !clk_configured;
+      if (!request_clk) begin
+        request_seen_low <= 1'b1;
+      end
       if (request_clk && !acknowledge) begin
         acknowledge <= 1'b1;
         cfg_valid <= 1'b1;
-        clk_configured <= 1'b1;
+        clk_configured <= clk_configured || request_seen_low;
         cfg_set <= held_set;
       end else if (!request_clk && acknowledge) begin
         acknowledge <= 1'b0;

@@ -207,4 +207,22 @@ module dmap_reorder_control
     end
   end
 
+  // Checks
+  // From a random power-up state the synchronized reset is itself random
+  // until the pin's level has passed the synchronizer, so the checks wait
+  // until it has been low at eight edges. Only the checks read this counter,
+  // and synthesis drops it.
+  logic [3:0] reset_low_edges = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !reset_low_edges[3]) begin
+      reset_low_edges <= reset_low_edges + 4'd1;
+    end
+  end
+
+  read_write_apart : assert property (@(posedge clk) reset_low_edges[3] && rst_n && write_issue && read_issue |->
+    write_target != read_target);
+  read_never_restarts : assert property (@(posedge clk) reset_low_edges[3] && rst_n && read_start |->
+    !(read_active && read_index != LAST_BEAT));
+
 endmodule

@@ -217,4 +217,21 @@ module dmap_slice
     );
   end
 
+  // Checks
+  // From a random power-up state the synchronized reset is itself random
+  // until the pin's level has passed the synchronizer, so the checks wait
+  // until it has been low at eight edges. Only the checks read this counter,
+  // and synthesis drops it.
+  logic [3:0] reset_low_edges = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n && !reset_low_edges[3]) begin
+      reset_low_edges <= reset_low_edges + 4'd1;
+    end
+  end
+
+  // A sign pass reads a frame in symbol order
+  post_start_beat : assert property (@(posedge clk) reset_low_edges[3] && reset_n &&
+    post_valid_q && post_frame_start_q |-> post_beat_q == '0);
+
 endmodule

@@ -1,8 +1,9 @@
 // Noise scales and priors of the slice. An apply strobe loads a pending set,
 // whose cost terms c(a) / 8 = -(q(a) + a * a * s) are registered one cycle
-// later. The pending set replaces the active one at the first input frame
-// start that is sampled at least three edges after the strobe, so every frame
-// runs on one set. Until then the previous set stays active.
+// later and armed the cycle after. The armed set replaces the active one at
+// the first input frame start that is sampled at least three edges after the
+// strobe, so every frame runs on one set. Until then the previous set stays
+// active.
 module dmap_slice_config (
   input  logic              clk,
   input  logic              reset_n,
@@ -47,32 +48,58 @@ module dmap_slice_config (
     pending_cost_y <= costs(pending_y, pending_prior);
   end
 
-  // Pending state
-  logic loaded;
-  logic costed;
-  logic armed;
-  logic armed_next;
-  logic switch_now;
+  // Armed set
+  // The newest set whose costs are ready. It stays armed, costs included,
+  // while a later apply is still being costed, so a frame start in those
+  // edges takes it and not the older active set.
+  logic             loaded;
+  logic             costed;
+  logic             armed;
+  logic             armed_next;
+  logic             framed;
+  logic             switch_now;
+  logic [7:0]       armed_x;
+  logic [7:0]       armed_y;
+  logic [7:0]       armed_x_next;
+  logic [7:0]       armed_y_next;
+  logic [3:0][14:0] armed_cost_x;
+  logic [3:0][14:0] armed_cost_y;
 
-  assign switch_now = armed & frame_start_beat;
+  // Until the first frame start after reset, an armed set becomes active at
+  // once, so beats outside a frame use the reloaded set.
+  assign switch_now = armed & (frame_start_beat | ~framed);
 
   always_comb begin
-    if (!reset_n || apply) begin
+    if (!reset_n) begin
       armed_next = 1'b0;
     end else begin
       armed_next = costed | (armed & ~switch_now);
     end
   end
 
+  assign armed_x_next = costed ? pending_x : armed_x;
+  assign armed_y_next = costed ? pending_y : armed_y;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       loaded <= 1'b0;
       costed <= 1'b0;
+      framed <= 1'b0;
     end else begin
       loaded <= apply;
       costed <= loaded & ~apply;
+      framed <= framed | frame_start_beat;
     end
     armed <= armed_next;
+  end
+
+  always_ff @(posedge clk) begin
+    armed_x <= armed_x_next;
+    armed_y <= armed_y_next;
+    if (costed) begin
+      armed_cost_x <= pending_cost_x;
+      armed_cost_y <= pending_cost_y;
+    end
   end
 
   // Active set
@@ -86,8 +113,8 @@ module dmap_slice_config (
       active_x_next = '0;
       active_y_next = '0;
     end else if (switch_now) begin
-      active_x_next = pending_x;
-      active_y_next = pending_y;
+      active_x_next = armed_x;
+      active_y_next = armed_y;
     end
   end
 
@@ -98,8 +125,8 @@ module dmap_slice_config (
       cost_x <= '0;
       cost_y <= '0;
     end else if (switch_now) begin
-      cost_x <= pending_cost_x;
-      cost_y <= pending_cost_y;
+      cost_x <= armed_cost_x;
+      cost_y <= armed_cost_y;
     end
   end
 
@@ -108,8 +135,8 @@ module dmap_slice_config (
   // switches. These registers hold the scales it would take, computed one
   // cycle ahead, so the lanes only choose between two registers.
   always_ff @(posedge clk) begin
-    start_x <= armed_next ? pending_x : active_x_next;
-    start_y <= armed_next ? pending_y : active_y_next;
+    start_x <= armed_next ? armed_x_next : active_x_next;
+    start_y <= armed_next ? armed_y_next : active_y_next;
   end
 
 endmodule

@@ -1,6 +1,8 @@
 // Four-frame sample window of the slice. Every input beat of a frame (up to
-// FRAME_BEATS) is written at {slot, beat}, and the slot advances at each frame
-// start. The noise scales a frame used are kept per slot for its sign pass.
+// FRAME_BEATS) is written at {slot, beat}. A frame start moves to the next
+// slot only after a frame of FRAME_BEATS beats, so a frame that was cut short
+// gives its slot to the next one. The noise scales a frame used are kept per
+// slot for its sign pass.
 // Reads come from the recompute control and are registered before any use.
 module dmap_slice_window
   import dmap_pkg::*;
@@ -29,12 +31,13 @@ module dmap_slice_window
   logic [5:0] target_beat;
   logic       write_enable;
 
-  assign target_slot = frame_start_beat ? write_slot + 2'd1 : write_slot;
+  // The beat counter stops at FRAME_BEATS, so bit 6 marks a full frame.
+  assign target_slot = frame_start_beat && write_beat[6] ? write_slot + 2'd1 : write_slot;
   assign target_beat = frame_start_beat ? 6'd0 : write_beat[5:0];
   assign write_enable = frame_start_beat | (write_valid & ~write_beat[6]);
 
   // The beat counter resets to FRAME_BEATS, so nothing is written before the
-  // first frame start.
+  // first frame start, and that start takes slot 0.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_slot <= 2'd3;

@@ -1,8 +1,9 @@
 // Applied configuration on the clk side. Each landed set goes to the slices
 // with a one-cycle apply strobe, while a new permutation waits until the
 // datapath pauses (no input frame open, no outstanding frame, no posterior
-// frame being written). The ports open once the first set has reached the
-// slices early enough for the first frame to use it.
+// frame being written). The ports open once the set that configured the clk
+// side after its reset has reached the slices early enough for the first
+// frame to use it.
 module dmap_spine_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,7 +87,7 @@ module dmap_spine_config (
       cfg_sent <= 1'b0;
       ports_open <= 1'b0;
     end else begin
-      cfg_sent <= cfg_sent || slice_cfg_apply;
+      cfg_sent <= cfg_sent || (slice_cfg_apply && clk_configured);
       ports_open <= cfg_sent && clk_configured;
     end
   end

@@ -2,6 +2,7 @@
 // slices directly and takes nothing while the port is closed. Behind it we
 // mirror the slices' window slot and count the beats of each frame, so that
 // a complete frame of 64 beats can leave an entry in the outstanding queue.
+// As in the slices, the slot advances only past a complete frame.
 module dmap_west_port
   import dmap_pkg::*;
 (
@@ -58,7 +59,9 @@ module dmap_west_port
       in_frame <= 1'b0;
       beat_count <= '0;
     end else if (frame_start) begin
-      frame_slot <= frame_slot + 2'd1;
+      if (!in_frame) begin
+        frame_slot <= frame_slot + 2'd1;
+      end
       in_frame <= 1'b1;
       beat_count <= 6'd1;
     end else if (west_valid && in_frame) begin

@@ -66,7 +66,7 @@ reason = "the slices' chain heads take scan_in only while scan_en shifts; in fun
 # Configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_config_crossing.request*", "u_control.u_config_crossing.acknowledge*", "u_control.u_config_crossing.clk_configured*", "u_control.u_status_crossing.request*", "u_control.u_status_crossing.acknowledge*"]
+from = ["u_control.u_config_crossing.request*", "u_control.u_config_crossing.acknowledge*", "u_control.u_config_crossing.clk_configured*", "u_control.u_config_crossing.reload_request*", "u_control.u_status_crossing.request*", "u_control.u_status_crossing.acknowledge*"]
 stages = 3
 reason = "four-phase request and acknowledge levels, each through a three-stage dmap_sync"
 
