@@ -25,7 +25,7 @@ help:
 CI_OUT := build/ci
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # Layout threads in CI; a run repeats exactly at a fixed count
 CI_THREADS ?= 8
 
@@ -33,8 +33,8 @@ CI_THREADS ?= 8
 # but does not stop the run; any other failure does
 listed_miss = $(1) || { grep -q '^$(2) ' signoff/pending && echo "open  $(2), listed in signoff/pending"; }
 
-.PHONY: ci ci-model ci-function ci-slice ci-top ci-revision
-ci: ci-model ci-function ci-slice ci-top ci-revision
+.PHONY: ci ci-model ci-function ci-slice ci-top ci-handoff ci-revision
+ci: ci-model ci-function ci-slice ci-top ci-handoff
 
 ci-model:
 	$(PYTHON) -m pytest -q tests
@@ -68,7 +68,13 @@ ci-top:
 	$(call listed_miss,$(PYTHON) flow/check_slvt.py --netlist build/dmap/pnr/7_finish.v --limit 10,slvt_top)
 	$(MAKE) check-spares check-spares-broken spare-report LEVEL=dmap
 
-# The slice's metal revision on the base, held to the base by sign-off's frozen check
+# The hand-off of the routed top, read back
+ci-handoff:
+	$(MAKE) handoff handoff-readback handoff-readback-broken
+
+# Release 1.3's metal revision of the slice, held to that release's base by
+# sign-off's frozen check. Its scripts run on the base of tag v1.3; the base
+# now carries its hold repair, so neither CI nor make signoff builds it.
 ci-revision:
 	$(MAKE) revision revision-broken PNR_THREADS=$(CI_THREADS)
 	$(SIGNOFF) run signoff/dmap_slice_rev1.toml --only frozen -j $(SIGNOFF_CORES) --out $(CI_OUT)/dmap_slice_rev1.frozen
@@ -96,7 +102,7 @@ REVISION_HANDOFF := HANDOFF_TOP_PNR=build/dmap_rev1/pnr HANDOFF_SLICE_PNR=build/
   HANDOFF_SLICE_VIEWS=build/dmap_slice_rev1/views
 
 .PHONY: signoff signoff-slice signoff-top signoff-revision own-checks own-checks-revision handoff-checks
-signoff: signoff-slice signoff-top signoff-revision own-checks own-checks-revision handoff-checks
+signoff: signoff-slice signoff-top own-checks handoff-checks
 
 signoff-slice:
 	$(MAKE) synth-slice
@@ -109,6 +115,7 @@ signoff-top: signoff-slice
 	$(MAKE) pin-order
 	$(SIGNOFF) run signoff/dmap.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap
 
+# Release 1.3's metal revision and the top on it (tag v1.3 only, see ci-revision)
 signoff-revision: signoff-top
 	$(MAKE) revision
 	$(SIGNOFF) run signoff/dmap_slice_rev1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dmap_slice_rev1
@@ -132,6 +139,7 @@ own-checks:
 	$(MAKE) check-spares spare-report spare-list LEVEL=dmap
 
 # The checks that a metal revision can move, on the revised slice and the top on it
+# (tag v1.3 only, see ci-revision)
 own-checks-revision:
 	$(MAKE) check-spares spare-list LEVEL=dmap_slice $(REVISION_SPARES)
 	$(MAKE) equivalence-slice EQ_NETLIST_dmap_slice=$(REVISION_SLICE_NETLIST)
@@ -144,9 +152,8 @@ own-checks-revision:
 	  IR_SUM_OUT=build/ir_sum_rev1
 	$(PYTHON) flow/check_slvt.py --netlist $(REVISION_SLICE_NETLIST)
 
-# Hand-off of the revision's signed-off databases, read back as chip integration would
+# Hand-off of the signed-off databases, read back as chip integration would
 handoff-checks:
-	$(MAKE) $(REVISION_SLICE_STAGE)
-	$(MAKE) handoff $(REVISION_HANDOFF)
-	$(MAKE) handoff-readback handoff-readback-broken $(REVISION_HANDOFF)
-	$(MAKE) handoff-compare HANDOFF_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap_rev1 $(REVISION_HANDOFF)
+	$(MAKE) handoff
+	$(MAKE) handoff-readback handoff-readback-broken
+	$(MAKE) handoff-compare HANDOFF_SIGNOFF_DIR=$(SIGNOFF_OUT)/dmap
