@@ -401,7 +401,8 @@ The two domains can be reset alone or together.
    * - ``rst_n``
      - 95 ``clk`` edges (64.4 ns)
      - ``clk`` edge 6 after ``rst_n`` falls
-     - within 56 ns after ``rst_n`` rises
+     - within 56 ns after ``rst_n`` rises, or 96 ns when a configuration
+       transfer was waiting as the reset ended
    * - ``ring_rst_n``
      - 8 ``ring_clk`` edges (64 ns)
      - ``ring_clk`` edge 5 after ``ring_rst_n`` falls
@@ -410,16 +411,18 @@ The two domains can be reset alone or together.
    * - both
      - each as alone
      - as for each alone
-     - ring port as above, ``clk`` ports within 56 ns after ``rst_n`` rises
-       and within 120 ns after ``ring_rst_n`` rises, whichever is later
+     - ring port as above, ``clk`` ports as for ``rst_n`` alone and within
+       120 ns after ``ring_rst_n`` rises, whichever is later
 
-The block needs no particular power-up state. One reset of each domain at
-the minimum length, with both clocks running, brings every control register
-to its reset value. Data registers are not reset. A ``clk`` reset alone makes
-the block reload its committed configuration over the crossing, and the west
-and posterior ports stay closed until the set has reached the slices. A ring
-reset alone leaves the datapath running with the set it had. While a side is
-closed, ``amp_valid``, ``sign_valid`` and ``ring_out_valid`` stay low.
+The block needs no particular power-up state. One reset of each domain at the
+minimum length, with both clocks running, brings every control register to its
+reset value. Data registers are not reset. At power-up, ``rst_n`` must rise
+only after ``ring_rst_n`` has been low for its minimum length. A ``clk`` reset
+alone makes the block reload its committed configuration over the crossing,
+and the west and posterior ports stay closed until the set has reached the
+slices. A ring reset alone leaves the datapath running with the set it had.
+While a side is closed, ``amp_valid``, ``sign_valid`` and ``ring_out_valid``
+stay low.
 
 In ``test_mode`` the synchronizers are bypassed and the reset pins act on the
 registers directly. The tester then holds both resets released in capture,

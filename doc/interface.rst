@@ -137,15 +137,16 @@ Input frames
 
 An input frame is the run of valid beats from a beat with ``sym_frame_start``
 set. Its 64th valid beat completes it. Gaps (cycles with ``sym_valid`` low)
-may occur anywhere in a frame. Each input frame is stored in one of four
-window slots in turn, so a frame's samples are kept until the fourth frame
-after it reuses the slot.
+may occur anywhere in a frame. Input frames are stored in four window slots
+in turn. The slot advances only past a frame of 64 beats, so a frame cut
+short gives its slot to the next frame, and the samples of a complete frame
+are kept until three more complete frames have followed it.
 
 When the 64th beat of a frame is sampled at edge k64, the block records an
 outstanding frame with the due edge k64 + 103. This is 96 cycles after the
-frame's last amplitude LLR leaves. The block holds at most two outstanding
-frames in practice, because an entry expires 125 edges after it was recorded
-and entries are recorded at least 64 edges apart.
+frame's last amplitude LLR leaves. An entry can be matched until 125 edges
+after it was recorded and is retired at the next edge. Entries are recorded
+at least 64 edges apart, so at most two are outstanding at a time.
 
 Posterior frames
 ----------------
@@ -188,17 +189,18 @@ Window age
 ----------
 
 A symbol beat is read back from its window slot at t_last + 4 + j (the edge at
-which its slice samples the recompute control), and the beat that replaces it
-is written when the fourth later input frame's beat j, sampled at the west
-port at edge w, reaches its slice at w + 1. The sign LLR of beat j is exact
-when t_last + 3 + j < w. The fourth later frame cannot start before
-k64 + 193, so this always holds when t_last <= k64 + 189, that is, when the
-posterior frame's lateness (e - due) plus its gaps is at most 23 cycles. The
-queue accepts frames up to 22 cycles late, one cycle inside that margin, and
-the system must keep the gaps within what is left. When t_last + 3 + j = w for
-some beat, the read and write meet in one cycle, the sign LLR of that beat is
-undefined, and ``CNT_COLLISION`` counts it. When t_last + 3 + j > w, the beat
-is recomputed from the newer frame's sample without any indication.
+which its slice samples the recompute control). The beat that replaces it
+belongs to the next frame that takes the slot, which starts after three more
+complete frames, and is written when that frame's beat j, sampled at the west
+port at edge w, reaches its slice at w + 1. That frame cannot start before
+k64 + 193, so w >= k64 + 193 + j. An accepted posterior frame ends by
+due + 85 (k64 + 188, see Special cases), so t_last + 3 + j < w holds for
+every beat. Every window read therefore comes before the write that replaces
+it, and a read never meets or follows that write at the ports.
+
+``CNT_COLLISION`` counts the cycles in which a window word of any slice is
+read and written at once. No traffic at the ports can cause this, so the
+count stays 0 and serves as a check of the block itself.
 
 
 Configuration
@@ -210,20 +212,22 @@ bit 0 of ``COMMIT`` copies every staging register into the committed set and
 starts a transfer of the committed set to the ``clk`` side.
 
 The noise scales and priors of a commit apply from a frame boundary. Let r be
-the ``ring_clk`` edge that samples the data byte of the ``COMMIT`` write. Every
-input frame whose frame start is sampled at the west port 60 ns or more after
-edge r, and 60 ns or more after ring edge 12 after ``ring_rst_n`` last rose,
-uses the new set. Every frame that started before the first byte of the
-``COMMIT`` packet was sampled uses the old set. A frame in between uses one of
-the two, never a mix. A frame keeps its set for both passes, so its sign LLRs
-use the noise scales of its own first pass even when a commit lands while it
-is outstanding. Beats that do not belong to a frame use the set in force.
+the ``ring_clk`` edge that samples the data byte of the ``COMMIT`` write.
+Every input frame whose frame start is sampled at the west port 60 ns or more
+after edge r, and 60 ns or more after ring edge 12 after ``ring_rst_n`` last
+rose, uses the new set, or the set of a later ``COMMIT`` if that has landed
+too. Every frame that started before the first byte of the ``COMMIT`` packet
+was sampled uses the old set. A frame in between uses one of the two, never a
+mix. A frame keeps its set for both passes, so its sign LLRs use the noise
+scales of its own first pass even when a commit lands while it is outstanding.
+Beats that do not belong to a frame use the set in force.
 
 The permutation follows a stricter rule, because the FEC cannot tell which
 frame first carries a new order. A committed permutation is applied only in a
 pause, that is an interval in which no input frame is in progress (between
 its frame start and its 64th beat), no outstanding frame is left and no
-posterior frame is being received. The system rule is that the FEC changes
+posterior frame is being received. A pause starts at the edge after the one
+that samples the last such beat. The system rule is that the FEC changes
 its order in the same pause. Guaranteed behaviour is as follows:
 
 * An input frame whose frame start is sampled at edge k uses the new
@@ -242,10 +246,17 @@ An outstanding frame ends when its posterior frame has been received in full
 entry expired (see Special cases).
 
 A ``COMMIT`` written while a transfer is busy is remembered and sent when the
-current transfer ends. It carries the staging values at the time it is sent,
-so later staging writes are included. Any number of such writes result in one
-further transfer. The 60 ns rule then counts from the edge at which a read of
-``COMMIT`` first returns busy low, since that transfer has landed by then.
+current transfer ends. It carries the committed set of the last ``COMMIT``
+write, so staging writes after that wait for the next ``COMMIT``. Any number
+of such writes result in one further transfer. The 60 ns rule then counts from
+the edge at which a read of ``COMMIT`` first returns busy low, since that
+transfer has landed by then.
+
+While the ``clk`` side is out of reset, bit 0 of ``COMMIT`` falls within 12
+ring cycles after the ``COMMIT``'s data byte, or 24 when it waits behind
+another transfer or for the reload after a ``clk`` reset. After a ring reset
+both count from ring edge 12 after ``ring_rst_n`` rises if that is later.
+Bit 0 also reads 1 while the reload after a ``clk`` reset is in flight.
 
 
 Register ring
@@ -286,12 +297,12 @@ done 1                  Forwarded unchanged.
 A read returns the result of every write whose packet reached the node
 earlier.
 
-A run of valid bytes that ends after byte 0 or byte 1 is a fragment. The
-bytes already forwarded stay forwarded, nothing is executed, and
-``CNT_FRAGMENT`` counts one. If ``ring_in_valid`` is still high in the cycle
-after byte 2, the packet itself stands, the extra bytes are not forwarded,
-``CNT_FRAGMENT`` counts one, and the node discards bytes until the next idle
-cycle.
+A run of valid bytes that ends after byte 0 or byte 1 is a fragment. The bytes
+already forwarded stay forwarded, nothing is executed, and ``CNT_FRAGMENT``
+counts one. A fragment's byte 0 leaves changed as in the table above. If
+``ring_in_valid`` is still high in the cycle after byte 2, the packet itself
+stands, the extra bytes are not forwarded, ``CNT_FRAGMENT`` counts one, and
+the node discards bytes until the next idle cycle.
 
 Register map
 ------------
@@ -368,12 +379,15 @@ LO is read first. The latches reset to 0 with the ring domain.
 Status from the clk side
 ------------------------
 
-The ``clk`` domain counters, the configured bit of ``COMMIT`` and the applied
-permutation reach the ring side as a snapshot that is refreshed continuously.
-A snapshot is always taken whole at one ``clk`` edge. A ring read returns a
-value that was current at most 32 ``ring_clk`` periods earlier, except that
-after either reset ends the first fresh snapshot may take up to 32 periods
-more. Until then reads return the values from before the reset.
+The ``clk`` domain counters and the applied permutation reach the ring side
+as a snapshot that is refreshed continuously. A snapshot is always taken
+whole at one ``clk`` edge. A ring read returns a value that was current at
+most 32 ``ring_clk`` periods earlier. The 32 periods count from the port edge
+that samples the event. After either reset ends, the first fresh snapshot may
+take up to 32 periods more. Until then reads return the values from before a
+``clk`` reset, or the reset values after a ring reset. The configured bit of
+``COMMIT`` crosses on a synchronizer of its own and follows the ``clk`` side
+within 5 ring cycles.
 
 Sensor
 ------
@@ -381,7 +395,9 @@ Sensor
 A conversion is started by writing 1 to bit 1 of ``SENSOR_CTRL`` while bit 0
 is 1. A read of a code whose data byte is sampled 16 or more ring edges after
 the data byte of that write returns the new code. Earlier reads return the old
-or the new code.
+or the new code. Writing 0x03 enables the sensor and starts a conversion,
+whatever bit 0 held before. From enabling until the first conversion ends, the
+codes are undefined.
 
 
 Special cases
@@ -398,8 +414,8 @@ Input frames
 +-------------------------------------+--------------------------------------+
 | Short frame (a new frame start      | The short frame is abandoned. Its    |
 | before the 64th beat)               | beats were demapped, its window slot |
-|                                     | is used up, and no outstanding frame |
-|                                     | is recorded.                         |
+|                                     | is taken by the next frame, and no   |
+|                                     | outstanding frame is recorded.       |
 +-------------------------------------+--------------------------------------+
 | Long frame (valid beats after the   | The extra beats are demapped and not |
 | 64th)                               | stored. The frame's outstanding      |
@@ -471,9 +487,8 @@ accepted 22 cycles late followed by one on time, which cuts the second short
 and then overruns the buffer of the first. An overrun frame writes nothing, so
 the next accepted frame uses the same buffer.
 
-The queue of outstanding frames holds four entries. If a fifth frame
-completed while four were outstanding, the oldest would be retired and
-counted in ``CNT_MISSED``. As shown above this cannot happen at the ports.
+The queue of outstanding frames holds two entries, and a third can never be
+live at the ports.
 
 
 Resets
@@ -488,16 +503,18 @@ the worst case. Edge 1 is the first rising edge after the pin changes.
 Reset          Minimum low          Ports closed from      Ports open
 ============== ==================== ====================== ============================
 ``rst_n``      95 ``clk`` edges     ``clk`` edge 6 after   Within 56 ns after ``rst_n``
-                                    ``rst_n`` falls        rises
+                                    ``rst_n`` falls        rises, or 96 ns when a
+                                                           transfer was waiting as the
+                                                           reset ended
 ``ring_rst_n`` 8 ``ring_clk`` edges ``ring_clk`` edge 5    For a packet whose byte 0 is
                                     after ``ring_rst_n``   sampled at ring edge 6 or
                                     falls                  later after ``ring_rst_n``
                                                            rises, after an idle cycle
 Both           Each as alone        As for each alone      Ring port as above, ``clk``
-                                                           ports within 56 ns after
-                                                           ``rst_n`` rises and within
-                                                           120 ns after ``ring_rst_n``
-                                                           rises, whichever is later
+                                                           ports as for ``rst_n``
+                                                           alone and within 120 ns
+                                                           after ``ring_rst_n`` rises,
+                                                           whichever is later
 ============== ==================== ====================== ============================
 
 A reset is long enough when its pin is low at that many rising edges of its
@@ -506,14 +523,16 @@ clocks running. A closed ``clk`` side ignores the west and posterior
 ports and holds ``amp_valid`` and ``sign_valid`` low. A closed ring node
 ignores its input and holds ``ring_out_valid`` low.
 
-The 56 ns for a ``clk`` reset alone assume ``ring_rst_n`` high and both clocks
+The times for a ``clk`` reset alone assume ``ring_rst_n`` high and both clocks
 running throughout. The ring side sends no new configuration until ring edge
 12 after ``ring_rst_n`` rises, which gives the longer time when both domains
 were reset.
 
 The block needs no particular power-up state. One reset of each domain that
 lasts the minimum length, with both clocks running, brings every control
-register to its reset value. Data registers are not reset.
+register to its reset value. Data registers are not reset. At power-up,
+``rst_n`` must rise only after ``ring_rst_n`` has been low for its minimum
+length.
 
 A ``clk`` reset
 ---------------
@@ -525,15 +544,18 @@ it was. After ``rst_n`` rises, the ``clk`` side is unconfigured. It asks the
 ring side for the committed set and keeps the west and posterior ports closed
 until the set has landed. Every beat sampled from the edge at which the ports
 open is taken, and nothing before it. The first input frame after opening uses
-the committed noise scales, priors and permutation, so the reset is invisible
-in the LLRs of frames that start after the ports open.
+the committed noise scales, priors and permutation, and the beats before its
+frame start use the same noise scales and priors, so the reset is invisible in
+the LLRs after the ports open.
 
 Outputs loaded at ``clk`` edges 1 to 3 after ``rst_n`` falls are those of
 normal operation. At edges 4 and 5 each output is either that of normal
 operation or idle. Beats whose outputs were still in the pipeline after that
-are lost, and no output appears for them after the reset. The queue is cleared,
-so posterior frames that the FEC returns for frames sent before the reset are
-counted in ``CNT_UNMATCHED`` and never matched to the wrong samples.
+are lost, and no output appears for them after the reset. Events sampled at
+``clk`` edges 1 to 5 after ``rst_n`` falls may be counted before the counters
+clear. The queue is cleared, so posterior frames that the FEC returns for
+frames sent before the reset are counted in ``CNT_UNMATCHED`` and never
+matched to the wrong samples.
 
 A ring reset
 ------------
@@ -547,11 +569,14 @@ ones programmed before the ring reset.
 A packet that is sampled while the node is in reset is neither forwarded nor
 executed. If ``ring_rst_n`` rises in the middle of a packet, the node discards
 the rest of it up to the next idle cycle, so a packet is executed whole or not
-at all. Such a discard is not counted as a fragment. A packet that overlaps
-ring edges 1 to 4 after ``ring_rst_n`` falls may be partly forwarded and, if
-it is executed, its effect is cleared by the reset. The one exception is a
-``COMMIT`` executed then, whose transfer may still land whole on the ``clk``
-side.
+at all. Such a discard is not counted as a fragment. A packet whose byte 0 is
+sampled at ring edges 1 to 5 after ``ring_rst_n`` rises is handled whole or
+dropped whole. A packet that overlaps ring edges 1 to 4 after ``ring_rst_n``
+falls may be partly forwarded and, if it is executed, its effect is cleared by
+the reset. The one exception is a ``COMMIT`` executed then, whose transfer
+may still land whole on the ``clk`` side. A read executed in ring edges 1 to 4
+after ``ring_rst_n`` falls returns the value before the reset or the reset
+value.
 
 Crossings during a reset
 ------------------------
@@ -559,9 +584,17 @@ Crossings during a reset
 A reset of either side during a configuration transfer lets the ``clk`` side
 apply either the whole set or none of it. A reset during a status snapshot
 leaves the ring side with either the old or the new snapshot, never a mix.
-Both hold only when each reset lasts the minimum length. A ``COMMIT`` written
-while the ``clk`` side is in reset stays busy and lands after the ``clk``
-side leaves reset, together with the reload.
+Both hold only when each reset lasts the minimum length.
+
+The reload starts only after the ``clk`` side has left reset. A ``COMMIT``
+written while the ``clk`` side is in reset, or unconfigured before the reload
+has started, stays busy and lands with the reload, which carries the newest
+committed set, also when two ``COMMIT`` writes arrive during the reset. A ``COMMIT`` written after the
+reload has started is sent when the reload ends. A transfer whose request was
+already up when the ``clk`` reset ended (one that the ring side started before
+it saw the ``clk`` side unconfigured) is applied but does not open the ports.
+The reload follows it, which gives the longer opening time in the table
+above.
 
 
 Scan
@@ -649,12 +682,14 @@ window is read at n + 1 and its data registered at n + 2 together with
 Window
 ------
 
-The slot counter resets to 3 and advances (mod 4) at every beat sampled with
-``sym_valid`` and ``sym_frame_start`` high, and the beat counter restarts at
-0 there. Beats 0 to 63 of a frame are written at address {slot, beat}. Beats
-from the 65th on, and valid beats before the first frame start after reset,
-are demapped but not written. With the frame start beat, the frame's active
-noise scales are stored in a register of the slot.
+The slot counter resets to 3 with a full beat count, so the first frame after
+reset takes slot 0. At a beat sampled with ``sym_valid`` and
+``sym_frame_start`` high the slot counter advances (mod 4) only if the
+previous frame reached 64 beats, and otherwise the new frame reuses the slot.
+The beat counter restarts at 0 there. Beats 0 to 63 of a frame are written at
+address {slot, beat}. Beats from the 65th on, and valid beats before the first
+frame start after reset, are demapped but not written. With the frame start
+beat, the frame's active noise scales are stored in a register of the slot.
 
 A sym beat sampled at edge k and a recompute control sampled at edge n use
 the window in the same cycle when k = n. If both use the same address,
@@ -663,11 +698,14 @@ the window in the same cycle when k = n. If both use the same address,
 Settings
 --------
 
-On ``cfg_apply`` the slice captures ``cfg_*`` into a pending set. The pending
-set becomes active at the first input frame start sampled at least 3 edges
-after the edge that sampled ``cfg_apply``. A later ``cfg_apply`` before that
-replaces the pending set. After reset the active set is all zero (noise
-scales 0, priors 0) until the first apply.
+On ``cfg_apply`` the slice captures ``cfg_*`` into a pending set, and it arms
+the set once its cost terms are registered. The armed set becomes active at
+the first input frame start sampled at least 3 edges after the edge that
+sampled ``cfg_apply``. A later ``cfg_apply`` replaces the pending set but
+does not disarm an armed set, which stays in force for frame starts until the
+newer set is costed and armed. After reset the active set is all zero (noise
+scales 0, priors 0). Until the first frame start after reset, an armed set
+becomes active at once.
 
 A recompute frame uses the noise scales stored for its slot. They are loaded
 at edge n + 2 of the beat with ``post_frame_start`` set, together with that

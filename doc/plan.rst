@@ -212,8 +212,9 @@ Window
 A slice's window holds four frames of 64 beats of 128 bits, which is exactly
 the 32 Kbit of its four memories. The ``wide0`` and ``wide1`` memories hold
 bits 63:0 and 127:64, and ``deep0`` and ``deep1`` hold slots 0 and 1 and slots
-2 and 3. The address is {slot, beat}. The write slot advances at each input
-frame start, and the read slot comes from the outstanding frame that the
+2 and 3. The address is {slot, beat}. The write slot advances at an input
+frame start only past a frame of 64 beats, so a frame cut short gives its slot
+to the next one. The read slot comes from the outstanding frame that the
 posterior frame matched. Beside the memories, a register per slot keeps the
 noise scales that the slot's frame used in its first pass.
 
@@ -243,17 +244,17 @@ posteriors are expected. When an input frame's 64th beat is sampled at the
 west port, an entry is pushed with the frame's window slot, its due edge
 (96 cycles after its last amplitude LLR) and the permutation in force. A
 free-running edge counter of 8 bits is enough for the due edge, because an
-entry never lives more than 125 edges.
+entry can be matched until 125 edges after its push and is retired at the
+next edge.
 
 A posterior frame start is compared with the head entry only. It is accepted
 within 22 cycles of lateness, the window margin derived below, and takes the
 entry's slot and permutation. An entry whose window passes is retired as
-missed. A ``clk`` reset clears the queue, so frames that the FEC returns
-after a reset are dropped rather than matched to the wrong samples. The
-queue has two entries. An entry expires 126 cycles after its push, and
-complete input frames push at least 64 cycles apart, so a third entry could
-never be live. An assertion in the queue checks that no push meets a full
-queue.
+missed. A ``clk`` reset clears the queue, so frames that the FEC returns after
+a reset are dropped rather than matched to the wrong samples. The queue has
+two entries. Complete input frames push at least 64 cycles apart, so a third
+entry could never be live. An assertion in the queue checks that no push meets
+a full queue.
 
 The permutation in force changes only in a pause, when no input frame is in
 progress, the queue is empty and no posterior frame is being written. Every
@@ -297,16 +298,17 @@ dropped.
 Window age
 ----------
 
-Frame f + 4 reuses frame f's slot. At the full rate its beat j is sampled at
-T + 256 + j and clocked into the window at T + 258 + j, 24 cycles after the
-read of the same address at T + 234 + j. The read can therefore slip by up to
-23 cycles and still come before the write, which is the window margin of 23
-beats.
-We accept a posterior frame up to 22 cycles late, which keeps one cycle in
-hand against the write timing. The margin holds only if the frame then arrives
-without gaps, so an accepted frame must also end by due + 85 (22 + 63). One
-that is still incomplete at due + 86 is abandoned as short, because its later
-window reads would return samples of frame f + 4 with nothing to flag them.
+Frames cut short do not advance the slot, so the next frame in frame f's slot
+starts after three more complete frames. At the earliest, which is frame f + 4
+at the full rate, its beat j is sampled at T + 256 + j and clocked into the
+window at T + 258 + j, 24 cycles after the read of the same address at
+T + 234 + j. The read can therefore slip by up to 23 cycles and still come
+before the write, which is the window margin of 23 beats. We accept a
+posterior frame up to 22 cycles late, which keeps one cycle in hand against
+the write timing. The margin holds only if the frame then arrives without
+gaps, so an accepted frame must also end by due + 85 (22 + 63). One that is
+still incomplete at due + 86 is abandoned as short, because its later window
+reads would return samples of frame f + 4 with nothing to flag them.
 
 A recompute frame loads its noise scales from the slot register at edge 2 of
 its first beat, together with that beat's window data. Loading them at the
@@ -425,8 +427,10 @@ configuration       ring to   held data (committed set) with a four-phase
                     clk       request and acknowledge
 reload request      clk to    level
                     ring
-status snapshot     clk to    held data (counters, configured bit, applied
-                    ring      permutation) with a four-phase handshake
+configured bit      clk to    level
+                    ring
+status snapshot     clk to    held data (counters, applied permutation) with
+                    ring      a four-phase handshake
 =================== ========= ================================================
 
 Every synchronizer (``dmap_sync``) has three flops. The handshakes respond to
@@ -438,10 +442,16 @@ thus never changes data that the other side may still be capturing after
 seeing an old request, so a snapshot is never torn.
 
 A ``COMMIT`` that arrives while a transfer is busy sets a pending flag, and
-the transfer that follows copies the latest staging values. The clk side
-raises ``cfg_valid`` for one cycle when a set lands and sends it to the
-slices with ``cfg_apply`` through one top register. Each slice keeps it as
-pending until the next input frame start, so a frame never sees two sets.
+the transfer that follows sends the latest committed set. While the clk side
+is unconfigured the flag waits for the reload, which sends the latest
+committed set and clears it. The clk side raises ``cfg_valid`` for one cycle
+when a set lands and sends it to the slices with ``cfg_apply`` through one
+top register. Each slice keeps the set pending, arms it once its cost terms
+are registered and makes it active at the next input frame start, so a frame
+never sees two sets. A later apply leaves the armed set in force until the
+newer set is armed, so a set that has landed is never held back by one still
+being costed. Until the first frame start after a reset, an armed set becomes
+active at once, so beats outside a frame use the reloaded set.
 
 From the ring edge r that samples the ``COMMIT`` data byte, the committed set
 is loaded and the request raised within two ring cycles (16 ns). The clk side
@@ -466,10 +476,13 @@ control registers are reset (valids, frame starts, counters, state and
 configuration). Samples, LLRs and products are not.
 
 A clk reset alone clears the datapath, the queue and the applied
-configuration. After it the clk side requests a reload of the committed set
-and keeps the west and posterior ports closed until the set has landed and
-has reached the slices. A ring reset alone clears the ring registers and
-leaves the clk side's applied copy in use.
+configuration. Once out of reset the clk side raises its reload request, the
+ring side answers it with a transfer of the latest committed set, and the west
+and posterior ports stay closed until that set has landed and has reached the
+slices. A request that was already up when the reset ended was raised before
+it, possibly with an older set, so its set is applied but only a transfer
+requested after the reset opens the ports. A ring reset alone clears the ring
+registers and leaves the clk side's applied copy in use.
 
 Minimum reset length
 --------------------
@@ -504,7 +517,7 @@ Port opening
 ======================================================= ======================
 Step after ``rst_n`` rises                              Time
 ======================================================= ======================
-release through the synchronizer and top register       5 clk cycles
+release through the synchronizer and reload request     5 clk cycles
 reload request seen by the ring side                    4 ring cycles
 committed set loaded and request raised                 1 ring cycle
 request seen by the clk side                            4 clk cycles
@@ -513,10 +526,20 @@ set captured, ``cfg_valid``                             1 clk cycle
 ======================================================= ======================
 
 This is 40 ns and 15 clk cycles (10.2 ns), about 50 ns, against the 56 ns of
-the Sanetsch-DMAP interface (section Resets). When both domains were reset,
-the ring side also waits for its synchronizer (4 ring cycles) and the minimum
-length (8 ring cycles) before it loads the held data. That gives about 113
-ns, against the 120 ns after ``ring_rst_n`` rises in the same section.
+the Sanetsch-DMAP interface (section Resets).
+
+A transfer still waiting when the reset ended is answered at the edge that
+raises the reload request. The ring side sees the acknowledge and drops its
+request (5 ring cycles), the clk side drops the acknowledge within the next
+ring cycle, and the ring side sees that and starts the reload (5 more). The
+extra handshake thus adds 40 ns, about 90 ns in all, against the 96 ns of
+the same section.
+
+When both domains were reset, the ring side also waits for its synchronizer
+(4 ring cycles) and the minimum length (8 ring cycles), and it loads the held
+data and raises the request in the next cycle. With the 10 clk cycles from
+the request to the opening that gives about 111 ns, against the 120 ns after
+``ring_rst_n`` rises in the same section.
 
 
 Clock gating
