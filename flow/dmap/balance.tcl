@@ -6,8 +6,9 @@
 # opposite. Slack is read at the port, which covers all of its registers, in ps.
 #  1. An input under balance_hold_aim of hold takes slower twins, each kept while
 #     its setup stays at balance_setup_aim or more, until its hold reaches the aim.
-#  2. An input under balance_setup_aim of setup takes faster twins, each kept
-#     while its hold stays at balance_hold_aim or more, until its setup reaches the aim.
+#  2. An input under balance_setup_aim of setup takes faster twins, then along the
+#     other cells of its worst setup path, each kept while its hold stays at
+#     balance_hold_aim or more, until its setup reaches the aim.
 #  3. Every SLVT cell left takes its LVT twin where the input's setup stays at
 #     balance_setup_spare or more and its hold at balance_hold_aim or more, which
 #     brings the level's SLVT share down.
@@ -19,6 +20,28 @@
 #     the most slack over the nearer aim, if that is more than it had.
 
 source flow/dmap/port_paths.tcl
+
+# An input with logic between its port and its registers (post_frame_start)
+# also takes faster twins along the combinational cells of its worst setup path,
+# the endpoint's end first. These cells only ever get faster, because another
+# input may share them.
+proc balance_logic_cells {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set path [find_timing_paths -from $port -path_delay max]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {![[$inst getMaster] isSequential] && [balance_flavor $inst] ne ""
+        && $inst ni $cells} {
+      lappend cells $inst
+    }
+  }
+  return [lreverse $cells]
+}
 
 proc balance_reading {port} {
   return [list [get_property $port slack_max] [get_property $port slack_min]]
@@ -112,6 +135,13 @@ foreach port [get_ports -quiet *] {
     }
   }
 
+  set logic {}
+  foreach inst [balance_logic_cells $port] {
+    if {$inst ni $cells} {
+      lappend logic $inst
+    }
+  }
+
   lassign [balance_reading $port] setup hold
   if {$hold < $balance_hold_aim} {
     foreach inst $cells {
@@ -122,7 +152,7 @@ foreach port [get_ports -quiet *] {
     }
   }
   if {$setup < $balance_setup_aim} {
-    foreach inst $cells {
+    foreach inst [concat $cells $logic] {
       while {$setup < $balance_setup_aim && [balance_step $port $inst -1 balance_keeps_hold]} {
         dict incr counts faster
         lassign [balance_reading $port] setup hold

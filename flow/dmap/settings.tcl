@@ -175,7 +175,8 @@ set eco_output_drives {2 3 4 5 6 8 10 12}
 # Balance on sign-off's extraction (flow/6_balance.tcl, flow/dmap/balance.tcl): the
 # routed ECO's database is extracted as sign-off extracts it, its ports are timed
 # against the registers that sign-off's sessions of one corner take, and the
-# posterior inputs' cells change Vt only, which moves no wire. An input under
+# posterior inputs' cells change Vt only, which moves no wire (the buffers of
+# an input, or the cells of its worst path where it has no buffer chain). An input under
 # balance_setup_aim of setup at SS takes faster twins while its hold at FF keeps
 # balance_hold_aim; one under balance_hold_aim takes slower twins while its setup
 # keeps balance_setup_aim; then SLVT cells go to LVT where setup keeps
@@ -185,7 +186,7 @@ set eco_output_drives {2 3 4 5 6 8 10 12}
 # stand half a ps over the goals.
 set balance_script flow/dmap/balance.tcl
 set port_reference_clock clk
-set balance_ports $slvt_input_ports
+set balance_ports {^post_(llr|valid|frame_start)}
 set balance_setup_aim 10.5
 set balance_hold_aim 4.5
 set balance_setup_spare 12
