@@ -418,7 +418,9 @@ class TopModel:
         if stimulus.sym_frame_start:
             if stimulus.config is not None:
                 self.active = stimulus.config
-            self.slot = (self.slot + 1) % WINDOW_SLOTS
+            # A frame cut short leaves its slot to the next one
+            if self.input_beat is None or self.input_beat >= FRAME_BEATS:
+                self.slot = (self.slot + 1) % WINDOW_SLOTS
             self.input_beat = 0
 
         output.amp_llrs = demap_beat(stimulus.samples, self.active)

@@ -58,12 +58,11 @@ class dmap_predictor;
   endfunction
 
   function void clear(real now_ns);
-    settings_t zero [$];
-    zero.push_back(ZERO_SETTINGS);
+    settings_t none [$];
     next_number = 0;
     slot = 3;
     current = null;
-    loose = new(-1, zero);
+    loose = new(-1, none);
     foreach (slot_frame[i]) slot_frame[i] = null;
     write_edges.delete();
     write_addresses.delete();
@@ -96,14 +95,14 @@ class dmap_predictor;
 
   // Ports open with the committed set loaded again. The reload also carries
   // any COMMIT executed since the reset fell, so nothing stays pending.
-  function void reopen(real rise_ns, settings_t settings, permutation_t permutation);
+  function void reopen(real open_ns, settings_t settings, permutation_t permutation);
     history.restart(settings);
     applied = permutation;
     pending = 0;
     configured = 1;
-    foreach (counter_change_ns[i]) counter_change_ns[i] = rise_ns + OPENING_NS + SNAPSHOT_AGE_NS;
-    configured_change_ns = rise_ns + OPENING_NS + SNAPSHOT_AGE_NS;
-    applied_change_ns = rise_ns + OPENING_NS + SNAPSHOT_AGE_NS;
+    foreach (counter_change_ns[i]) counter_change_ns[i] = open_ns + SNAPSHOT_AGE_NS;
+    configured_change_ns = open_ns + SNAPSHOT_AGE_NS;
+    applied_change_ns = open_ns + SNAPSHOT_AGE_NS;
   endfunction
 
   function void count(int index, real now_ns);
@@ -208,9 +207,10 @@ class dmap_predictor;
     if (frame_start) begin
       settings_t choices [$];
       history.candidates(edge_ns, choices);
+      // A frame cut short leaves its slot to this one
+      if (current == null || current.beats >= 64) slot = (slot + 1) % 4;
       current = new(next_number, choices);
       next_number++;
-      slot = (slot + 1) % 4;
       current.slot = slot;
       current.start_edge = at_edge;
       if (pending && pending_ambiguous) begin
@@ -219,6 +219,15 @@ class dmap_predictor;
       current.permutation = applied;
       slot_edges.push_back(at_edge + 1);
       slot_frames.push_back(current);
+    end
+    // Before the first frame start after a reset the set in force applies beat by beat
+    if (current == null) begin
+      settings_t choices [$];
+      int loose_beats;
+      history.candidates(edge_ns, choices);
+      loose_beats = loose.beats;
+      loose = new(-1, choices);
+      loose.beats = loose_beats;
     end
     frame = (current == null) ? loose : current;
     beat = frame.beats;

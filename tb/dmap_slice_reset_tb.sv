@@ -91,6 +91,9 @@ module dmap_slice_reset_tb;
       post_valid = $urandom_range(1) != 0;
       post_frame_start = $urandom_range(39) == 0;
       cfg_apply = $urandom_range(49) == 0;
+
+      // The top starts every posterior frame at symbol beat 0, which the slice asserts
+      if (post_frame_start) post_beat = '0;
     end
   endfunction
 

@@ -127,9 +127,26 @@ module dmap_tb;
   int first_amp_edge = -1;
   int last_amp_edge = -1;
 
+  // Errors by phase of a test, so that each phase's first miss shows in the log
+  string phase_name = "";
+  int phase_start_errors = 0;
+  string phase_first_error = "";
+
   function automatic void fail(string text);
     errors++;
+    if (phase_first_error == "") phase_first_error = $sformatf("%0.3f ns: %s", $realtime, text);
     if (errors <= 30) $display("ERROR %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void phase(string name);
+    int count;
+    count = errors + predictor.mistakes - phase_start_errors;
+    if (phase_name != "") begin
+      $display("phase %s: %0d errors%s", phase_name, count, count > 0 ? {", first at ", phase_first_error} : "");
+    end
+    phase_name = name;
+    phase_start_errors = errors + predictor.mistakes;
+    phase_first_error = "";
   endfunction
 
   function automatic void expect_value(string what, int got, int expected);
@@ -225,6 +242,14 @@ module dmap_tb;
     if (expected != null && sign_valid) sign_checked++;
   endfunction
 
+  // Time from rst_n rising until the ports open. A COMMIT's transfer that may still be in
+  // flight at the reset is answered first and then followed by the reload, which takes longer.
+  function automatic real opening_ns();
+    if (registers.commits > 0 && registers.last_commit_ns >= clk_fall_ns - TRANSFER_SPAN_NS
+        && registers.last_commit_ns <= clk_fall_ns + TRANSFER_START_NS) return TRANSFER_OPENING_NS;
+    return OPENING_NS;
+  endfunction
+
   // clk side, once per cycle: inputs sampled at the last rising at_edge, outputs loaded there
   always @(negedge clk) service_clk();
 
@@ -245,14 +270,14 @@ module dmap_tb;
       predictor.reset_fall(at_edge, clk_edge_ns);
     end
     if (clk_phase == CLK_RESET && rst_n && clk_edge_ns > clk_rise_ns) clk_phase = CLK_OPENING;
-    if (clk_phase == CLK_OPENING && clk_edge_ns >= clk_rise_ns + OPENING_NS - 0.0005) begin
+    if (clk_phase == CLK_OPENING && clk_edge_ns >= clk_rise_ns + opening_ns() - 0.0005) begin
       if (ring_phase != RING_RUNNING) fail("testbench: clk ports opening while the ring side is in reset");
       clk_phase = CLK_RUNNING;
       power_up = 1'b0;
       open_edge = at_edge;
-      predictor.reopen(clk_rise_ns, registers.committed, registers.committed_permutation);
+      predictor.reopen(clk_edge_ns, registers.committed, registers.committed_permutation);
     end
-    if (clk_phase == CLK_OPENING && clk_edge_ns + (clk_edge_ns - previous_edge_ns) >= clk_rise_ns + OPENING_NS - 0.0005) begin
+    if (clk_phase == CLK_OPENING && clk_edge_ns + (clk_edge_ns - previous_edge_ns) >= clk_rise_ns + opening_ns() - 0.0005) begin
       west_hold = 1'b0;
       fec.blocked_to = at_edge;
     end
@@ -608,8 +633,11 @@ module dmap_tb;
   always @(posedge clk) if (!rst_n) rst_low_edges++;
   always @(posedge ring_clk) if (!ring_rst_n) ring_rst_low_edges++;
 
+  // A reset held longer on purpose only has to reach the minimum
+  bit clk_reset_long = 1'b0;
+
   always @(posedge rst_n) begin
-    if (rst_low_edges != RESET_CLK_EDGES) begin
+    if (clk_reset_long ? rst_low_edges < RESET_CLK_EDGES : rst_low_edges != RESET_CLK_EDGES) begin
       fail($sformatf("testbench: rst_n low for %0d rising clk edges, the minimum is %0d", rst_low_edges, RESET_CLK_EDGES));
     end
     rst_low_edges = 0;
@@ -680,6 +708,7 @@ module dmap_tb;
     join_none
 
     run_test();
+    phase("");
 
     errors += predictor.mistakes;
     $display("checked %0d amplitude beats and %0d sign beats in %0d clk cycles", amp_checked, sign_checked, clk_edge);

@@ -84,6 +84,20 @@ always @(posedge clk) begin
                         | dut.u_control.u_status_crossing.u_request_sync.stage3);
 end
 
+// Port opening after a clk reset, within opening_ns() of rst_n rising, or
+// within 120 ns of ring_rst_n rising when the ring side was reset as well
+always @(posedge dut.ports_open) begin
+  real after_rise_ns;
+  real bound_ns;
+  after_rise_ns = $realtime - clk_rise_ns;
+  bound_ns = clk_rise_ns + opening_ns();
+  if (ring_fall_ns >= clk_fall_ns - 64.0 && ring_rise_ns + BOTH_OPENING_NS > bound_ns) bound_ns = ring_rise_ns + BOTH_OPENING_NS;
+  $display("ports open %0.1f ns after rst_n rose", after_rise_ns);
+  ports_open_in_time: assert ($realtime <= bound_ns + 0.001)
+    else fail($sformatf("ports_open_in_time: ports opened %0.1f ns after rst_n rose, %0.1f ns after the bound", after_rise_ns,
+                        $realtime - bound_ns));
+end
+
 // Clock gates and window macros of one slice, checked on clk
 // Each gate must be open throughout the slice's reset, and otherwise open
 // exactly while its unit works. A gated clock may rise only with clk.

@@ -13,7 +13,6 @@ package dmap_tb_pkg;
   } permutation_t;
 
   localparam settings_t DEFAULT_SETTINGS = '{noise_x: 8'h20, noise_y: 8'h20, prior: 32'h0};
-  localparam settings_t ZERO_SETTINGS = '{noise_x: 8'h00, noise_y: 8'h00, prior: 32'h0};
   localparam permutation_t DEFAULT_PERMUTATION = '{stride: 6'd1, offset: 6'd0};
 
   // Timing rules of the specification
@@ -26,6 +25,15 @@ package dmap_tb_pkg;
   localparam int RESET_CLK_EDGES = 95;
   localparam int RESET_RING_EDGES = 8;
   localparam real OPENING_NS = 56.0;
+  localparam real BOTH_OPENING_NS = 120.0;
+
+  // A transfer still in flight when rst_n falls or rises is answered after the reset without
+  // configuring the clk side, and the reload follows it. Such a transfer comes from a COMMIT
+  // sampled from 24 ring cycles before the fall until the ring side sees the clk side
+  // unconfigured. Each of the five crossings on the way may take its extra edge.
+  localparam real TRANSFER_SPAN_NS = 200.0;
+  localparam real TRANSFER_START_NS = 40.0;
+  localparam real TRANSFER_OPENING_NS = 93.0;
 
   typedef enum int {NODE_HELD, NODE_DISCARD, NODE_IDLE, NODE_ADDRESS, NODE_DATA, NODE_END} node_state_t;
   typedef enum int {POSTERIOR_RANDOM, POSTERIOR_ECHO, POSTERIOR_DECIDED, POSTERIOR_GIVEN} posterior_kind_t;

@@ -154,6 +154,7 @@ task automatic test_commit();
   wait_clk(1000);
   period_ns = (clk_edge_ns - base_ns) / (clk_edge - base_edge);
 
+  phase("commit/beat_offsets");
   covered = '0;
   iterations = 0;
   commit_delay = 3;
@@ -226,6 +227,36 @@ task automatic test_commit();
     $display("commit: %0d commits cover %0d of 64 beat offsets, %0d of 128 half beats", iterations, beats, $countones(covered));
     if (beats != 64) fail($sformatf("commits covered only %0d beat offsets", beats));
     if (covered != '1) fail($sformatf("commits covered only %0d of 128 half beats", $countones(covered)));
+  end
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
+
+  phase("commit/second_commit");
+  // A second COMMIT of the same set 40 ns after the first, while the first transfer is busy.
+  // Frame X starts at once and frame Y, of eight beats, at one clk edge of 60 to 84 ns
+  // after the first data byte. Y must run on the new set even while the second
+  // transfer's apply reaches the slices.
+  for (int step = 0; step < 36; step++) begin
+    int commits_before;
+    int lead;
+    real commit_ns;
+    stage_settings(fresh_settings(registers.committed), DEFAULT_PERMUTATION);
+    commits_before = registers.commits;
+    ring_post(8'h41, 8'h09, 8'h01);
+    tx_valid.push_back(1'b0);
+    tx_data.push_back(8'h00);
+    ring_post(8'h41, 8'h09, 8'h01);
+    while (registers.commits == commits_before) @(posedge clk);
+    #0.05;
+    commit_ns = registers.last_commit_ns;
+
+    // Entry k of the stimulus is sampled at clk edge clk_edge + 1 + k
+    lead = int'($ceil((commit_ns + COMMIT_LANDING_NS - clk_edge_ns) / period_ns - 0.001)) - 1 + step;
+    if (stimulus.size() != 0 || lead < 65) fail($sformatf("testbench: frame Y cannot start %0d edges after the COMMIT", lead));
+    stimulus.push_frame(64, 0);
+    stimulus.push_idle(lead - 64);
+    stimulus.push_frame(8, 0);
+    wait_ring(12);
   end
   drain();
   expect_counters(0, 0, 0, 0, 0);
@@ -563,6 +594,7 @@ task automatic test_clk_reset();
   wait_clk(100);
 
   // Reset in mid-traffic, with frames sent before it still coming back from the FEC
+  phase("clk_reset/mid_traffic");
   streaming = 1'b1;
   while (fec.frames.size() < 5) @(posedge clk);
   fec.holding = 1'b1;
@@ -591,6 +623,7 @@ task automatic test_clk_reset();
   expect_value("COMMIT status after the reload", data, 8'h02);
 
   // Reset while the gated recompute pipeline holds beats and the input is quiet
+  phase("clk_reset/quiet");
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
   while (!recompute_busy(64)) @(posedge clk);
   wait_clk(20);
@@ -599,14 +632,56 @@ task automatic test_clk_reset();
   wait_open();
 
   // Beats before the first frame start, then frames
+  phase("clk_reset/beats_before_frame");
   for (int b = 0; b < 4; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
   stimulus.push_idle(3);
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
   drain();
   expect_counters(0, 0, 0, 0, 0);
 
+  // COMMITs written while rst_n is held low, one and then two of them, with set A in force
+  // before the reset. The ports must open on the newest committed set, its permutation
+  // included, for frames back to back from the opening.
+  for (int commits = 1; commits <= 2; commits++) begin
+    settings_t in_force;
+    permutation_t newest;
+    phase($sformatf("clk_reset/commits_in_reset_%0d", commits));
+    in_force = dmap_stimulus::random_settings();
+    apply_settings(in_force, DEFAULT_PERMUTATION);
+    wait_clk(100);
+    streaming = 1'b1;
+    wait_clk(300);
+    clk_reset_long = 1'b1;
+    clk_reset_assert();
+    repeat (20) @(posedge clk);
+    clk_reset_prepare();
+    for (int c = 0; c < commits; c++) begin
+      int commits_before;
+      newest = (c == 0) ? '{stride: 6'd37, offset: 6'd11} : '{stride: 6'd21, offset: 6'd50};
+      stage_settings(fresh_settings(registers.committed), newest);
+      commits_before = registers.commits;
+      ring_post(8'h41, 8'h09, 8'h01);
+      while (registers.commits == commits_before) @(posedge ring_clk);
+    end
+    wait_ring(2);
+    for (int f = 0; f < 4; f++) stimulus.push_frame(64, 0);
+    for (int f = 0; f < 8; f++) stimulus.push_frame(8, 0);
+    for (int f = 0; f < 2; f++) stimulus.push_frame(64, 0);
+    repeat (5) @(posedge clk);
+    clk_reset_release();
+    wait_open();
+    clk_reset_long = 1'b0;
+    drain();
+    expect_counters(0, 0, 0, 0, 0);
+    ring_read(8'h1c, data);
+    expect_value($sformatf("PERM_APPLIED after %0d COMMITs in a clk reset", commits), data, newest.stride);
+    ring_read(8'h1d, data);
+    expect_value($sformatf("OFFSET_APPLIED after %0d COMMITs in a clk reset", commits), data, newest.offset);
+  end
+
   // Test mode, in which the pins reset the registers directly. The block must run on with
   // both pins high, and a clk reset through the pin must still clear the counts.
+  phase("clk_reset/test_mode");
   test_mode = 1'b1;
   wait_clk(20);
   for (int f = 0; f < 3; f++) stimulus.push_frame(64, 0);
@@ -620,7 +695,7 @@ task automatic test_clk_reset();
   drain();
   expect_counters(0, 0, 0, 0, 0);
   ring_read(8'h1c, data);
-  expect_value("PERM_APPLIED after a reset in test mode", data, permutation.stride);
+  expect_value("PERM_APPLIED after a reset in test mode", data, registers.committed_permutation.stride);
   test_mode = 1'b0;
   wait_clk(20);
 endtask
@@ -649,6 +724,7 @@ task automatic test_both_resets();
     expect_value("NOISE_X after both resets", data, 8'h20);
     ring_read(8'h09, data);
     expect_value("COMMIT status after both resets", data, 8'h02);
+    for (int b = 0; b < 3; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
     stimulus.push_frame(64, 0);
     drain();
     settings = dmap_stimulus::random_settings();
@@ -708,24 +784,76 @@ task automatic test_perm();
   expect_counters(0, 0, 0, 0, 0);
 endtask
 
-// Window slot reused early through short input frames: recompute reads that meet the
-// rewrite of their address in one cycle, and reads that come after it
+// Short input frames between complete ones. A frame start moves to the next window slot only
+// after a frame of 64 beats, so a complete frame keeps its samples and noise scales until four
+// complete frames have followed, and no recompute read meets a write.
 task automatic test_window();
   int lead [2];
-  lead = '{169, 164};
+  settings_t first;
+  settings_t later;
   power_on();
+
+  // Beats before the first frame start after power-up use the committed reset values
+  phase("window/power_up_beats");
+  for (int b = 0; b < 4; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
+  wait_clk(40);
   apply_settings(dmap_stimulus::random_settings(), DEFAULT_PERMUTATION);
   wait_clk(100);
 
-  // Frame A, three one-beat frames, then frame E in A's slot from A's k64 + lead
-  foreach (lead[i]) begin
-    stimulus.push_frame(64, 0);
-    for (int short_frame = 0; short_frame < 3; short_frame++) stimulus.push_frame(1, 0);
-    stimulus.push_idle(lead[i] - 4);
-    stimulus.push_frame(64, 0);
-    drain();
+  // Frame f, three one-beat frames and frame f+4, all back to back
+  phase("window/short_frames");
+  stimulus.push_frame(64, 0);
+  for (int short_frame = 0; short_frame < 3; short_frame++) stimulus.push_frame(1, 0);
+  stimulus.push_frame(64, 0);
+  drain();
+
+  // Runs of one to three short frames, then a frame from f's k64 + lead, where a slot
+  // advanced at every start would put it into f's slot while f is read
+  phase("window/short_runs");
+  lead = '{169, 164};
+  for (int shorts = 1; shorts <= 3; shorts++) begin
+    foreach (lead[i]) begin
+      stimulus.push_frame(64, 0);
+      for (int short_frame = 0; short_frame < shorts; short_frame++) stimulus.push_frame(1, 0);
+      stimulus.push_idle(lead[i] - shorts - 1);
+      stimulus.push_frame(64, 0);
+      drain();
+    end
   end
-  expect_counters(0, 0, 0, 0, 64);
+
+  // Noise scales of the slot. Frame f runs on s_code 10 and 12, spread over 256 edges so
+  // that a COMMIT lands while it is sent. Frame f+4 starts at the edge of f's last
+  // posterior beat and pauses for 80 edges after its first beat.
+  phase("window/slot_scales");
+  first = dmap_stimulus::random_settings();
+  first.noise_x = 8'd10;
+  first.noise_y = 8'd12;
+  later = dmap_stimulus::random_settings();
+  later.noise_x = 8'd100;
+  later.noise_y = 8'd200;
+  apply_settings(first, DEFAULT_PERMUTATION);
+  stage_settings(later, DEFAULT_PERMUTATION);
+  wait_clk(100);
+  for (int b = 0; b < 64; b++) begin
+    stimulus.push(1'b1, b == 0, dmap_stimulus::random_samples());
+    if (b < 63) stimulus.push_idle(3);
+  end
+  for (int short_frame = 0; short_frame < 3; short_frame++) stimulus.push_frame(1, 0);
+  stimulus.push_idle(DUE_DELAY + 63 - 4);
+  stimulus.push(1'b1, 1'b1, dmap_stimulus::random_samples());
+  stimulus.push_idle(80);
+  for (int b = 1; b < 64; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
+  while (predictor.current == null || predictor.current.beats == 0 || predictor.current.beats > 8) @(posedge clk);
+  begin
+    int commits_before;
+    commits_before = registers.commits;
+    ring_post(8'h41, 8'h09, 8'h01);
+    while (registers.commits == commits_before) @(posedge ring_clk);
+    #0.05;
+    if (predictor.current.beats > 40) fail("testbench: the COMMIT did not land while frame f was sent");
+  end
+  drain();
+  expect_counters(0, 0, 0, 0, 0);
 endtask
 
 // Resets aimed at the crossings

@@ -466,3 +466,45 @@ def test_slow_decoder_past_deadline_is_dropped():
         assert top.counters["short"] == 1
         assert top.counters["collision"] == 0
         assert sign_frames(outputs) == []
+
+
+def test_short_input_frames_leave_their_slot():
+    # Frame f, three one-beat frames and frame f+4 back to back: the cut frames
+    # share one slot with f+4, so f is read back from its own samples.
+    generator = random.Random(12)
+    stimulus = model.Stimulus()
+    first, last = input_beats(generator), input_beats(generator)
+    stimulus.input_frame(10, first, CONFIG)
+    for index in range(3):
+        stimulus.input_frame(74 + index, input_beats(generator)[:1], CONFIG)
+    stimulus.input_frame(77, last, CONFIG)
+    stimulus.posterior_frame(10 + 63 + model.DUE_OFFSET, echo(first, CONFIG))
+    stimulus.posterior_frame(77 + 63 + model.DUE_OFFSET, echo(last, CONFIG))
+    top = model.TopModel()
+    outputs = top.run(stimulus.edges)
+    assert sum(top.counters.values()) == 0
+    signs = sign_frames(outputs)
+    assert [llrs for _, llrs in signs] == [expected_signs(first, CONFIG), expected_signs(last, CONFIG)]
+
+
+def test_short_input_frames_keep_slot_scales():
+    # As above, but f+4 runs on other noise scales, starts at f's last posterior
+    # beat and pauses for 80 edges after its first beat.
+    generator = random.Random(13)
+    stimulus = model.Stimulus()
+    other = model.Config(100, 200, (0, 8, 16, 32))
+    first, last = input_beats(generator), input_beats(generator)
+    stimulus.input_frame(10, first, CONFIG)
+    for index in range(3):
+        stimulus.input_frame(74 + index, input_beats(generator)[:1], other)
+    due = 10 + 63 + model.DUE_OFFSET
+    start = due + 63
+    stimulus.input_frame(start, last[:1], other)
+    stimulus.input_frame(start + 81, last[1:])
+    stimulus.edge(start + 81).sym_frame_start = False
+    stimulus.posterior_frame(due, echo(first, CONFIG))
+    top = model.TopModel()
+    outputs = top.run(stimulus.edges)
+    assert top.counters["collision"] == 0
+    (edge, llrs), = sign_frames(outputs)
+    assert llrs == expected_signs(first, CONFIG)
