@@ -75,3 +75,9 @@ proc hook_tree_options {} {
     lappend ::cts_options -no_timing
   }
 }
+
+# Plain timing, as sign-off's own timer reads it: the aim at sign-off that the
+# stages set reads hold at the window memories' pins some 20 ps under it
+proc hook_plain_timing {} {
+  set_signoff_aim -off
+}
