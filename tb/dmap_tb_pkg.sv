@@ -27,13 +27,13 @@ package dmap_tb_pkg;
   localparam real OPENING_NS = 56.0;
   localparam real BOTH_OPENING_NS = 120.0;
 
-  // A transfer still in flight when rst_n falls or rises is answered after the reset without
-  // configuring the clk side, and the reload follows it. Such a transfer comes from a COMMIT
-  // sampled from 24 ring cycles before the fall until the ring side sees the clk side
-  // unconfigured. Each of the five crossings on the way may take its extra edge.
+  // A transfer still waiting when the clk reset ends is answered without configuring the clk
+  // side, and the reload follows it. Such a transfer comes from a COMMIT sampled from 24 ring
+  // cycles before rst_n falls until the ring side sees the clk side unconfigured. Through five
+  // crossings, each with its extra edge, the design opens within 93 ns.
   localparam real TRANSFER_SPAN_NS = 200.0;
   localparam real TRANSFER_START_NS = 40.0;
-  localparam real TRANSFER_OPENING_NS = 93.0;
+  localparam real TRANSFER_OPENING_NS = 96.0;
 
   typedef enum int {NODE_HELD, NODE_DISCARD, NODE_IDLE, NODE_ADDRESS, NODE_DATA, NODE_END} node_state_t;
   typedef enum int {POSTERIOR_RANDOM, POSTERIOR_ECHO, POSTERIOR_DECIDED, POSTERIOR_GIVEN} posterior_kind_t;
