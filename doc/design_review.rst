@@ -273,12 +273,12 @@ S2  The router moves neighbours  serious  The revision routes only its sign-off 
     cannot hold.                          wiring in.                   24); the clock table and
                                                                        flat timing on the revision
 S3  The top's thinnest paths     serious  The top's margins are held   the base's sign-off at the
-    (posterior inputs, post_valid)        in the base, where size and  top (Runs 23 and 26); the
-    cannot be mended with spares,         Vt are free: the base's      revision's sign-off at the
-    since a spare up to 25 um             clock and balance stages     slice and the top (Run 24)
-    away costs more setup at SS           set them by Vt on sign-off's
-    than it gives hold at FF.             extraction. The first
-                                          revision lifts the slice's
+    (posterior inputs and                 in the base, where size and  top (Runs 23 and 26); the
+    post_valid) cannot be                 Vt are free: the base's      revision's sign-off at the
+    mended with spares, since a           clock and balance stages     slice and the top (Run 24)
+    spare up to 25 um away costs          set them by Vt on sign-off's
+    more setup at SS than it              extraction. The first
+    gives hold at FF.                     revision lifts the slice's
                                           thinnest hold paths. The
                                           strip's spares carry LVT and
                                           SLVT buffers, no hold cells.
@@ -286,15 +286,15 @@ S4  A revised slice written to   serious  The revision builds into a   ``make si
     the slice's build folder              folder of its own. The       checkout rebuilds the base;
     rebuilds the top's base, and          top's base keeps the base    the top's revision is signed
     one written elsewhere leaves          slice's views; the top's     off on the revised slice
-    the top signed off and handed         revision, flat timing and    (sign-off ``levels``, Run 24)
-    off on the base slice.                the hand-off name the
-                                          revised slice's views.
+    the top signed off and                revision, flat timing and    (sign-off ``levels``, Run 24)
+    handed off on the base                the hand-off name the
+    slice.                                revised slice's views.
 S5  A resynthesized cone maps    serious  A functional patch is        the trial patch of the ID
     onto most of the kit, while           synthesized against a        value, proved by sign-off's
     the spares hold a few                 library of the spares'       ``equiv`` and ``rtl`` in a
-    functions, so a remap by hand         functions, assigned by       scratch build, with the base
-    is first proved at sign-off.          position and proved by       as a failing control (trial
-                                          sign-off's equivalence       patch record)
+    functions, so a remap by              functions, assigned by       scratch build, with the base
+    hand is first proved at               position and proved by       as a failing control (trial
+    sign-off.                             sign-off's equivalence       patch record)
                                           checks.
 === ============================ ======== ============================ =============================
 
@@ -306,6 +306,49 @@ ceilings; spare leakage is small (0.4 uW a slice and 1.3 uW at the top at TT,
 Run 23); no group lies in the sensor's keep-out; and scan stitching and the
 tree take their sinks from clocked registers, so unused spares are not picked
 up.
+
+Faults found after RTL freeze
+=============================
+
+Four faults of the frozen RTL were worked through the interface cycle by
+cycle and mended at their cause. The crossing's reload changes the plan's
+reset sequence, so the plan's Crossings and Resets sections were read again
+with it. Each fault has a bench check that fails on the RTL before the mend
+(commit ``eef5f01``) and passes after it (Run 27).
+
+=== ============================ ======== ============================ =============================
+No. Failing case                 Severity Fix                          Covered by
+=== ============================ ======== ============================ =============================
+F1  Three one-beat frames after  serious  The slot advances only past  test=window (short_frames,
+    frame f took f's window slot          a frame of 64 beats, in the  short_runs, slot_scales)
+    at K+4, so all 64 sign beats          slices and in the top's copy
+    of f came from f+4's samples          alike, so a cut frame gives
+    and, with a commit, f's beat          its slot and its noise scale
+    1 got -31 for -12.                    to the next frame.
+F2  COMMITs written during a clk serious  The reload starts only once  test=clk_reset
+    reset landed after the                the clk side is out of       (commits_in_reset_1 and 2)
+    reload, so the ports opened           reset, a COMMIT waits for it
+    on the old set and the new            while the clk side is
+    permutation waited for a              unconfigured, and a request
+    pause that full-rate                  already up when the reset
+    traffic never has.                    ends does not open the
+                                          ports.
+F3  A second COMMIT's apply      moderate The armed set keeps its own  test=commit (second_commit)
+    cleared the armed set for             registers with its costs
+    three edges, so a frame               until the newer set is
+    starting then used the set            costed.
+    before both.
+F4  Beats before the first frame moderate An armed set becomes active  test=window (power_up_beats),
+    start after a clk reset got           at once until the first      test=clk_reset
+    all-zero LLRs (noise scales           frame start after reset.     (beats_before_frame),
+    and priors 0).                                                     test=both_resets
+=== ============================ ======== ============================ =============================
+
+Five design assertions that fired from a random power-up state while both
+resets were low are back (slices in step, reorder read and write apart, no
+read restart, a sign pass from beat 0). They now wait until the module's
+synchronized reset has been low at eight edges, and pass in every bench run,
+the random starts included.
 
 Reset coverage
 ==============
