@@ -61,6 +61,15 @@ $(PNR_DIR)/6_route.def: $(PNR_DIR)/6_route.odb ;
 $(PNR_DIR)/6_eco.def: $(PNR_DIR)/6_eco.odb ;
 $(PNR_DIR)/7_finish.def $(PNR_DIR)/7_finish.v $(PNR_DIR)/$(LEVEL).lef: $(PNR_DIR)/7_finish.odb ;
 
+# The routed ECO of a level extracted as sign-off extracts it, for the stages that
+# a level puts between the ECO and the finish
+ECO_SIGNOFF_SPEF = $(PNR_DIR)/6_eco_signoff.spef
+
+$(ECO_SIGNOFF_SPEF): $(PNR_DIR)/6_eco.def $(FLOW_DIR)/handoff_extract.tcl $(FLOW_DIR)/common.tcl
+	PNR_HOOKS= HANDOFF_VIEW_MAP= EXTRACT_DEF=$< SPEF_FILE=$@ \
+	  $(OPENROAD) -threads $(EXTRACT_THREADS) -no_splash -exit $(FLOW_DIR)/handoff_extract.tcl \
+	  > $(@:.spef=_extract.log) 2>&1 || (tail -20 $(@:.spef=_extract.log); false)
+
 $(PNR_DIR)/7_finish.gds: $(PNR_DIR)/7_finish.def $(FLOW_DIR)/merge_gds.py
 	$(PYTHON) $(FLOW_DIR)/merge_gds.py --level $(LEVEL) --def $< --out $@
 

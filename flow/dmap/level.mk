@@ -59,7 +59,7 @@ check-floorplan-top-broken: $(PNR_DIR)/4_place.def
 # balance. Both stages change masters only, so the ECO's extraction serves both.
 PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 6_clock 6_balance 7_finish
 PNR_FINISH_FROM = 6_balance
-BALANCE_SPEF = $(PNR_DIR)/6_eco_signoff.spef
+BALANCE_SPEF = $(ECO_SIGNOFF_SPEF)
 ECO_REFERENCES = $(PNR_DIR)/6_eco_reference_SS.tcl $(PNR_DIR)/6_eco_reference_FF.tcl
 CLOCK_REFERENCES = $(PNR_DIR)/6_clock_reference_SS.tcl $(PNR_DIR)/6_clock_reference_FF.tcl
 STAGE_INPUTS_6_clock = $(PNR_DIR)/6_eco.odb $(BALANCE_SPEF) $(ECO_REFERENCES) $(FLOW_COMMON) $(FLOW_DIR)/6_clock.tcl \
@@ -71,11 +71,6 @@ $(PNR_DIR)/6_balance.stamp: $(PNR_DIR)/6_clock.odb $(BALANCE_SPEF) $(CLOCK_REFER
 $(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_balance.odb
 $(PNR_DIR)/6_clock.def: $(PNR_DIR)/6_clock.odb ;
 $(PNR_DIR)/6_balance.def: $(PNR_DIR)/6_balance.odb ;
-
-$(BALANCE_SPEF): $(PNR_DIR)/6_eco.def $(FLOW_DIR)/handoff_extract.tcl $(FLOW_DIR)/common.tcl
-	PNR_HOOKS= HANDOFF_VIEW_MAP= EXTRACT_DEF=$< SPEF_FILE=$@ \
-	  $(OPENROAD) -threads $(EXTRACT_THREADS) -no_splash -exit $(FLOW_DIR)/handoff_extract.tcl \
-	  > $(@:.spef=_extract.log) 2>&1 || (tail -20 $(@:.spef=_extract.log); false)
 
 # The register at the mean arrival of one corner, on the layout of one stage
 define port_reference_rule

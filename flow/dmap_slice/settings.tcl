@@ -50,12 +50,19 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
 set setup_margin 25
-set hold_margin 5
-set repair_max_utilization 65
+set hold_margin 7
+# The floorplan band allows 4 points over the planned 62%
+set repair_max_utilization 66
 
 # ECO on the routed database, against sign-off's reading
 set eco_setup_margin 15
-set eco_hold_margin 5
+set eco_hold_margin 8
+
+# Hold at FF on sign-off's extraction, timed plainly (flow/6_hold.tcl). The
+# stages before work at SS alone: their aim at sign-off reads hold at the window
+# memories' pins some 20 ps under sign-off at FF, and with FF in them it asked
+# for 1,800 to 2,300 hold buffers and filled the core.
+set hold_stage_margin 6.5
 
 # Routing and fill
 set route_retries 3
