@@ -7,7 +7,8 @@
 #  1. An input under balance_hold_aim of hold takes slower twins, each kept while
 #     its setup stays at balance_setup_aim or more, until its hold reaches the aim.
 #  2. An input under balance_setup_aim of setup takes faster twins, then along the
-#     other cells of its worst setup path, each kept while its hold stays at
+#     other cells of its worst setup path, then for the registers that it loads,
+#     each kept while its hold (and a register's own paths' hold) stays at
 #     balance_hold_aim or more, until its setup reaches the aim.
 #  3. Every SLVT cell left takes its LVT twin where the input's setup stays at
 #     balance_setup_spare or more and its hold at balance_hold_aim or more, which
@@ -41,6 +42,34 @@ proc balance_logic_cells {port} {
     }
   }
   return [lreverse $cells]
+}
+
+# The registers that an input loads. A faster twin of one cuts its setup time,
+# which a slow input slew makes large, and its clock-to-output; it is kept only
+# while the hold of the paths that it starts keeps the aim too.
+proc balance_input_registers {port} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isSequential] && [balance_flavor $inst] ne "" && $inst ni $registers} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc balance_keeps_register {inst setup hold} {
+  if {$hold < $::balance_hold_aim} {
+    return 0
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $::balance_hold_aim} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc balance_reading {port} {
@@ -117,7 +146,7 @@ proc balance_search {port cells} {
   return [lindex [lsort -real -decreasing -index 0 $tried] 0]
 }
 
-set counts [dict create slower 0 faster 0 lvt 0 inputs 0 searched 0]
+set counts [dict create slower 0 faster 0 registers 0 lvt 0 inputs 0 searched 0]
 set short {}
 foreach port [get_ports -quiet *] {
   set name [get_full_name $port]
@@ -159,6 +188,14 @@ foreach port [get_ports -quiet *] {
       }
     }
   }
+  if {$setup < $balance_setup_aim} {
+    foreach inst [balance_input_registers $port] {
+      while {$setup < $balance_setup_aim && [balance_step $port $inst -1 [list balance_keeps_register $inst]]} {
+        dict incr counts registers
+        lassign [balance_reading $port] setup hold
+      }
+    }
+  }
   foreach inst $cells {
     if {[balance_flavor $inst] eq "SL" && [balance_step $port $inst 1 balance_keeps_spare]} {
       dict incr counts lvt
@@ -185,9 +222,9 @@ foreach port [get_ports -quiet *] {
 if {![dict get $counts inputs]} {
   error "balance: no input matches $balance_ports"
 }
-puts [format "balance: %d inputs; %d steps to slower twins for hold, %d to faster ones for setup, %d SLVT cells to LVT, %d inputs set by search" \
-  [dict get $counts inputs] [dict get $counts slower] [dict get $counts faster] [dict get $counts lvt] \
-  [dict get $counts searched]]
+puts [format "balance: %d inputs; %d steps to slower twins for hold, %d to faster ones for setup, %d registers to faster twins, %d SLVT cells to LVT, %d inputs set by search" \
+  [dict get $counts inputs] [dict get $counts slower] [dict get $counts faster] [dict get $counts registers] \
+  [dict get $counts lvt] [dict get $counts searched]]
 foreach line $short {
   puts "balance: short of the aims at $line"
 }
