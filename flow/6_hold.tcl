@@ -4,12 +4,13 @@
 # The slice's stages time SS alone, on the router's extraction. Sign-off reads the
 # wide wires of the slice's clock tree with more resistance, so hops between the
 # gated and the free branches of the tree, most of them scan hops, come out a few
-# ps thinner at FF than any reading of the flow shows. This session loads FF alone
-# (PNR_CORNER) with sign-off's extraction of the ECO's layout, every end under
-# hold_stage_margin gets hold buffers, and only the new cells are placed and their
-# nets routed.
+# ps thinner at FF than any reading of the flow shows. This session times FF and SS
+# with sign-off's extraction of the ECO's layout, every end under hold_stage_margin
+# gets hold buffers, and only the new cells are placed and their nets routed.
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
+# SS comes along, so that no repair breaks a slew or load limit there
+set corners $hold_stage_corners
 load_stage 6_eco
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5

@@ -63,6 +63,7 @@ set eco_hold_margin 8
 # memories' pins some 20 ps under sign-off at FF, and with FF in them it asked
 # for 1,800 to 2,300 hold buffers and filled the core.
 set hold_stage_margin 6.5
+set hold_stage_corners {SS FF}
 
 # Routing and fill
 set route_retries 3
