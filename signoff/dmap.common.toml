@@ -102,6 +102,6 @@ built = "build/handoff/dmap_pin_order.csv"
 # Bump feed points, written by the top floorplan script from the bump array and checked
 # against the M9 wires by the top floorplan check
 [power]
-sources.VSS = [["M9", 25.12, 18.12], ["M9", 25.12, 22.787], ["M9", 25.12, 27.453], ["M9", 25.12, 32.12], ["M9", 75.12, 18.12], ["M9", 75.12, 22.787], ["M9", 75.12, 27.453], ["M9", 75.12, 32.12], ["M9", 125.12, 18.12], ["M9", 125.12, 22.787], ["M9", 125.12, 27.453], ["M9", 125.12, 32.12], ["M9", 175.12, 18.12], ["M9", 175.12, 22.787], ["M9", 175.12, 27.453], ["M9", 175.12, 32.12], ["M9", 225.12, 18.12], ["M9", 225.12, 22.787], ["M9", 225.12, 27.453], ["M9", 225.12, 32.12], ["M9", 275.12, 18.12], ["M9", 275.12, 22.787], ["M9", 275.12, 27.453], ["M9", 275.12, 32.12], ["M9", 25.12, 68.12], ["M9", 25.12, 72.787], ["M9", 25.12, 77.453], ["M9", 25.12, 82.12], ["M9", 75.12, 68.12], ["M9", 75.12, 72.787], ["M9", 75.12, 77.453], ["M9", 75.12, 82.12], ["M9", 125.12, 68.12], ["M9", 125.12, 72.787], ["M9", 125.12, 77.453], ["M9", 125.12, 82.12], ["M9", 175.12, 68.12], ["M9", 175.12, 72.787], ["M9", 175.12, 77.453], ["M9", 175.12, 82.12], ["M9", 225.12, 68.12], ["M9", 225.12, 72.787], ["M9", 225.12, 77.453], ["M9", 225.12, 82.12], ["M9", 275.12, 68.12], ["M9", 275.12, 72.787], ["M9", 275.12, 77.453], ["M9", 275.12, 82.12], ["M9", 25.12, 118.12], ["M9", 25.12, 122.787], ["M9", 25.12, 127.453], ["M9", 25.12, 132.12], ["M9", 75.12, 118.12], ["M9", 75.12, 122.787], ["M9", 75.12, 127.453], ["M9", 75.12, 132.12], ["M9", 125.12, 118.12], ["M9", 125.12, 122.787], ["M9", 125.12, 127.453], ["M9", 125.12, 132.12], ["M9", 175.12, 118.12], ["M9", 175.12, 122.787], ["M9", 175.12, 127.453], ["M9", 175.12, 132.12], ["M9", 225.12, 118.12], ["M9", 225.12, 122.787], ["M9", 225.12, 127.453], ["M9", 225.12, 132.12], ["M9", 275.12, 118.12], ["M9", 275.12, 122.787], ["M9", 275.12, 127.453], ["M9", 275.12, 132.12], ["M9", 25.12, 168.12], ["M9", 25.12, 172.787], ["M9", 25.12, 177.453], ["M9", 25.12, 182.12], ["M9", 75.12, 168.12], ["M9", 75.12, 172.787], ["M9", 75.12, 177.453], ["M9", 75.12, 182.12], ["M9", 125.12, 168.12], ["M9", 125.12, 172.787], ["M9", 125.12, 177.453], ["M9", 125.12, 182.12], ["M9", 175.12, 168.12], ["M9", 175.12, 172.787], ["M9", 175.12, 177.453], ["M9", 175.12, 182.12], ["M9", 225.12, 168.12], ["M9", 225.12, 172.787], ["M9", 225.12, 177.453], ["M9", 225.12, 182.12], ["M9", 275.12, 168.12], ["M9", 275.12, 172.787], ["M9", 275.12, 177.453], ["M9", 275.12, 182.12], ["M9", 25.12, 218.12], ["M9", 25.12, 222.787], ["M9", 25.12, 227.453], ["M9", 25.12, 232.12], ["M9", 75.12, 218.12], ["M9", 75.12, 222.787], ["M9", 75.12, 227.453], ["M9", 75.12, 232.12], ["M9", 125.12, 218.12], ["M9", 125.12, 222.787], ["M9", 125.12, 227.453], ["M9", 125.12, 232.12], ["M9", 175.12, 218.12], ["M9", 175.12, 222.787], ["M9", 175.12, 227.453], ["M9", 175.12, 232.12], ["M9", 225.12, 218.12], ["M9", 225.12, 222.787], ["M9", 225.12, 227.453], ["M9", 225.12, 232.12], ["M9", 275.12, 218.12], ["M9", 275.12, 222.787], ["M9", 275.12, 227.453], ["M9", 275.12, 232.12], ["M9", 25.12, 268.12], ["M9", 25.12, 272.787], ["M9", 25.12, 277.453], ["M9", 25.12, 282.12], ["M9", 75.12, 268.12], ["M9", 75.12, 272.787], ["M9", 75.12, 277.453], ["M9", 75.12, 282.12], ["M9", 125.12, 268.12], ["M9", 125.12, 272.787], ["M9", 125.12, 277.453], ["M9", 125.12, 282.12], ["M9", 175.12, 268.12], ["M9", 175.12, 272.787], ["M9", 175.12, 277.453], ["M9", 175.12, 282.12], ["M9", 225.12, 268.12], ["M9", 225.12, 272.787], ["M9", 225.12, 277.453], ["M9", 225.12, 282.12], ["M9", 275.12, 268.12], ["M9", 275.12, 272.787], ["M9", 275.12, 277.453], ["M9", 275.12, 282.12], ["M9", 147.342, 118.12], ["M9", 147.342, 122.787], ["M9", 147.342, 127.453], ["M9", 147.342, 132.12]]
-sources.VDD = [["M9", 50.12, 43.12], ["M9", 50.12, 47.787], ["M9", 50.12, 52.453], ["M9", 50.12, 57.12], ["M9", 100.12, 43.12], ["M9", 100.12, 47.787], ["M9", 100.12, 52.453], ["M9", 100.12, 57.12], ["M9", 150.12, 43.12], ["M9", 150.12, 47.787], ["M9", 150.12, 52.453], ["M9", 150.12, 57.12], ["M9", 200.12, 43.12], ["M9", 200.12, 47.787], ["M9", 200.12, 52.453], ["M9", 200.12, 57.12], ["M9", 250.12, 43.12], ["M9", 250.12, 47.787], ["M9", 250.12, 52.453], ["M9", 250.12, 57.12], ["M9", 50.12, 93.12], ["M9", 50.12, 97.787], ["M9", 50.12, 102.453], ["M9", 50.12, 107.12], ["M9", 100.12, 93.12], ["M9", 100.12, 97.787], ["M9", 100.12, 102.453], ["M9", 100.12, 107.12], ["M9", 150.12, 93.12], ["M9", 150.12, 97.787], ["M9", 150.12, 102.453], ["M9", 150.12, 107.12], ["M9", 200.12, 93.12], ["M9", 200.12, 97.787], ["M9", 200.12, 102.453], ["M9", 200.12, 107.12], ["M9", 250.12, 93.12], ["M9", 250.12, 97.787], ["M9", 250.12, 102.453], ["M9", 250.12, 107.12], ["M9", 50.12, 143.12], ["M9", 50.12, 147.787], ["M9", 50.12, 152.453], ["M9", 50.12, 157.12], ["M9", 100.12, 143.12], ["M9", 100.12, 147.787], ["M9", 100.12, 152.453], ["M9", 100.12, 157.12], ["M9", 200.12, 143.12], ["M9", 200.12, 147.787], ["M9", 200.12, 152.453], ["M9", 200.12, 157.12], ["M9", 250.12, 143.12], ["M9", 250.12, 147.787], ["M9", 250.12, 152.453], ["M9", 250.12, 157.12], ["M9", 50.12, 193.12], ["M9", 50.12, 197.787], ["M9", 50.12, 202.453], ["M9", 50.12, 207.12], ["M9", 100.12, 193.12], ["M9", 100.12, 197.787], ["M9", 100.12, 202.453], ["M9", 100.12, 207.12], ["M9", 150.12, 193.12], ["M9", 150.12, 197.787], ["M9", 150.12, 202.453], ["M9", 150.12, 207.12], ["M9", 200.12, 193.12], ["M9", 200.12, 197.787], ["M9", 200.12, 202.453], ["M9", 200.12, 207.12], ["M9", 250.12, 193.12], ["M9", 250.12, 197.787], ["M9", 250.12, 202.453], ["M9", 250.12, 207.12], ["M9", 50.12, 243.12], ["M9", 50.12, 247.787], ["M9", 50.12, 252.453], ["M9", 50.12, 257.12], ["M9", 100.12, 243.12], ["M9", 100.12, 247.787], ["M9", 100.12, 252.453], ["M9", 100.12, 257.12], ["M9", 150.12, 243.12], ["M9", 150.12, 247.787], ["M9", 150.12, 252.453], ["M9", 150.12, 257.12], ["M9", 200.12, 243.12], ["M9", 200.12, 247.787], ["M9", 200.12, 252.453], ["M9", 200.12, 257.12], ["M9", 250.12, 243.12], ["M9", 250.12, 247.787], ["M9", 250.12, 252.453], ["M9", 250.12, 257.12], ["M9", 289.009, 43.12], ["M9", 289.009, 47.787], ["M9", 289.009, 52.453], ["M9", 289.009, 57.12], ["M9", 289.009, 93.12], ["M9", 289.009, 97.787], ["M9", 289.009, 102.453], ["M9", 289.009, 107.12], ["M9", 289.009, 143.12], ["M9", 289.009, 147.787], ["M9", 289.009, 152.453], ["M9", 289.009, 157.12], ["M9", 289.009, 193.12], ["M9", 289.009, 197.787], ["M9", 289.009, 202.453], ["M9", 289.009, 207.12], ["M9", 289.009, 243.12], ["M9", 289.009, 247.787], ["M9", 289.009, 252.453], ["M9", 289.009, 257.12]]
-sources.VDD_SNS = [["M9", 130.12, 143.12], ["M9", 130.12, 147.787], ["M9", 130.12, 152.453], ["M9", 130.12, 157.12], ["M9", 170.12, 143.12], ["M9", 170.12, 147.787], ["M9", 170.12, 152.453], ["M9", 170.12, 157.12]]
+sources.VSS = [["M9", 26.2, 19.2], ["M9", 26.2, 23.867], ["M9", 26.2, 28.533], ["M9", 26.2, 33.2], ["M9", 76.2, 19.2], ["M9", 76.2, 23.867], ["M9", 76.2, 28.533], ["M9", 76.2, 33.2], ["M9", 126.2, 19.2], ["M9", 126.2, 23.867], ["M9", 126.2, 28.533], ["M9", 126.2, 33.2], ["M9", 176.2, 19.2], ["M9", 176.2, 23.867], ["M9", 176.2, 28.533], ["M9", 176.2, 33.2], ["M9", 226.2, 19.2], ["M9", 226.2, 23.867], ["M9", 226.2, 28.533], ["M9", 226.2, 33.2], ["M9", 276.2, 19.2], ["M9", 276.2, 23.867], ["M9", 276.2, 28.533], ["M9", 276.2, 33.2], ["M9", 26.2, 69.2], ["M9", 26.2, 73.867], ["M9", 26.2, 78.533], ["M9", 26.2, 83.2], ["M9", 76.2, 69.2], ["M9", 76.2, 73.867], ["M9", 76.2, 78.533], ["M9", 76.2, 83.2], ["M9", 126.2, 69.2], ["M9", 126.2, 73.867], ["M9", 126.2, 78.533], ["M9", 126.2, 83.2], ["M9", 176.2, 69.2], ["M9", 176.2, 73.867], ["M9", 176.2, 78.533], ["M9", 176.2, 83.2], ["M9", 226.2, 69.2], ["M9", 226.2, 73.867], ["M9", 226.2, 78.533], ["M9", 226.2, 83.2], ["M9", 276.2, 69.2], ["M9", 276.2, 73.867], ["M9", 276.2, 78.533], ["M9", 276.2, 83.2], ["M9", 26.2, 119.2], ["M9", 26.2, 123.867], ["M9", 26.2, 128.533], ["M9", 26.2, 133.2], ["M9", 76.2, 119.2], ["M9", 76.2, 123.867], ["M9", 76.2, 128.533], ["M9", 76.2, 133.2], ["M9", 126.2, 119.2], ["M9", 126.2, 123.867], ["M9", 126.2, 128.533], ["M9", 126.2, 133.2], ["M9", 176.2, 119.2], ["M9", 176.2, 123.867], ["M9", 176.2, 128.533], ["M9", 176.2, 133.2], ["M9", 226.2, 119.2], ["M9", 226.2, 123.867], ["M9", 226.2, 128.533], ["M9", 226.2, 133.2], ["M9", 276.2, 119.2], ["M9", 276.2, 123.867], ["M9", 276.2, 128.533], ["M9", 276.2, 133.2], ["M9", 26.2, 169.2], ["M9", 26.2, 173.867], ["M9", 26.2, 178.533], ["M9", 26.2, 183.2], ["M9", 76.2, 169.2], ["M9", 76.2, 173.867], ["M9", 76.2, 178.533], ["M9", 76.2, 183.2], ["M9", 126.2, 169.2], ["M9", 126.2, 173.867], ["M9", 126.2, 178.533], ["M9", 126.2, 183.2], ["M9", 176.2, 169.2], ["M9", 176.2, 173.867], ["M9", 176.2, 178.533], ["M9", 176.2, 183.2], ["M9", 226.2, 169.2], ["M9", 226.2, 173.867], ["M9", 226.2, 178.533], ["M9", 226.2, 183.2], ["M9", 276.2, 169.2], ["M9", 276.2, 173.867], ["M9", 276.2, 178.533], ["M9", 276.2, 183.2], ["M9", 26.2, 219.2], ["M9", 26.2, 223.867], ["M9", 26.2, 228.533], ["M9", 26.2, 233.2], ["M9", 76.2, 219.2], ["M9", 76.2, 223.867], ["M9", 76.2, 228.533], ["M9", 76.2, 233.2], ["M9", 126.2, 219.2], ["M9", 126.2, 223.867], ["M9", 126.2, 228.533], ["M9", 126.2, 233.2], ["M9", 176.2, 219.2], ["M9", 176.2, 223.867], ["M9", 176.2, 228.533], ["M9", 176.2, 233.2], ["M9", 226.2, 219.2], ["M9", 226.2, 223.867], ["M9", 226.2, 228.533], ["M9", 226.2, 233.2], ["M9", 276.2, 219.2], ["M9", 276.2, 223.867], ["M9", 276.2, 228.533], ["M9", 276.2, 233.2], ["M9", 26.2, 269.2], ["M9", 26.2, 273.867], ["M9", 26.2, 278.533], ["M9", 26.2, 283.2], ["M9", 76.2, 269.2], ["M9", 76.2, 273.867], ["M9", 76.2, 278.533], ["M9", 76.2, 283.2], ["M9", 126.2, 269.2], ["M9", 126.2, 273.867], ["M9", 126.2, 278.533], ["M9", 126.2, 283.2], ["M9", 176.2, 269.2], ["M9", 176.2, 273.867], ["M9", 176.2, 278.533], ["M9", 176.2, 283.2], ["M9", 226.2, 269.2], ["M9", 226.2, 273.867], ["M9", 226.2, 278.533], ["M9", 226.2, 283.2], ["M9", 276.2, 269.2], ["M9", 276.2, 273.867], ["M9", 276.2, 278.533], ["M9", 276.2, 283.2], ["M9", 148.422, 119.2], ["M9", 148.422, 123.867], ["M9", 148.422, 128.533], ["M9", 148.422, 133.2]]
+sources.VDD = [["M9", 51.2, 44.2], ["M9", 51.2, 48.867], ["M9", 51.2, 53.533], ["M9", 51.2, 58.2], ["M9", 101.2, 44.2], ["M9", 101.2, 48.867], ["M9", 101.2, 53.533], ["M9", 101.2, 58.2], ["M9", 151.2, 44.2], ["M9", 151.2, 48.867], ["M9", 151.2, 53.533], ["M9", 151.2, 58.2], ["M9", 201.2, 44.2], ["M9", 201.2, 48.867], ["M9", 201.2, 53.533], ["M9", 201.2, 58.2], ["M9", 251.2, 44.2], ["M9", 251.2, 48.867], ["M9", 251.2, 53.533], ["M9", 251.2, 58.2], ["M9", 51.2, 94.2], ["M9", 51.2, 98.867], ["M9", 51.2, 103.533], ["M9", 51.2, 108.2], ["M9", 101.2, 94.2], ["M9", 101.2, 98.867], ["M9", 101.2, 103.533], ["M9", 101.2, 108.2], ["M9", 151.2, 94.2], ["M9", 151.2, 98.867], ["M9", 151.2, 103.533], ["M9", 151.2, 108.2], ["M9", 201.2, 94.2], ["M9", 201.2, 98.867], ["M9", 201.2, 103.533], ["M9", 201.2, 108.2], ["M9", 251.2, 94.2], ["M9", 251.2, 98.867], ["M9", 251.2, 103.533], ["M9", 251.2, 108.2], ["M9", 51.2, 144.2], ["M9", 51.2, 148.867], ["M9", 51.2, 153.533], ["M9", 51.2, 158.2], ["M9", 101.2, 144.2], ["M9", 101.2, 148.867], ["M9", 101.2, 153.533], ["M9", 101.2, 158.2], ["M9", 201.2, 144.2], ["M9", 201.2, 148.867], ["M9", 201.2, 153.533], ["M9", 201.2, 158.2], ["M9", 251.2, 144.2], ["M9", 251.2, 148.867], ["M9", 251.2, 153.533], ["M9", 251.2, 158.2], ["M9", 51.2, 194.2], ["M9", 51.2, 198.867], ["M9", 51.2, 203.533], ["M9", 51.2, 208.2], ["M9", 101.2, 194.2], ["M9", 101.2, 198.867], ["M9", 101.2, 203.533], ["M9", 101.2, 208.2], ["M9", 151.2, 194.2], ["M9", 151.2, 198.867], ["M9", 151.2, 203.533], ["M9", 151.2, 208.2], ["M9", 201.2, 194.2], ["M9", 201.2, 198.867], ["M9", 201.2, 203.533], ["M9", 201.2, 208.2], ["M9", 251.2, 194.2], ["M9", 251.2, 198.867], ["M9", 251.2, 203.533], ["M9", 251.2, 208.2], ["M9", 51.2, 244.2], ["M9", 51.2, 248.867], ["M9", 51.2, 253.533], ["M9", 51.2, 258.2], ["M9", 101.2, 244.2], ["M9", 101.2, 248.867], ["M9", 101.2, 253.533], ["M9", 101.2, 258.2], ["M9", 151.2, 244.2], ["M9", 151.2, 248.867], ["M9", 151.2, 253.533], ["M9", 151.2, 258.2], ["M9", 201.2, 244.2], ["M9", 201.2, 248.867], ["M9", 201.2, 253.533], ["M9", 201.2, 258.2], ["M9", 251.2, 244.2], ["M9", 251.2, 248.867], ["M9", 251.2, 253.533], ["M9", 251.2, 258.2], ["M9", 290.089, 44.2], ["M9", 290.089, 48.867], ["M9", 290.089, 53.533], ["M9", 290.089, 58.2], ["M9", 290.089, 94.2], ["M9", 290.089, 98.867], ["M9", 290.089, 103.533], ["M9", 290.089, 108.2], ["M9", 290.089, 144.2], ["M9", 290.089, 148.867], ["M9", 290.089, 153.533], ["M9", 290.089, 158.2], ["M9", 290.089, 194.2], ["M9", 290.089, 198.867], ["M9", 290.089, 203.533], ["M9", 290.089, 208.2], ["M9", 290.089, 244.2], ["M9", 290.089, 248.867], ["M9", 290.089, 253.533], ["M9", 290.089, 258.2]]
+sources.VDD_SNS = [["M9", 131.2, 144.2], ["M9", 131.2, 148.867], ["M9", 131.2, 153.533], ["M9", 131.2, 158.2], ["M9", 171.2, 144.2], ["M9", 171.2, 148.867], ["M9", 171.2, 153.533], ["M9", 171.2, 158.2]]

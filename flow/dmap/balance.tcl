@@ -9,7 +9,8 @@
 #  2. An input under balance_setup_aim of setup takes faster twins, then along the
 #     other cells of its worst setup path, then for the registers that it loads,
 #     each kept while its hold (and a register's own paths' hold) stays at
-#     balance_hold_aim or more, until its setup reaches the aim.
+#     balance_hold_aim or more, until its setup reaches the aim. Once every input
+#     has been through the steps, an input short of setup again does this step again.
 #  3. Every SLVT cell left takes its LVT twin where the input's setup stays at
 #     balance_setup_spare or more and its hold at balance_hold_aim or more, which
 #     brings the level's SLVT share down.
@@ -146,30 +147,56 @@ proc balance_search {port cells} {
   return [lindex [lsort -real -decreasing -index 0 $tried] 0]
 }
 
-set counts [dict create slower 0 faster 0 registers 0 lvt 0 inputs 0 searched 0]
-set short {}
-foreach port [get_ports -quiet *] {
-  set name [get_full_name $port]
-  if {![regexp $balance_ports $name] || [get_property $port direction] ne "input"} {
-    continue
+# Step 2 for one input: faster twins of its cells, then of its registers
+proc balance_faster {port cells logic} {
+  global balance_setup_aim counts
+  lassign [balance_reading $port] setup hold
+  foreach inst [concat $cells $logic] {
+    while {$setup < $balance_setup_aim && [balance_step $port $inst -1 balance_keeps_hold]} {
+      dict incr counts faster
+      lassign [balance_reading $port] setup hold
+    }
   }
-  dict incr counts inputs
-  # Registers' ends first, each cell once
-  set cells {}
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    foreach inst [balance_path_cells $pin] {
-      if {$inst ni $cells} {
-        lappend cells $inst
+  foreach inst [balance_input_registers $port] {
+    while {$setup < $balance_setup_aim && [balance_step $port $inst -1 [list balance_keeps_register $inst]]} {
+      dict incr counts registers
+      lassign [balance_reading $port] setup hold
+    }
+  }
+}
+
+# The balanced inputs, each with its buffers (registers' ends first) and the other
+# cells of its worst setup path, each cell once
+proc balance_inputs {} {
+  set inputs {}
+  foreach port [get_ports -quiet *] {
+    if {![regexp $::balance_ports [get_full_name $port]] || [get_property $port direction] ne "input"} {
+      continue
+    }
+    set cells {}
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      foreach inst [balance_path_cells $pin] {
+        if {$inst ni $cells} {
+          lappend cells $inst
+        }
       }
     }
-  }
-
-  set logic {}
-  foreach inst [balance_logic_cells $port] {
-    if {$inst ni $cells} {
-      lappend logic $inst
+    set logic {}
+    foreach inst [balance_logic_cells $port] {
+      if {$inst ni $cells} {
+        lappend logic $inst
+      }
     }
+    lappend inputs [list $port $cells $logic]
   }
+  return $inputs
+}
+
+set counts [dict create slower 0 faster 0 registers 0 lvt 0 inputs 0 searched 0 again 0]
+set inputs [balance_inputs]
+foreach entry $inputs {
+  lassign $entry port cells logic
+  dict incr counts inputs
 
   lassign [balance_reading $port] setup hold
   if {$hold < $balance_hold_aim} {
@@ -181,20 +208,7 @@ foreach port [get_ports -quiet *] {
     }
   }
   if {$setup < $balance_setup_aim} {
-    foreach inst [concat $cells $logic] {
-      while {$setup < $balance_setup_aim && [balance_step $port $inst -1 balance_keeps_hold]} {
-        dict incr counts faster
-        lassign [balance_reading $port] setup hold
-      }
-    }
-  }
-  if {$setup < $balance_setup_aim} {
-    foreach inst [balance_input_registers $port] {
-      while {$setup < $balance_setup_aim && [balance_step $port $inst -1 [list balance_keeps_register $inst]]} {
-        dict incr counts registers
-        lassign [balance_reading $port] setup hold
-      }
-    }
+    balance_faster $port $cells $logic
   }
   foreach inst $cells {
     if {[balance_flavor $inst] eq "SL" && [balance_step $port $inst 1 balance_keeps_spare]} {
@@ -215,16 +229,30 @@ foreach port [get_ports -quiet *] {
       lassign [balance_reading $port] setup hold
     }
   }
-  if {$setup < $balance_setup_aim || $hold < $balance_hold_aim} {
-    lappend short [format "%s: setup %.2f ps, hold %.2f ps" $name $setup $hold]
-  }
 }
 if {![dict get $counts inputs]} {
   error "balance: no input matches $balance_ports"
 }
-puts [format "balance: %d inputs; %d steps to slower twins for hold, %d to faster ones for setup, %d registers to faster twins, %d SLVT cells to LVT, %d inputs set by search" \
+
+# Inputs share cells (post_valid and post_frame_start meet at one AND gate), so a
+# later input's step to LVT can leave an earlier one short of setup again. Those
+# take faster twins once more, and every input is read at the end.
+set short {}
+foreach entry $inputs {
+  lassign $entry port cells logic
+  lassign [balance_reading $port] setup hold
+  if {$setup < $balance_setup_aim} {
+    dict incr counts again
+    balance_faster $port $cells $logic
+    lassign [balance_reading $port] setup hold
+  }
+  if {$setup < $balance_setup_aim || $hold < $balance_hold_aim} {
+    lappend short [format "%s: setup %.2f ps, hold %.2f ps" [get_full_name $port] $setup $hold]
+  }
+}
+puts [format "balance: %d inputs; %d steps to slower twins for hold, %d to faster ones for setup, %d registers to faster twins, %d SLVT cells to LVT, %d inputs set by search, %d inputs stepped again" \
   [dict get $counts inputs] [dict get $counts slower] [dict get $counts faster] [dict get $counts registers] \
-  [dict get $counts lvt] [dict get $counts searched]]
+  [dict get $counts lvt] [dict get $counts searched] [dict get $counts again]]
 foreach line $short {
   puts "balance: short of the aims at $line"
 }
