@@ -73,5 +73,5 @@ reason = "scan flops are swapped in and the chains stitched after placement; the
 # Feed points: the middles of the landing segments under the top's M7 straps, written by
 # the slice's abstract script and held equal to its output by make check-landings
 [power]
-sources.VDD = [["M6", 5.67, 91.53], ["M6", 10.206, 91.53], ["M6", 14.742, 91.53], ["M6", 19.278, 91.53], ["M6", 23.814, 91.53], ["M6", 28.35, 91.53], ["M6", 32.886, 91.53], ["M6", 37.422, 91.53], ["M6", 41.958, 91.53], ["M6", 46.494, 91.53], ["M6", 51.03, 91.53], ["M6", 55.566, 91.53], ["M6", 60.102, 91.53], ["M6", 64.638, 91.53], ["M6", 69.174, 91.53], ["M6", 73.71, 91.53], ["M6", 78.246, 91.53], ["M6", 82.782, 91.53], ["M6", 87.318, 91.53], ["M6", 91.854, 91.53], ["M6", 96.39, 91.53], ["M6", 100.926, 91.53], ["M6", 105.462, 91.53], ["M6", 109.998, 91.53], ["M6", 114.534, 91.53], ["M6", 119.07, 91.53], ["M6", 123.606, 91.53], ["M6", 128.142, 91.53], ["M6", 5.67, 86.13], ["M6", 10.206, 86.13], ["M6", 14.742, 86.13], ["M6", 19.278, 86.13], ["M6", 23.814, 86.13], ["M6", 28.35, 86.13], ["M6", 32.886, 86.13], ["M6", 37.422, 86.13], ["M6", 41.958, 86.13], ["M6", 46.494, 86.13], ["M6", 51.03, 86.13], ["M6", 55.566, 86.13], ["M6", 60.102, 86.13], ["M6", 64.638, 86.13], ["M6", 69.174, 86.13], ["M6", 73.71, 86.13], ["M6", 78.246, 86.13], ["M6", 82.782, 86.13], ["M6", 87.318, 86.13], ["M6", 91.854, 86.13], ["M6", 96.39, 86.13], ["M6", 100.926, 86.13], ["M6", 105.462, 86.13], ["M6", 109.998, 86.13], ["M6", 114.534, 86.13], ["M6", 119.07, 86.13], ["M6", 123.606, 86.13], ["M6", 128.142, 86.13], ["M6", 5.67, 80.73], ["M6", 10.206, 80.73], ["M6", 14.742, 80.73], ["M6", 19.278, 80.73], ["M6", 23.814, 80.73], ["M6", 28.35, 80.73], ["M6", 32.886, 80.73], ["M6", 37.422, 80.73], ["M6", 41.958, 80.73], ["M6", 46.494, 80.73], ["M6", 51.03, 80.73], ["M6", 55.566, 80.73], ["M6", 60.102, 80.73], ["M6", 64.638, 80.73], ["M6", 69.174, 80.73], ["M6", 73.71, 80.73], ["M6", 78.246, 80.73], ["M6", 82.782, 80.73], ["M6", 87.318, 80.73], ["M6", 91.854, 80.73], ["M6", 96.39, 80.73], ["M6", 100.926, 80.73], ["M6", 105.462, 80.73], ["M6", 109.998, 80.73], ["M6", 114.534, 80.73], ["M6", 119.07, 80.73], ["M6", 123.606, 80.73], ["M6", 128.142, 80.73], ["M6", 5.67, 75.33], ["M6", 10.206, 75.33], ["M6", 14.742, 75.33], ["M6", 19.278, 75.33], ["M6", 23.814, 75.33], ["M6", 28.35, 75.33], ["M6", 32.886, 75.33], ["M6", 37.422, 75.33], ["M6", 41.958, 75.33], ["M6", 46.494, 75.33], ["M6", 51.03, 75.33], ["M6", 55.566, 75.33], ["M6", 60.102, 75.33], ["M6", 64.638, 75.33], ["M6", 69.174, 75.33], ["M6", 73.71, 75.33], ["M6", 78.246, 75.33], ["M6", 82.782, 75.33], ["M6", 87.318, 75.33], ["M6", 91.854, 75.33], ["M6", 96.39, 75.33], ["M6", 100.926, 75.33], ["M6", 105.462, 75.33], ["M6", 109.998, 75.33], ["M6", 114.534, 75.33], ["M6", 119.07, 75.33], ["M6", 123.606, 75.33], ["M6", 128.142, 75.33], ["M6", 5.67, 69.93], ["M6", 10.206, 69.93], ["M6", 14.742, 69.93], ["M6", 19.278, 69.93], ["M6", 23.814, 69.93], ["M6", 28.35, 69.93], ["M6", 32.886, 69.93], ["M6", 37.422, 69.93], ["M6", 41.958, 69.93], ["M6", 46.494, 69.93], ["M6", 51.03, 69.93], ["M6", 55.566, 69.93], ["M6", 60.102, 69.93], ["M6", 64.638, 69.93], ["M6", 69.174, 69.93], ["M6", 73.71, 69.93], ["M6", 78.246, 69.93], ["M6", 82.782, 69.93], ["M6", 87.318, 69.93], ["M6", 91.854, 69.93], ["M6", 96.39, 69.93], ["M6", 100.926, 69.93], ["M6", 105.462, 69.93], ["M6", 109.998, 69.93], ["M6", 114.534, 69.93], ["M6", 119.07, 69.93], ["M6", 123.606, 69.93], ["M6", 128.142, 69.93], ["M6", 5.67, 64.53], ["M6", 10.206, 64.53], ["M6", 14.742, 64.53], ["M6", 19.278, 64.53], ["M6", 23.814, 64.53], ["M6", 28.35, 64.53], ["M6", 32.886, 64.53], ["M6", 37.422, 64.53], ["M6", 41.958, 64.53], ["M6", 46.494, 64.53], ["M6", 51.03, 64.53], ["M6", 55.566, 64.53], ["M6", 60.102, 64.53], ["M6", 64.638, 64.53], ["M6", 69.174, 64.53], ["M6", 73.71, 64.53], ["M6", 78.246, 64.53], ["M6", 82.782, 64.53], ["M6", 87.318, 64.53], ["M6", 91.854, 64.53], ["M6", 96.39, 64.53], ["M6", 100.926, 64.53], ["M6", 105.462, 64.53], ["M6", 109.998, 64.53], ["M6", 114.534, 64.53], ["M6", 119.07, 64.53], ["M6", 123.606, 64.53], ["M6", 128.142, 64.53], ["M6", 5.67, 59.13], ["M6", 10.206, 59.13], ["M6", 14.742, 59.13], ["M6", 19.278, 59.13], ["M6", 23.814, 59.13], ["M6", 28.35, 59.13], ["M6", 32.886, 59.13], ["M6", 37.422, 59.13], ["M6", 41.958, 59.13], ["M6", 46.494, 59.13], ["M6", 51.03, 59.13], ["M6", 55.566, 59.13], ["M6", 60.102, 59.13], ["M6", 64.638, 59.13], ["M6", 69.174, 59.13], ["M6", 73.71, 59.13], ["M6", 78.246, 59.13], ["M6", 82.782, 59.13], ["M6", 87.318, 59.13], ["M6", 91.854, 59.13], ["M6", 96.39, 59.13], ["M6", 100.926, 59.13], ["M6", 105.462, 59.13], ["M6", 109.998, 59.13], ["M6", 114.534, 59.13], ["M6", 119.07, 59.13], ["M6", 123.606, 59.13], ["M6", 128.142, 59.13], ["M6", 5.67, 53.73], ["M6", 10.206, 53.73], ["M6", 14.742, 53.73], ["M6", 19.278, 53.73], ["M6", 23.814, 53.73], ["M6", 28.35, 53.73], ["M6", 32.886, 53.73], ["M6", 37.422, 53.73], ["M6", 41.958, 53.73], ["M6", 46.494, 53.73], ["M6", 51.03, 53.73], ["M6", 55.566, 53.73], ["M6", 60.102, 53.73], ["M6", 64.638, 53.73], ["M6", 69.174, 53.73], ["M6", 73.71, 53.73], ["M6", 78.246, 53.73], ["M6", 82.782, 53.73], ["M6", 87.318, 53.73], ["M6", 91.854, 53.73], ["M6", 96.39, 53.73], ["M6", 100.926, 53.73], ["M6", 105.462, 53.73], ["M6", 109.998, 53.73], ["M6", 114.534, 53.73], ["M6", 119.07, 53.73], ["M6", 123.606, 53.73], ["M6", 128.142, 53.73], ["M6", 5.67, 48.33], ["M6", 10.206, 48.33], ["M6", 14.742, 48.33], ["M6", 19.278, 48.33], ["M6", 23.814, 48.33], ["M6", 28.35, 48.33], ["M6", 32.886, 48.33], ["M6", 37.422, 48.33], ["M6", 41.958, 48.33], ["M6", 46.494, 48.33], ["M6", 51.03, 48.33], ["M6", 55.566, 48.33], ["M6", 60.102, 48.33], ["M6", 64.638, 48.33], ["M6", 69.174, 48.33], ["M6", 73.71, 48.33], ["M6", 78.246, 48.33], ["M6", 82.782, 48.33], ["M6", 87.318, 48.33], ["M6", 91.854, 48.33], ["M6", 96.39, 48.33], ["M6", 100.926, 48.33], ["M6", 105.462, 48.33], ["M6", 109.998, 48.33], ["M6", 114.534, 48.33], ["M6", 119.07, 48.33], ["M6", 123.606, 48.33], ["M6", 128.142, 48.33], ["M6", 5.67, 42.93], ["M6", 10.206, 42.93], ["M6", 14.742, 42.93], ["M6", 19.278, 42.93], ["M6", 23.814, 42.93], ["M6", 28.35, 42.93], ["M6", 32.886, 42.93], ["M6", 37.422, 42.93], ["M6", 41.958, 42.93], ["M6", 46.494, 42.93], ["M6", 51.03, 42.93], ["M6", 55.566, 42.93], ["M6", 60.102, 42.93], ["M6", 64.638, 42.93], ["M6", 69.174, 42.93], ["M6", 73.71, 42.93], ["M6", 78.246, 42.93], ["M6", 82.782, 42.93], ["M6", 87.318, 42.93], ["M6", 91.854, 42.93], ["M6", 96.39, 42.93], ["M6", 100.926, 42.93], ["M6", 105.462, 42.93], ["M6", 109.998, 42.93], ["M6", 114.534, 42.93], ["M6", 119.07, 42.93], ["M6", 123.606, 42.93], ["M6", 128.142, 42.93], ["M6", 5.67, 37.53], ["M6", 10.206, 37.53], ["M6", 14.742, 37.53], ["M6", 19.278, 37.53], ["M6", 23.814, 37.53], ["M6", 28.35, 37.53], ["M6", 32.886, 37.53], ["M6", 37.422, 37.53], ["M6", 41.958, 37.53], ["M6", 46.494, 37.53], ["M6", 51.03, 37.53], ["M6", 55.566, 37.53], ["M6", 60.102, 37.53], ["M6", 64.638, 37.53], ["M6", 69.174, 37.53], ["M6", 73.71, 37.53], ["M6", 78.246, 37.53], ["M6", 82.782, 37.53], ["M6", 87.318, 37.53], ["M6", 91.854, 37.53], ["M6", 96.39, 37.53], ["M6", 100.926, 37.53], ["M6", 105.462, 37.53], ["M6", 109.998, 37.53], ["M6", 114.534, 37.53], ["M6", 119.07, 37.53], ["M6", 123.606, 37.53], ["M6", 128.142, 37.53], ["M6", 5.67, 32.13], ["M6", 10.206, 32.13], ["M6", 14.742, 32.13], ["M6", 19.278, 32.13], ["M6", 23.814, 32.13], ["M6", 28.35, 32.13], ["M6", 32.886, 32.13], ["M6", 37.422, 32.13], ["M6", 41.958, 32.13], ["M6", 46.494, 32.13], ["M6", 51.03, 32.13], ["M6", 55.566, 32.13], ["M6", 60.102, 32.13], ["M6", 64.638, 32.13], ["M6", 69.174, 32.13], ["M6", 73.71, 32.13], ["M6", 78.246, 32.13], ["M6", 82.782, 32.13], ["M6", 87.318, 32.13], ["M6", 91.854, 32.13], ["M6", 96.39, 32.13], ["M6", 100.926, 32.13], ["M6", 105.462, 32.13], ["M6", 109.998, 32.13], ["M6", 114.534, 32.13], ["M6", 119.07, 32.13], ["M6", 123.606, 32.13], ["M6", 128.142, 32.13], ["M6", 5.67, 26.73], ["M6", 10.206, 26.73], ["M6", 14.742, 26.73], ["M6", 19.278, 26.73], ["M6", 23.814, 26.73], ["M6", 28.35, 26.73], ["M6", 32.886, 26.73], ["M6", 37.422, 26.73], ["M6", 41.958, 26.73], ["M6", 46.494, 26.73], ["M6", 51.03, 26.73], ["M6", 55.566, 26.73], ["M6", 60.102, 26.73], ["M6", 64.638, 26.73], ["M6", 69.174, 26.73], ["M6", 73.71, 26.73], ["M6", 78.246, 26.73], ["M6", 82.782, 26.73], ["M6", 87.318, 26.73], ["M6", 91.854, 26.73], ["M6", 96.39, 26.73], ["M6", 100.926, 26.73], ["M6", 105.462, 26.73], ["M6", 109.998, 26.73], ["M6", 114.534, 26.73], ["M6", 119.07, 26.73], ["M6", 123.606, 26.73], ["M6", 128.142, 26.73], ["M6", 5.67, 21.33], ["M6", 10.206, 21.33], ["M6", 14.742, 21.33], ["M6", 19.278, 21.33], ["M6", 23.814, 21.33], ["M6", 28.35, 21.33], ["M6", 32.886, 21.33], ["M6", 37.422, 21.33], ["M6", 41.958, 21.33], ["M6", 46.494, 21.33], ["M6", 51.03, 21.33], ["M6", 55.566, 21.33], ["M6", 60.102, 21.33], ["M6", 64.638, 21.33], ["M6", 69.174, 21.33], ["M6", 73.71, 21.33], ["M6", 78.246, 21.33], ["M6", 82.782, 21.33], ["M6", 87.318, 21.33], ["M6", 91.854, 21.33], ["M6", 96.39, 21.33], ["M6", 100.926, 21.33], ["M6", 105.462, 21.33], ["M6", 109.998, 21.33], ["M6", 114.534, 21.33], ["M6", 119.07, 21.33], ["M6", 123.606, 21.33], ["M6", 128.142, 21.33], ["M6", 5.67, 15.93], ["M6", 10.206, 15.93], ["M6", 14.742, 15.93], ["M6", 19.278, 15.93], ["M6", 23.814, 15.93], ["M6", 28.35, 15.93], ["M6", 32.886, 15.93], ["M6", 37.422, 15.93], ["M6", 41.958, 15.93], ["M6", 46.494, 15.93], ["M6", 51.03, 15.93], ["M6", 55.566, 15.93], ["M6", 60.102, 15.93], ["M6", 64.638, 15.93], ["M6", 69.174, 15.93], ["M6", 73.71, 15.93], ["M6", 78.246, 15.93], ["M6", 82.782, 15.93], ["M6", 87.318, 15.93], ["M6", 91.854, 15.93], ["M6", 96.39, 15.93], ["M6", 100.926, 15.93], ["M6", 105.462, 15.93], ["M6", 109.998, 15.93], ["M6", 114.534, 15.93], ["M6", 119.07, 15.93], ["M6", 123.606, 15.93], ["M6", 128.142, 15.93], ["M6", 5.67, 10.53], ["M6", 10.206, 10.53], ["M6", 14.742, 10.53], ["M6", 19.278, 10.53], ["M6", 23.814, 10.53], ["M6", 28.35, 10.53], ["M6", 32.886, 10.53], ["M6", 37.422, 10.53], ["M6", 41.958, 10.53], ["M6", 46.494, 10.53], ["M6", 51.03, 10.53], ["M6", 55.566, 10.53], ["M6", 60.102, 10.53], ["M6", 64.638, 10.53], ["M6", 69.174, 10.53], ["M6", 73.71, 10.53], ["M6", 78.246, 10.53], ["M6", 82.782, 10.53], ["M6", 87.318, 10.53], ["M6", 91.854, 10.53], ["M6", 96.39, 10.53], ["M6", 100.926, 10.53], ["M6", 105.462, 10.53], ["M6", 109.998, 10.53], ["M6", 114.534, 10.53], ["M6", 119.07, 10.53], ["M6", 123.606, 10.53], ["M6", 128.142, 10.53], ["M6", 5.67, 5.13], ["M6", 10.206, 5.13], ["M6", 14.742, 5.13], ["M6", 19.278, 5.13], ["M6", 23.814, 5.13], ["M6", 28.35, 5.13], ["M6", 32.886, 5.13], ["M6", 37.422, 5.13], ["M6", 41.958, 5.13], ["M6", 46.494, 5.13], ["M6", 51.03, 5.13], ["M6", 55.566, 5.13], ["M6", 60.102, 5.13], ["M6", 64.638, 5.13], ["M6", 69.174, 5.13], ["M6", 73.71, 5.13], ["M6", 78.246, 5.13], ["M6", 82.782, 5.13], ["M6", 87.318, 5.13], ["M6", 91.854, 5.13], ["M6", 96.39, 5.13], ["M6", 100.926, 5.13], ["M6", 105.462, 5.13], ["M6", 109.998, 5.13], ["M6", 114.534, 5.13], ["M6", 119.07, 5.13], ["M6", 123.606, 5.13], ["M6", 128.142, 5.13]]
-sources.VSS = [["M6", 3.402, 94.23], ["M6", 7.938, 94.23], ["M6", 12.474, 94.23], ["M6", 17.01, 94.23], ["M6", 21.546, 94.23], ["M6", 26.082, 94.23], ["M6", 30.618, 94.23], ["M6", 35.154, 94.23], ["M6", 39.69, 94.23], ["M6", 44.226, 94.23], ["M6", 48.762, 94.23], ["M6", 53.298, 94.23], ["M6", 57.834, 94.23], ["M6", 62.37, 94.23], ["M6", 66.906, 94.23], ["M6", 71.442, 94.23], ["M6", 75.978, 94.23], ["M6", 80.514, 94.23], ["M6", 85.05, 94.23], ["M6", 89.586, 94.23], ["M6", 94.122, 94.23], ["M6", 98.658, 94.23], ["M6", 103.194, 94.23], ["M6", 107.73, 94.23], ["M6", 112.266, 94.23], ["M6", 116.802, 94.23], ["M6", 121.338, 94.23], ["M6", 125.874, 94.23], ["M6", 130.41, 94.23], ["M6", 3.402, 88.83], ["M6", 7.938, 88.83], ["M6", 12.474, 88.83], ["M6", 17.01, 88.83], ["M6", 21.546, 88.83], ["M6", 26.082, 88.83], ["M6", 30.618, 88.83], ["M6", 35.154, 88.83], ["M6", 39.69, 88.83], ["M6", 44.226, 88.83], ["M6", 48.762, 88.83], ["M6", 53.298, 88.83], ["M6", 57.834, 88.83], ["M6", 62.37, 88.83], ["M6", 66.906, 88.83], ["M6", 71.442, 88.83], ["M6", 75.978, 88.83], ["M6", 80.514, 88.83], ["M6", 85.05, 88.83], ["M6", 89.586, 88.83], ["M6", 94.122, 88.83], ["M6", 98.658, 88.83], ["M6", 103.194, 88.83], ["M6", 107.73, 88.83], ["M6", 112.266, 88.83], ["M6", 116.802, 88.83], ["M6", 121.338, 88.83], ["M6", 125.874, 88.83], ["M6", 130.41, 88.83], ["M6", 3.402, 83.43], ["M6", 7.938, 83.43], ["M6", 12.474, 83.43], ["M6", 17.01, 83.43], ["M6", 21.546, 83.43], ["M6", 26.082, 83.43], ["M6", 30.618, 83.43], ["M6", 35.154, 83.43], ["M6", 39.69, 83.43], ["M6", 44.226, 83.43], ["M6", 48.762, 83.43], ["M6", 53.298, 83.43], ["M6", 57.834, 83.43], ["M6", 62.37, 83.43], ["M6", 66.906, 83.43], ["M6", 71.442, 83.43], ["M6", 75.978, 83.43], ["M6", 80.514, 83.43], ["M6", 85.05, 83.43], ["M6", 89.586, 83.43], ["M6", 94.122, 83.43], ["M6", 98.658, 83.43], ["M6", 103.194, 83.43], ["M6", 107.73, 83.43], ["M6", 112.266, 83.43], ["M6", 116.802, 83.43], ["M6", 121.338, 83.43], ["M6", 125.874, 83.43], ["M6", 130.41, 83.43], ["M6", 3.402, 78.03], ["M6", 7.938, 78.03], ["M6", 12.474, 78.03], ["M6", 17.01, 78.03], ["M6", 21.546, 78.03], ["M6", 26.082, 78.03], ["M6", 30.618, 78.03], ["M6", 35.154, 78.03], ["M6", 39.69, 78.03], ["M6", 44.226, 78.03], ["M6", 48.762, 78.03], ["M6", 53.298, 78.03], ["M6", 57.834, 78.03], ["M6", 62.37, 78.03], ["M6", 66.906, 78.03], ["M6", 71.442, 78.03], ["M6", 75.978, 78.03], ["M6", 80.514, 78.03], ["M6", 85.05, 78.03], ["M6", 89.586, 78.03], ["M6", 94.122, 78.03], ["M6", 98.658, 78.03], ["M6", 103.194, 78.03], ["M6", 107.73, 78.03], ["M6", 112.266, 78.03], ["M6", 116.802, 78.03], ["M6", 121.338, 78.03], ["M6", 125.874, 78.03], ["M6", 130.41, 78.03], ["M6", 3.402, 72.63], ["M6", 7.938, 72.63], ["M6", 12.474, 72.63], ["M6", 17.01, 72.63], ["M6", 21.546, 72.63], ["M6", 26.082, 72.63], ["M6", 30.618, 72.63], ["M6", 35.154, 72.63], ["M6", 39.69, 72.63], ["M6", 44.226, 72.63], ["M6", 48.762, 72.63], ["M6", 53.298, 72.63], ["M6", 57.834, 72.63], ["M6", 62.37, 72.63], ["M6", 66.906, 72.63], ["M6", 71.442, 72.63], ["M6", 75.978, 72.63], ["M6", 80.514, 72.63], ["M6", 85.05, 72.63], ["M6", 89.586, 72.63], ["M6", 94.122, 72.63], ["M6", 98.658, 72.63], ["M6", 103.194, 72.63], ["M6", 107.73, 72.63], ["M6", 112.266, 72.63], ["M6", 116.802, 72.63], ["M6", 121.338, 72.63], ["M6", 125.874, 72.63], ["M6", 130.41, 72.63], ["M6", 3.402, 67.23], ["M6", 7.938, 67.23], ["M6", 12.474, 67.23], ["M6", 17.01, 67.23], ["M6", 21.546, 67.23], ["M6", 26.082, 67.23], ["M6", 30.618, 67.23], ["M6", 35.154, 67.23], ["M6", 39.69, 67.23], ["M6", 44.226, 67.23], ["M6", 48.762, 67.23], ["M6", 53.298, 67.23], ["M6", 57.834, 67.23], ["M6", 62.37, 67.23], ["M6", 66.906, 67.23], ["M6", 71.442, 67.23], ["M6", 75.978, 67.23], ["M6", 80.514, 67.23], ["M6", 85.05, 67.23], ["M6", 89.586, 67.23], ["M6", 94.122, 67.23], ["M6", 98.658, 67.23], ["M6", 103.194, 67.23], ["M6", 107.73, 67.23], ["M6", 112.266, 67.23], ["M6", 116.802, 67.23], ["M6", 121.338, 67.23], ["M6", 125.874, 67.23], ["M6", 130.41, 67.23], ["M6", 3.402, 61.83], ["M6", 7.938, 61.83], ["M6", 12.474, 61.83], ["M6", 17.01, 61.83], ["M6", 21.546, 61.83], ["M6", 26.082, 61.83], ["M6", 30.618, 61.83], ["M6", 35.154, 61.83], ["M6", 39.69, 61.83], ["M6", 44.226, 61.83], ["M6", 48.762, 61.83], ["M6", 53.298, 61.83], ["M6", 57.834, 61.83], ["M6", 62.37, 61.83], ["M6", 66.906, 61.83], ["M6", 71.442, 61.83], ["M6", 75.978, 61.83], ["M6", 80.514, 61.83], ["M6", 85.05, 61.83], ["M6", 89.586, 61.83], ["M6", 94.122, 61.83], ["M6", 98.658, 61.83], ["M6", 103.194, 61.83], ["M6", 107.73, 61.83], ["M6", 112.266, 61.83], ["M6", 116.802, 61.83], ["M6", 121.338, 61.83], ["M6", 125.874, 61.83], ["M6", 130.41, 61.83], ["M6", 3.402, 56.43], ["M6", 7.938, 56.43], ["M6", 12.474, 56.43], ["M6", 17.01, 56.43], ["M6", 21.546, 56.43], ["M6", 26.082, 56.43], ["M6", 30.618, 56.43], ["M6", 35.154, 56.43], ["M6", 39.69, 56.43], ["M6", 44.226, 56.43], ["M6", 48.762, 56.43], ["M6", 53.298, 56.43], ["M6", 57.834, 56.43], ["M6", 62.37, 56.43], ["M6", 66.906, 56.43], ["M6", 71.442, 56.43], ["M6", 75.978, 56.43], ["M6", 80.514, 56.43], ["M6", 85.05, 56.43], ["M6", 89.586, 56.43], ["M6", 94.122, 56.43], ["M6", 98.658, 56.43], ["M6", 103.194, 56.43], ["M6", 107.73, 56.43], ["M6", 112.266, 56.43], ["M6", 116.802, 56.43], ["M6", 121.338, 56.43], ["M6", 125.874, 56.43], ["M6", 130.41, 56.43], ["M6", 3.402, 51.03], ["M6", 7.938, 51.03], ["M6", 12.474, 51.03], ["M6", 17.01, 51.03], ["M6", 21.546, 51.03], ["M6", 26.082, 51.03], ["M6", 30.618, 51.03], ["M6", 35.154, 51.03], ["M6", 39.69, 51.03], ["M6", 44.226, 51.03], ["M6", 48.762, 51.03], ["M6", 53.298, 51.03], ["M6", 57.834, 51.03], ["M6", 62.37, 51.03], ["M6", 66.906, 51.03], ["M6", 71.442, 51.03], ["M6", 75.978, 51.03], ["M6", 80.514, 51.03], ["M6", 85.05, 51.03], ["M6", 89.586, 51.03], ["M6", 94.122, 51.03], ["M6", 98.658, 51.03], ["M6", 103.194, 51.03], ["M6", 107.73, 51.03], ["M6", 112.266, 51.03], ["M6", 116.802, 51.03], ["M6", 121.338, 51.03], ["M6", 125.874, 51.03], ["M6", 130.41, 51.03], ["M6", 3.402, 45.63], ["M6", 7.938, 45.63], ["M6", 12.474, 45.63], ["M6", 17.01, 45.63], ["M6", 21.546, 45.63], ["M6", 26.082, 45.63], ["M6", 30.618, 45.63], ["M6", 35.154, 45.63], ["M6", 39.69, 45.63], ["M6", 44.226, 45.63], ["M6", 48.762, 45.63], ["M6", 53.298, 45.63], ["M6", 57.834, 45.63], ["M6", 62.37, 45.63], ["M6", 66.906, 45.63], ["M6", 71.442, 45.63], ["M6", 75.978, 45.63], ["M6", 80.514, 45.63], ["M6", 85.05, 45.63], ["M6", 89.586, 45.63], ["M6", 94.122, 45.63], ["M6", 98.658, 45.63], ["M6", 103.194, 45.63], ["M6", 107.73, 45.63], ["M6", 112.266, 45.63], ["M6", 116.802, 45.63], ["M6", 121.338, 45.63], ["M6", 125.874, 45.63], ["M6", 130.41, 45.63], ["M6", 3.402, 40.23], ["M6", 7.938, 40.23], ["M6", 12.474, 40.23], ["M6", 17.01, 40.23], ["M6", 21.546, 40.23], ["M6", 26.082, 40.23], ["M6", 30.618, 40.23], ["M6", 35.154, 40.23], ["M6", 39.69, 40.23], ["M6", 44.226, 40.23], ["M6", 48.762, 40.23], ["M6", 53.298, 40.23], ["M6", 57.834, 40.23], ["M6", 62.37, 40.23], ["M6", 66.906, 40.23], ["M6", 71.442, 40.23], ["M6", 75.978, 40.23], ["M6", 80.514, 40.23], ["M6", 85.05, 40.23], ["M6", 89.586, 40.23], ["M6", 94.122, 40.23], ["M6", 98.658, 40.23], ["M6", 103.194, 40.23], ["M6", 107.73, 40.23], ["M6", 112.266, 40.23], ["M6", 116.802, 40.23], ["M6", 121.338, 40.23], ["M6", 125.874, 40.23], ["M6", 130.41, 40.23], ["M6", 3.402, 34.83], ["M6", 7.938, 34.83], ["M6", 12.474, 34.83], ["M6", 17.01, 34.83], ["M6", 21.546, 34.83], ["M6", 26.082, 34.83], ["M6", 30.618, 34.83], ["M6", 35.154, 34.83], ["M6", 39.69, 34.83], ["M6", 44.226, 34.83], ["M6", 48.762, 34.83], ["M6", 53.298, 34.83], ["M6", 57.834, 34.83], ["M6", 62.37, 34.83], ["M6", 66.906, 34.83], ["M6", 71.442, 34.83], ["M6", 75.978, 34.83], ["M6", 80.514, 34.83], ["M6", 85.05, 34.83], ["M6", 89.586, 34.83], ["M6", 94.122, 34.83], ["M6", 98.658, 34.83], ["M6", 103.194, 34.83], ["M6", 107.73, 34.83], ["M6", 112.266, 34.83], ["M6", 116.802, 34.83], ["M6", 121.338, 34.83], ["M6", 125.874, 34.83], ["M6", 130.41, 34.83], ["M6", 3.402, 29.43], ["M6", 7.938, 29.43], ["M6", 12.474, 29.43], ["M6", 17.01, 29.43], ["M6", 21.546, 29.43], ["M6", 26.082, 29.43], ["M6", 30.618, 29.43], ["M6", 35.154, 29.43], ["M6", 39.69, 29.43], ["M6", 44.226, 29.43], ["M6", 48.762, 29.43], ["M6", 53.298, 29.43], ["M6", 57.834, 29.43], ["M6", 62.37, 29.43], ["M6", 66.906, 29.43], ["M6", 71.442, 29.43], ["M6", 75.978, 29.43], ["M6", 80.514, 29.43], ["M6", 85.05, 29.43], ["M6", 89.586, 29.43], ["M6", 94.122, 29.43], ["M6", 98.658, 29.43], ["M6", 103.194, 29.43], ["M6", 107.73, 29.43], ["M6", 112.266, 29.43], ["M6", 116.802, 29.43], ["M6", 121.338, 29.43], ["M6", 125.874, 29.43], ["M6", 130.41, 29.43], ["M6", 3.402, 24.03], ["M6", 7.938, 24.03], ["M6", 12.474, 24.03], ["M6", 17.01, 24.03], ["M6", 21.546, 24.03], ["M6", 26.082, 24.03], ["M6", 30.618, 24.03], ["M6", 35.154, 24.03], ["M6", 39.69, 24.03], ["M6", 44.226, 24.03], ["M6", 48.762, 24.03], ["M6", 53.298, 24.03], ["M6", 57.834, 24.03], ["M6", 62.37, 24.03], ["M6", 66.906, 24.03], ["M6", 71.442, 24.03], ["M6", 75.978, 24.03], ["M6", 80.514, 24.03], ["M6", 85.05, 24.03], ["M6", 89.586, 24.03], ["M6", 94.122, 24.03], ["M6", 98.658, 24.03], ["M6", 103.194, 24.03], ["M6", 107.73, 24.03], ["M6", 112.266, 24.03], ["M6", 116.802, 24.03], ["M6", 121.338, 24.03], ["M6", 125.874, 24.03], ["M6", 130.41, 24.03], ["M6", 3.402, 18.63], ["M6", 7.938, 18.63], ["M6", 12.474, 18.63], ["M6", 17.01, 18.63], ["M6", 21.546, 18.63], ["M6", 26.082, 18.63], ["M6", 30.618, 18.63], ["M6", 35.154, 18.63], ["M6", 39.69, 18.63], ["M6", 44.226, 18.63], ["M6", 48.762, 18.63], ["M6", 53.298, 18.63], ["M6", 57.834, 18.63], ["M6", 62.37, 18.63], ["M6", 66.906, 18.63], ["M6", 71.442, 18.63], ["M6", 75.978, 18.63], ["M6", 80.514, 18.63], ["M6", 85.05, 18.63], ["M6", 89.586, 18.63], ["M6", 94.122, 18.63], ["M6", 98.658, 18.63], ["M6", 103.194, 18.63], ["M6", 107.73, 18.63], ["M6", 112.266, 18.63], ["M6", 116.802, 18.63], ["M6", 121.338, 18.63], ["M6", 125.874, 18.63], ["M6", 130.41, 18.63], ["M6", 3.402, 13.23], ["M6", 7.938, 13.23], ["M6", 12.474, 13.23], ["M6", 17.01, 13.23], ["M6", 21.546, 13.23], ["M6", 26.082, 13.23], ["M6", 30.618, 13.23], ["M6", 35.154, 13.23], ["M6", 39.69, 13.23], ["M6", 44.226, 13.23], ["M6", 48.762, 13.23], ["M6", 53.298, 13.23], ["M6", 57.834, 13.23], ["M6", 62.37, 13.23], ["M6", 66.906, 13.23], ["M6", 71.442, 13.23], ["M6", 75.978, 13.23], ["M6", 80.514, 13.23], ["M6", 85.05, 13.23], ["M6", 89.586, 13.23], ["M6", 94.122, 13.23], ["M6", 98.658, 13.23], ["M6", 103.194, 13.23], ["M6", 107.73, 13.23], ["M6", 112.266, 13.23], ["M6", 116.802, 13.23], ["M6", 121.338, 13.23], ["M6", 125.874, 13.23], ["M6", 130.41, 13.23], ["M6", 3.402, 7.83], ["M6", 7.938, 7.83], ["M6", 12.474, 7.83], ["M6", 17.01, 7.83], ["M6", 21.546, 7.83], ["M6", 26.082, 7.83], ["M6", 30.618, 7.83], ["M6", 35.154, 7.83], ["M6", 39.69, 7.83], ["M6", 44.226, 7.83], ["M6", 48.762, 7.83], ["M6", 53.298, 7.83], ["M6", 57.834, 7.83], ["M6", 62.37, 7.83], ["M6", 66.906, 7.83], ["M6", 71.442, 7.83], ["M6", 75.978, 7.83], ["M6", 80.514, 7.83], ["M6", 85.05, 7.83], ["M6", 89.586, 7.83], ["M6", 94.122, 7.83], ["M6", 98.658, 7.83], ["M6", 103.194, 7.83], ["M6", 107.73, 7.83], ["M6", 112.266, 7.83], ["M6", 116.802, 7.83], ["M6", 121.338, 7.83], ["M6", 125.874, 7.83], ["M6", 130.41, 7.83], ["M6", 3.402, 2.43], ["M6", 7.938, 2.43], ["M6", 12.474, 2.43], ["M6", 17.01, 2.43], ["M6", 21.546, 2.43], ["M6", 26.082, 2.43], ["M6", 30.618, 2.43], ["M6", 35.154, 2.43], ["M6", 39.69, 2.43], ["M6", 44.226, 2.43], ["M6", 48.762, 2.43], ["M6", 53.298, 2.43], ["M6", 57.834, 2.43], ["M6", 62.37, 2.43], ["M6", 66.906, 2.43], ["M6", 71.442, 2.43], ["M6", 75.978, 2.43], ["M6", 80.514, 2.43], ["M6", 85.05, 2.43], ["M6", 89.586, 2.43], ["M6", 94.122, 2.43], ["M6", 98.658, 2.43], ["M6", 103.194, 2.43], ["M6", 107.73, 2.43], ["M6", 112.266, 2.43], ["M6", 116.802, 2.43], ["M6", 121.338, 2.43], ["M6", 125.874, 2.43], ["M6", 130.41, 2.43]]
+sources.VDD = [["M6", 5.07, 91.53], ["M6", 9.126, 91.53], ["M6", 13.182, 91.53], ["M6", 17.238, 91.53], ["M6", 21.294, 91.53], ["M6", 25.35, 91.53], ["M6", 29.406, 91.53], ["M6", 33.462, 91.53], ["M6", 37.518, 91.53], ["M6", 41.574, 91.53], ["M6", 45.63, 91.53], ["M6", 49.686, 91.53], ["M6", 53.742, 91.53], ["M6", 57.798, 91.53], ["M6", 61.854, 91.53], ["M6", 65.91, 91.53], ["M6", 69.966, 91.53], ["M6", 74.022, 91.53], ["M6", 78.078, 91.53], ["M6", 82.134, 91.53], ["M6", 86.19, 91.53], ["M6", 90.246, 91.53], ["M6", 94.302, 91.53], ["M6", 98.358, 91.53], ["M6", 102.414, 91.53], ["M6", 106.47, 91.53], ["M6", 110.526, 91.53], ["M6", 114.582, 91.53], ["M6", 118.638, 91.53], ["M6", 122.694, 91.53], ["M6", 126.75, 91.53], ["M6", 130.806, 91.53], ["M6", 5.07, 86.13], ["M6", 9.126, 86.13], ["M6", 13.182, 86.13], ["M6", 17.238, 86.13], ["M6", 21.294, 86.13], ["M6", 25.35, 86.13], ["M6", 29.406, 86.13], ["M6", 33.462, 86.13], ["M6", 37.518, 86.13], ["M6", 41.574, 86.13], ["M6", 45.63, 86.13], ["M6", 49.686, 86.13], ["M6", 53.742, 86.13], ["M6", 57.798, 86.13], ["M6", 61.854, 86.13], ["M6", 65.91, 86.13], ["M6", 69.966, 86.13], ["M6", 74.022, 86.13], ["M6", 78.078, 86.13], ["M6", 82.134, 86.13], ["M6", 86.19, 86.13], ["M6", 90.246, 86.13], ["M6", 94.302, 86.13], ["M6", 98.358, 86.13], ["M6", 102.414, 86.13], ["M6", 106.47, 86.13], ["M6", 110.526, 86.13], ["M6", 114.582, 86.13], ["M6", 118.638, 86.13], ["M6", 122.694, 86.13], ["M6", 126.75, 86.13], ["M6", 130.806, 86.13], ["M6", 5.07, 80.73], ["M6", 9.126, 80.73], ["M6", 13.182, 80.73], ["M6", 17.238, 80.73], ["M6", 21.294, 80.73], ["M6", 25.35, 80.73], ["M6", 29.406, 80.73], ["M6", 33.462, 80.73], ["M6", 37.518, 80.73], ["M6", 41.574, 80.73], ["M6", 45.63, 80.73], ["M6", 49.686, 80.73], ["M6", 53.742, 80.73], ["M6", 57.798, 80.73], ["M6", 61.854, 80.73], ["M6", 65.91, 80.73], ["M6", 69.966, 80.73], ["M6", 74.022, 80.73], ["M6", 78.078, 80.73], ["M6", 82.134, 80.73], ["M6", 86.19, 80.73], ["M6", 90.246, 80.73], ["M6", 94.302, 80.73], ["M6", 98.358, 80.73], ["M6", 102.414, 80.73], ["M6", 106.47, 80.73], ["M6", 110.526, 80.73], ["M6", 114.582, 80.73], ["M6", 118.638, 80.73], ["M6", 122.694, 80.73], ["M6", 126.75, 80.73], ["M6", 130.806, 80.73], ["M6", 5.07, 75.33], ["M6", 9.126, 75.33], ["M6", 13.182, 75.33], ["M6", 17.238, 75.33], ["M6", 21.294, 75.33], ["M6", 25.35, 75.33], ["M6", 29.406, 75.33], ["M6", 33.462, 75.33], ["M6", 37.518, 75.33], ["M6", 41.574, 75.33], ["M6", 45.63, 75.33], ["M6", 49.686, 75.33], ["M6", 53.742, 75.33], ["M6", 57.798, 75.33], ["M6", 61.854, 75.33], ["M6", 65.91, 75.33], ["M6", 69.966, 75.33], ["M6", 74.022, 75.33], ["M6", 78.078, 75.33], ["M6", 82.134, 75.33], ["M6", 86.19, 75.33], ["M6", 90.246, 75.33], ["M6", 94.302, 75.33], ["M6", 98.358, 75.33], ["M6", 102.414, 75.33], ["M6", 106.47, 75.33], ["M6", 110.526, 75.33], ["M6", 114.582, 75.33], ["M6", 118.638, 75.33], ["M6", 122.694, 75.33], ["M6", 126.75, 75.33], ["M6", 130.806, 75.33], ["M6", 5.07, 69.93], ["M6", 9.126, 69.93], ["M6", 13.182, 69.93], ["M6", 17.238, 69.93], ["M6", 21.294, 69.93], ["M6", 25.35, 69.93], ["M6", 29.406, 69.93], ["M6", 33.462, 69.93], ["M6", 37.518, 69.93], ["M6", 41.574, 69.93], ["M6", 45.63, 69.93], ["M6", 49.686, 69.93], ["M6", 53.742, 69.93], ["M6", 57.798, 69.93], ["M6", 61.854, 69.93], ["M6", 65.91, 69.93], ["M6", 69.966, 69.93], ["M6", 74.022, 69.93], ["M6", 78.078, 69.93], ["M6", 82.134, 69.93], ["M6", 86.19, 69.93], ["M6", 90.246, 69.93], ["M6", 94.302, 69.93], ["M6", 98.358, 69.93], ["M6", 102.414, 69.93], ["M6", 106.47, 69.93], ["M6", 110.526, 69.93], ["M6", 114.582, 69.93], ["M6", 118.638, 69.93], ["M6", 122.694, 69.93], ["M6", 126.75, 69.93], ["M6", 130.806, 69.93], ["M6", 5.07, 64.53], ["M6", 9.126, 64.53], ["M6", 13.182, 64.53], ["M6", 17.238, 64.53], ["M6", 21.294, 64.53], ["M6", 25.35, 64.53], ["M6", 29.406, 64.53], ["M6", 33.462, 64.53], ["M6", 37.518, 64.53], ["M6", 41.574, 64.53], ["M6", 45.63, 64.53], ["M6", 49.686, 64.53], ["M6", 53.742, 64.53], ["M6", 57.798, 64.53], ["M6", 61.854, 64.53], ["M6", 65.91, 64.53], ["M6", 69.966, 64.53], ["M6", 74.022, 64.53], ["M6", 78.078, 64.53], ["M6", 82.134, 64.53], ["M6", 86.19, 64.53], ["M6", 90.246, 64.53], ["M6", 94.302, 64.53], ["M6", 98.358, 64.53], ["M6", 102.414, 64.53], ["M6", 106.47, 64.53], ["M6", 110.526, 64.53], ["M6", 114.582, 64.53], ["M6", 118.638, 64.53], ["M6", 122.694, 64.53], ["M6", 126.75, 64.53], ["M6", 130.806, 64.53], ["M6", 5.07, 59.13], ["M6", 9.126, 59.13], ["M6", 13.182, 59.13], ["M6", 17.238, 59.13], ["M6", 21.294, 59.13], ["M6", 25.35, 59.13], ["M6", 29.406, 59.13], ["M6", 33.462, 59.13], ["M6", 37.518, 59.13], ["M6", 41.574, 59.13], ["M6", 45.63, 59.13], ["M6", 49.686, 59.13], ["M6", 53.742, 59.13], ["M6", 57.798, 59.13], ["M6", 61.854, 59.13], ["M6", 65.91, 59.13], ["M6", 69.966, 59.13], ["M6", 74.022, 59.13], ["M6", 78.078, 59.13], ["M6", 82.134, 59.13], ["M6", 86.19, 59.13], ["M6", 90.246, 59.13], ["M6", 94.302, 59.13], ["M6", 98.358, 59.13], ["M6", 102.414, 59.13], ["M6", 106.47, 59.13], ["M6", 110.526, 59.13], ["M6", 114.582, 59.13], ["M6", 118.638, 59.13], ["M6", 122.694, 59.13], ["M6", 126.75, 59.13], ["M6", 130.806, 59.13], ["M6", 5.07, 53.73], ["M6", 9.126, 53.73], ["M6", 13.182, 53.73], ["M6", 17.238, 53.73], ["M6", 21.294, 53.73], ["M6", 25.35, 53.73], ["M6", 29.406, 53.73], ["M6", 33.462, 53.73], ["M6", 37.518, 53.73], ["M6", 41.574, 53.73], ["M6", 45.63, 53.73], ["M6", 49.686, 53.73], ["M6", 53.742, 53.73], ["M6", 57.798, 53.73], ["M6", 61.854, 53.73], ["M6", 65.91, 53.73], ["M6", 69.966, 53.73], ["M6", 74.022, 53.73], ["M6", 78.078, 53.73], ["M6", 82.134, 53.73], ["M6", 86.19, 53.73], ["M6", 90.246, 53.73], ["M6", 94.302, 53.73], ["M6", 98.358, 53.73], ["M6", 102.414, 53.73], ["M6", 106.47, 53.73], ["M6", 110.526, 53.73], ["M6", 114.582, 53.73], ["M6", 118.638, 53.73], ["M6", 122.694, 53.73], ["M6", 126.75, 53.73], ["M6", 130.806, 53.73], ["M6", 5.07, 48.33], ["M6", 9.126, 48.33], ["M6", 13.182, 48.33], ["M6", 17.238, 48.33], ["M6", 21.294, 48.33], ["M6", 25.35, 48.33], ["M6", 29.406, 48.33], ["M6", 33.462, 48.33], ["M6", 37.518, 48.33], ["M6", 41.574, 48.33], ["M6", 45.63, 48.33], ["M6", 49.686, 48.33], ["M6", 53.742, 48.33], ["M6", 57.798, 48.33], ["M6", 61.854, 48.33], ["M6", 65.91, 48.33], ["M6", 69.966, 48.33], ["M6", 74.022, 48.33], ["M6", 78.078, 48.33], ["M6", 82.134, 48.33], ["M6", 86.19, 48.33], ["M6", 90.246, 48.33], ["M6", 94.302, 48.33], ["M6", 98.358, 48.33], ["M6", 102.414, 48.33], ["M6", 106.47, 48.33], ["M6", 110.526, 48.33], ["M6", 114.582, 48.33], ["M6", 118.638, 48.33], ["M6", 122.694, 48.33], ["M6", 126.75, 48.33], ["M6", 130.806, 48.33], ["M6", 5.07, 42.93], ["M6", 9.126, 42.93], ["M6", 13.182, 42.93], ["M6", 17.238, 42.93], ["M6", 21.294, 42.93], ["M6", 25.35, 42.93], ["M6", 29.406, 42.93], ["M6", 33.462, 42.93], ["M6", 37.518, 42.93], ["M6", 41.574, 42.93], ["M6", 45.63, 42.93], ["M6", 49.686, 42.93], ["M6", 53.742, 42.93], ["M6", 57.798, 42.93], ["M6", 61.854, 42.93], ["M6", 65.91, 42.93], ["M6", 69.966, 42.93], ["M6", 74.022, 42.93], ["M6", 78.078, 42.93], ["M6", 82.134, 42.93], ["M6", 86.19, 42.93], ["M6", 90.246, 42.93], ["M6", 94.302, 42.93], ["M6", 98.358, 42.93], ["M6", 102.414, 42.93], ["M6", 106.47, 42.93], ["M6", 110.526, 42.93], ["M6", 114.582, 42.93], ["M6", 118.638, 42.93], ["M6", 122.694, 42.93], ["M6", 126.75, 42.93], ["M6", 130.806, 42.93], ["M6", 5.07, 37.53], ["M6", 9.126, 37.53], ["M6", 13.182, 37.53], ["M6", 17.238, 37.53], ["M6", 21.294, 37.53], ["M6", 25.35, 37.53], ["M6", 29.406, 37.53], ["M6", 33.462, 37.53], ["M6", 37.518, 37.53], ["M6", 41.574, 37.53], ["M6", 45.63, 37.53], ["M6", 49.686, 37.53], ["M6", 53.742, 37.53], ["M6", 57.798, 37.53], ["M6", 61.854, 37.53], ["M6", 65.91, 37.53], ["M6", 69.966, 37.53], ["M6", 74.022, 37.53], ["M6", 78.078, 37.53], ["M6", 82.134, 37.53], ["M6", 86.19, 37.53], ["M6", 90.246, 37.53], ["M6", 94.302, 37.53], ["M6", 98.358, 37.53], ["M6", 102.414, 37.53], ["M6", 106.47, 37.53], ["M6", 110.526, 37.53], ["M6", 114.582, 37.53], ["M6", 118.638, 37.53], ["M6", 122.694, 37.53], ["M6", 126.75, 37.53], ["M6", 130.806, 37.53], ["M6", 5.07, 32.13], ["M6", 9.126, 32.13], ["M6", 13.182, 32.13], ["M6", 17.238, 32.13], ["M6", 21.294, 32.13], ["M6", 25.35, 32.13], ["M6", 29.406, 32.13], ["M6", 33.462, 32.13], ["M6", 37.518, 32.13], ["M6", 41.574, 32.13], ["M6", 45.63, 32.13], ["M6", 49.686, 32.13], ["M6", 53.742, 32.13], ["M6", 57.798, 32.13], ["M6", 61.854, 32.13], ["M6", 65.91, 32.13], ["M6", 69.966, 32.13], ["M6", 74.022, 32.13], ["M6", 78.078, 32.13], ["M6", 82.134, 32.13], ["M6", 86.19, 32.13], ["M6", 90.246, 32.13], ["M6", 94.302, 32.13], ["M6", 98.358, 32.13], ["M6", 102.414, 32.13], ["M6", 106.47, 32.13], ["M6", 110.526, 32.13], ["M6", 114.582, 32.13], ["M6", 118.638, 32.13], ["M6", 122.694, 32.13], ["M6", 126.75, 32.13], ["M6", 130.806, 32.13], ["M6", 5.07, 26.73], ["M6", 9.126, 26.73], ["M6", 13.182, 26.73], ["M6", 17.238, 26.73], ["M6", 21.294, 26.73], ["M6", 25.35, 26.73], ["M6", 29.406, 26.73], ["M6", 33.462, 26.73], ["M6", 37.518, 26.73], ["M6", 41.574, 26.73], ["M6", 45.63, 26.73], ["M6", 49.686, 26.73], ["M6", 53.742, 26.73], ["M6", 57.798, 26.73], ["M6", 61.854, 26.73], ["M6", 65.91, 26.73], ["M6", 69.966, 26.73], ["M6", 74.022, 26.73], ["M6", 78.078, 26.73], ["M6", 82.134, 26.73], ["M6", 86.19, 26.73], ["M6", 90.246, 26.73], ["M6", 94.302, 26.73], ["M6", 98.358, 26.73], ["M6", 102.414, 26.73], ["M6", 106.47, 26.73], ["M6", 110.526, 26.73], ["M6", 114.582, 26.73], ["M6", 118.638, 26.73], ["M6", 122.694, 26.73], ["M6", 126.75, 26.73], ["M6", 130.806, 26.73], ["M6", 5.07, 21.33], ["M6", 9.126, 21.33], ["M6", 13.182, 21.33], ["M6", 17.238, 21.33], ["M6", 21.294, 21.33], ["M6", 25.35, 21.33], ["M6", 29.406, 21.33], ["M6", 33.462, 21.33], ["M6", 37.518, 21.33], ["M6", 41.574, 21.33], ["M6", 45.63, 21.33], ["M6", 49.686, 21.33], ["M6", 53.742, 21.33], ["M6", 57.798, 21.33], ["M6", 61.854, 21.33], ["M6", 65.91, 21.33], ["M6", 69.966, 21.33], ["M6", 74.022, 21.33], ["M6", 78.078, 21.33], ["M6", 82.134, 21.33], ["M6", 86.19, 21.33], ["M6", 90.246, 21.33], ["M6", 94.302, 21.33], ["M6", 98.358, 21.33], ["M6", 102.414, 21.33], ["M6", 106.47, 21.33], ["M6", 110.526, 21.33], ["M6", 114.582, 21.33], ["M6", 118.638, 21.33], ["M6", 122.694, 21.33], ["M6", 126.75, 21.33], ["M6", 130.806, 21.33], ["M6", 5.07, 15.93], ["M6", 9.126, 15.93], ["M6", 13.182, 15.93], ["M6", 17.238, 15.93], ["M6", 21.294, 15.93], ["M6", 25.35, 15.93], ["M6", 29.406, 15.93], ["M6", 33.462, 15.93], ["M6", 37.518, 15.93], ["M6", 41.574, 15.93], ["M6", 45.63, 15.93], ["M6", 49.686, 15.93], ["M6", 53.742, 15.93], ["M6", 57.798, 15.93], ["M6", 61.854, 15.93], ["M6", 65.91, 15.93], ["M6", 69.966, 15.93], ["M6", 74.022, 15.93], ["M6", 78.078, 15.93], ["M6", 82.134, 15.93], ["M6", 86.19, 15.93], ["M6", 90.246, 15.93], ["M6", 94.302, 15.93], ["M6", 98.358, 15.93], ["M6", 102.414, 15.93], ["M6", 106.47, 15.93], ["M6", 110.526, 15.93], ["M6", 114.582, 15.93], ["M6", 118.638, 15.93], ["M6", 122.694, 15.93], ["M6", 126.75, 15.93], ["M6", 130.806, 15.93], ["M6", 5.07, 10.53], ["M6", 9.126, 10.53], ["M6", 13.182, 10.53], ["M6", 17.238, 10.53], ["M6", 21.294, 10.53], ["M6", 25.35, 10.53], ["M6", 29.406, 10.53], ["M6", 33.462, 10.53], ["M6", 37.518, 10.53], ["M6", 41.574, 10.53], ["M6", 45.63, 10.53], ["M6", 49.686, 10.53], ["M6", 53.742, 10.53], ["M6", 57.798, 10.53], ["M6", 61.854, 10.53], ["M6", 65.91, 10.53], ["M6", 69.966, 10.53], ["M6", 74.022, 10.53], ["M6", 78.078, 10.53], ["M6", 82.134, 10.53], ["M6", 86.19, 10.53], ["M6", 90.246, 10.53], ["M6", 94.302, 10.53], ["M6", 98.358, 10.53], ["M6", 102.414, 10.53], ["M6", 106.47, 10.53], ["M6", 110.526, 10.53], ["M6", 114.582, 10.53], ["M6", 118.638, 10.53], ["M6", 122.694, 10.53], ["M6", 126.75, 10.53], ["M6", 130.806, 10.53], ["M6", 5.07, 5.13], ["M6", 9.126, 5.13], ["M6", 13.182, 5.13], ["M6", 17.238, 5.13], ["M6", 21.294, 5.13], ["M6", 25.35, 5.13], ["M6", 29.406, 5.13], ["M6", 33.462, 5.13], ["M6", 37.518, 5.13], ["M6", 41.574, 5.13], ["M6", 45.63, 5.13], ["M6", 49.686, 5.13], ["M6", 53.742, 5.13], ["M6", 57.798, 5.13], ["M6", 61.854, 5.13], ["M6", 65.91, 5.13], ["M6", 69.966, 5.13], ["M6", 74.022, 5.13], ["M6", 78.078, 5.13], ["M6", 82.134, 5.13], ["M6", 86.19, 5.13], ["M6", 90.246, 5.13], ["M6", 94.302, 5.13], ["M6", 98.358, 5.13], ["M6", 102.414, 5.13], ["M6", 106.47, 5.13], ["M6", 110.526, 5.13], ["M6", 114.582, 5.13], ["M6", 118.638, 5.13], ["M6", 122.694, 5.13], ["M6", 126.75, 5.13], ["M6", 130.806, 5.13]]
+sources.VSS = [["M6", 3.042, 94.23], ["M6", 7.098, 94.23], ["M6", 11.154, 94.23], ["M6", 15.21, 94.23], ["M6", 19.266, 94.23], ["M6", 23.322, 94.23], ["M6", 27.378, 94.23], ["M6", 31.434, 94.23], ["M6", 35.49, 94.23], ["M6", 39.546, 94.23], ["M6", 43.602, 94.23], ["M6", 47.658, 94.23], ["M6", 51.714, 94.23], ["M6", 55.77, 94.23], ["M6", 59.826, 94.23], ["M6", 63.882, 94.23], ["M6", 67.938, 94.23], ["M6", 71.994, 94.23], ["M6", 76.05, 94.23], ["M6", 80.106, 94.23], ["M6", 84.162, 94.23], ["M6", 88.218, 94.23], ["M6", 92.274, 94.23], ["M6", 96.33, 94.23], ["M6", 100.386, 94.23], ["M6", 104.442, 94.23], ["M6", 108.498, 94.23], ["M6", 112.554, 94.23], ["M6", 116.61, 94.23], ["M6", 120.666, 94.23], ["M6", 124.722, 94.23], ["M6", 128.778, 94.23], ["M6", 3.042, 88.83], ["M6", 7.098, 88.83], ["M6", 11.154, 88.83], ["M6", 15.21, 88.83], ["M6", 19.266, 88.83], ["M6", 23.322, 88.83], ["M6", 27.378, 88.83], ["M6", 31.434, 88.83], ["M6", 35.49, 88.83], ["M6", 39.546, 88.83], ["M6", 43.602, 88.83], ["M6", 47.658, 88.83], ["M6", 51.714, 88.83], ["M6", 55.77, 88.83], ["M6", 59.826, 88.83], ["M6", 63.882, 88.83], ["M6", 67.938, 88.83], ["M6", 71.994, 88.83], ["M6", 76.05, 88.83], ["M6", 80.106, 88.83], ["M6", 84.162, 88.83], ["M6", 88.218, 88.83], ["M6", 92.274, 88.83], ["M6", 96.33, 88.83], ["M6", 100.386, 88.83], ["M6", 104.442, 88.83], ["M6", 108.498, 88.83], ["M6", 112.554, 88.83], ["M6", 116.61, 88.83], ["M6", 120.666, 88.83], ["M6", 124.722, 88.83], ["M6", 128.778, 88.83], ["M6", 3.042, 83.43], ["M6", 7.098, 83.43], ["M6", 11.154, 83.43], ["M6", 15.21, 83.43], ["M6", 19.266, 83.43], ["M6", 23.322, 83.43], ["M6", 27.378, 83.43], ["M6", 31.434, 83.43], ["M6", 35.49, 83.43], ["M6", 39.546, 83.43], ["M6", 43.602, 83.43], ["M6", 47.658, 83.43], ["M6", 51.714, 83.43], ["M6", 55.77, 83.43], ["M6", 59.826, 83.43], ["M6", 63.882, 83.43], ["M6", 67.938, 83.43], ["M6", 71.994, 83.43], ["M6", 76.05, 83.43], ["M6", 80.106, 83.43], ["M6", 84.162, 83.43], ["M6", 88.218, 83.43], ["M6", 92.274, 83.43], ["M6", 96.33, 83.43], ["M6", 100.386, 83.43], ["M6", 104.442, 83.43], ["M6", 108.498, 83.43], ["M6", 112.554, 83.43], ["M6", 116.61, 83.43], ["M6", 120.666, 83.43], ["M6", 124.722, 83.43], ["M6", 128.778, 83.43], ["M6", 3.042, 78.03], ["M6", 7.098, 78.03], ["M6", 11.154, 78.03], ["M6", 15.21, 78.03], ["M6", 19.266, 78.03], ["M6", 23.322, 78.03], ["M6", 27.378, 78.03], ["M6", 31.434, 78.03], ["M6", 35.49, 78.03], ["M6", 39.546, 78.03], ["M6", 43.602, 78.03], ["M6", 47.658, 78.03], ["M6", 51.714, 78.03], ["M6", 55.77, 78.03], ["M6", 59.826, 78.03], ["M6", 63.882, 78.03], ["M6", 67.938, 78.03], ["M6", 71.994, 78.03], ["M6", 76.05, 78.03], ["M6", 80.106, 78.03], ["M6", 84.162, 78.03], ["M6", 88.218, 78.03], ["M6", 92.274, 78.03], ["M6", 96.33, 78.03], ["M6", 100.386, 78.03], ["M6", 104.442, 78.03], ["M6", 108.498, 78.03], ["M6", 112.554, 78.03], ["M6", 116.61, 78.03], ["M6", 120.666, 78.03], ["M6", 124.722, 78.03], ["M6", 128.778, 78.03], ["M6", 3.042, 72.63], ["M6", 7.098, 72.63], ["M6", 11.154, 72.63], ["M6", 15.21, 72.63], ["M6", 19.266, 72.63], ["M6", 23.322, 72.63], ["M6", 27.378, 72.63], ["M6", 31.434, 72.63], ["M6", 35.49, 72.63], ["M6", 39.546, 72.63], ["M6", 43.602, 72.63], ["M6", 47.658, 72.63], ["M6", 51.714, 72.63], ["M6", 55.77, 72.63], ["M6", 59.826, 72.63], ["M6", 63.882, 72.63], ["M6", 67.938, 72.63], ["M6", 71.994, 72.63], ["M6", 76.05, 72.63], ["M6", 80.106, 72.63], ["M6", 84.162, 72.63], ["M6", 88.218, 72.63], ["M6", 92.274, 72.63], ["M6", 96.33, 72.63], ["M6", 100.386, 72.63], ["M6", 104.442, 72.63], ["M6", 108.498, 72.63], ["M6", 112.554, 72.63], ["M6", 116.61, 72.63], ["M6", 120.666, 72.63], ["M6", 124.722, 72.63], ["M6", 128.778, 72.63], ["M6", 3.042, 67.23], ["M6", 7.098, 67.23], ["M6", 11.154, 67.23], ["M6", 15.21, 67.23], ["M6", 19.266, 67.23], ["M6", 23.322, 67.23], ["M6", 27.378, 67.23], ["M6", 31.434, 67.23], ["M6", 35.49, 67.23], ["M6", 39.546, 67.23], ["M6", 43.602, 67.23], ["M6", 47.658, 67.23], ["M6", 51.714, 67.23], ["M6", 55.77, 67.23], ["M6", 59.826, 67.23], ["M6", 63.882, 67.23], ["M6", 67.938, 67.23], ["M6", 71.994, 67.23], ["M6", 76.05, 67.23], ["M6", 80.106, 67.23], ["M6", 84.162, 67.23], ["M6", 88.218, 67.23], ["M6", 92.274, 67.23], ["M6", 96.33, 67.23], ["M6", 100.386, 67.23], ["M6", 104.442, 67.23], ["M6", 108.498, 67.23], ["M6", 112.554, 67.23], ["M6", 116.61, 67.23], ["M6", 120.666, 67.23], ["M6", 124.722, 67.23], ["M6", 128.778, 67.23], ["M6", 3.042, 61.83], ["M6", 7.098, 61.83], ["M6", 11.154, 61.83], ["M6", 15.21, 61.83], ["M6", 19.266, 61.83], ["M6", 23.322, 61.83], ["M6", 27.378, 61.83], ["M6", 31.434, 61.83], ["M6", 35.49, 61.83], ["M6", 39.546, 61.83], ["M6", 43.602, 61.83], ["M6", 47.658, 61.83], ["M6", 51.714, 61.83], ["M6", 55.77, 61.83], ["M6", 59.826, 61.83], ["M6", 63.882, 61.83], ["M6", 67.938, 61.83], ["M6", 71.994, 61.83], ["M6", 76.05, 61.83], ["M6", 80.106, 61.83], ["M6", 84.162, 61.83], ["M6", 88.218, 61.83], ["M6", 92.274, 61.83], ["M6", 96.33, 61.83], ["M6", 100.386, 61.83], ["M6", 104.442, 61.83], ["M6", 108.498, 61.83], ["M6", 112.554, 61.83], ["M6", 116.61, 61.83], ["M6", 120.666, 61.83], ["M6", 124.722, 61.83], ["M6", 128.778, 61.83], ["M6", 3.042, 56.43], ["M6", 7.098, 56.43], ["M6", 11.154, 56.43], ["M6", 15.21, 56.43], ["M6", 19.266, 56.43], ["M6", 23.322, 56.43], ["M6", 27.378, 56.43], ["M6", 31.434, 56.43], ["M6", 35.49, 56.43], ["M6", 39.546, 56.43], ["M6", 43.602, 56.43], ["M6", 47.658, 56.43], ["M6", 51.714, 56.43], ["M6", 55.77, 56.43], ["M6", 59.826, 56.43], ["M6", 63.882, 56.43], ["M6", 67.938, 56.43], ["M6", 71.994, 56.43], ["M6", 76.05, 56.43], ["M6", 80.106, 56.43], ["M6", 84.162, 56.43], ["M6", 88.218, 56.43], ["M6", 92.274, 56.43], ["M6", 96.33, 56.43], ["M6", 100.386, 56.43], ["M6", 104.442, 56.43], ["M6", 108.498, 56.43], ["M6", 112.554, 56.43], ["M6", 116.61, 56.43], ["M6", 120.666, 56.43], ["M6", 124.722, 56.43], ["M6", 128.778, 56.43], ["M6", 3.042, 51.03], ["M6", 7.098, 51.03], ["M6", 11.154, 51.03], ["M6", 15.21, 51.03], ["M6", 19.266, 51.03], ["M6", 23.322, 51.03], ["M6", 27.378, 51.03], ["M6", 31.434, 51.03], ["M6", 35.49, 51.03], ["M6", 39.546, 51.03], ["M6", 43.602, 51.03], ["M6", 47.658, 51.03], ["M6", 51.714, 51.03], ["M6", 55.77, 51.03], ["M6", 59.826, 51.03], ["M6", 63.882, 51.03], ["M6", 67.938, 51.03], ["M6", 71.994, 51.03], ["M6", 76.05, 51.03], ["M6", 80.106, 51.03], ["M6", 84.162, 51.03], ["M6", 88.218, 51.03], ["M6", 92.274, 51.03], ["M6", 96.33, 51.03], ["M6", 100.386, 51.03], ["M6", 104.442, 51.03], ["M6", 108.498, 51.03], ["M6", 112.554, 51.03], ["M6", 116.61, 51.03], ["M6", 120.666, 51.03], ["M6", 124.722, 51.03], ["M6", 128.778, 51.03], ["M6", 3.042, 45.63], ["M6", 7.098, 45.63], ["M6", 11.154, 45.63], ["M6", 15.21, 45.63], ["M6", 19.266, 45.63], ["M6", 23.322, 45.63], ["M6", 27.378, 45.63], ["M6", 31.434, 45.63], ["M6", 35.49, 45.63], ["M6", 39.546, 45.63], ["M6", 43.602, 45.63], ["M6", 47.658, 45.63], ["M6", 51.714, 45.63], ["M6", 55.77, 45.63], ["M6", 59.826, 45.63], ["M6", 63.882, 45.63], ["M6", 67.938, 45.63], ["M6", 71.994, 45.63], ["M6", 76.05, 45.63], ["M6", 80.106, 45.63], ["M6", 84.162, 45.63], ["M6", 88.218, 45.63], ["M6", 92.274, 45.63], ["M6", 96.33, 45.63], ["M6", 100.386, 45.63], ["M6", 104.442, 45.63], ["M6", 108.498, 45.63], ["M6", 112.554, 45.63], ["M6", 116.61, 45.63], ["M6", 120.666, 45.63], ["M6", 124.722, 45.63], ["M6", 128.778, 45.63], ["M6", 3.042, 40.23], ["M6", 7.098, 40.23], ["M6", 11.154, 40.23], ["M6", 15.21, 40.23], ["M6", 19.266, 40.23], ["M6", 23.322, 40.23], ["M6", 27.378, 40.23], ["M6", 31.434, 40.23], ["M6", 35.49, 40.23], ["M6", 39.546, 40.23], ["M6", 43.602, 40.23], ["M6", 47.658, 40.23], ["M6", 51.714, 40.23], ["M6", 55.77, 40.23], ["M6", 59.826, 40.23], ["M6", 63.882, 40.23], ["M6", 67.938, 40.23], ["M6", 71.994, 40.23], ["M6", 76.05, 40.23], ["M6", 80.106, 40.23], ["M6", 84.162, 40.23], ["M6", 88.218, 40.23], ["M6", 92.274, 40.23], ["M6", 96.33, 40.23], ["M6", 100.386, 40.23], ["M6", 104.442, 40.23], ["M6", 108.498, 40.23], ["M6", 112.554, 40.23], ["M6", 116.61, 40.23], ["M6", 120.666, 40.23], ["M6", 124.722, 40.23], ["M6", 128.778, 40.23], ["M6", 3.042, 34.83], ["M6", 7.098, 34.83], ["M6", 11.154, 34.83], ["M6", 15.21, 34.83], ["M6", 19.266, 34.83], ["M6", 23.322, 34.83], ["M6", 27.378, 34.83], ["M6", 31.434, 34.83], ["M6", 35.49, 34.83], ["M6", 39.546, 34.83], ["M6", 43.602, 34.83], ["M6", 47.658, 34.83], ["M6", 51.714, 34.83], ["M6", 55.77, 34.83], ["M6", 59.826, 34.83], ["M6", 63.882, 34.83], ["M6", 67.938, 34.83], ["M6", 71.994, 34.83], ["M6", 76.05, 34.83], ["M6", 80.106, 34.83], ["M6", 84.162, 34.83], ["M6", 88.218, 34.83], ["M6", 92.274, 34.83], ["M6", 96.33, 34.83], ["M6", 100.386, 34.83], ["M6", 104.442, 34.83], ["M6", 108.498, 34.83], ["M6", 112.554, 34.83], ["M6", 116.61, 34.83], ["M6", 120.666, 34.83], ["M6", 124.722, 34.83], ["M6", 128.778, 34.83], ["M6", 3.042, 29.43], ["M6", 7.098, 29.43], ["M6", 11.154, 29.43], ["M6", 15.21, 29.43], ["M6", 19.266, 29.43], ["M6", 23.322, 29.43], ["M6", 27.378, 29.43], ["M6", 31.434, 29.43], ["M6", 35.49, 29.43], ["M6", 39.546, 29.43], ["M6", 43.602, 29.43], ["M6", 47.658, 29.43], ["M6", 51.714, 29.43], ["M6", 55.77, 29.43], ["M6", 59.826, 29.43], ["M6", 63.882, 29.43], ["M6", 67.938, 29.43], ["M6", 71.994, 29.43], ["M6", 76.05, 29.43], ["M6", 80.106, 29.43], ["M6", 84.162, 29.43], ["M6", 88.218, 29.43], ["M6", 92.274, 29.43], ["M6", 96.33, 29.43], ["M6", 100.386, 29.43], ["M6", 104.442, 29.43], ["M6", 108.498, 29.43], ["M6", 112.554, 29.43], ["M6", 116.61, 29.43], ["M6", 120.666, 29.43], ["M6", 124.722, 29.43], ["M6", 128.778, 29.43], ["M6", 3.042, 24.03], ["M6", 7.098, 24.03], ["M6", 11.154, 24.03], ["M6", 15.21, 24.03], ["M6", 19.266, 24.03], ["M6", 23.322, 24.03], ["M6", 27.378, 24.03], ["M6", 31.434, 24.03], ["M6", 35.49, 24.03], ["M6", 39.546, 24.03], ["M6", 43.602, 24.03], ["M6", 47.658, 24.03], ["M6", 51.714, 24.03], ["M6", 55.77, 24.03], ["M6", 59.826, 24.03], ["M6", 63.882, 24.03], ["M6", 67.938, 24.03], ["M6", 71.994, 24.03], ["M6", 76.05, 24.03], ["M6", 80.106, 24.03], ["M6", 84.162, 24.03], ["M6", 88.218, 24.03], ["M6", 92.274, 24.03], ["M6", 96.33, 24.03], ["M6", 100.386, 24.03], ["M6", 104.442, 24.03], ["M6", 108.498, 24.03], ["M6", 112.554, 24.03], ["M6", 116.61, 24.03], ["M6", 120.666, 24.03], ["M6", 124.722, 24.03], ["M6", 128.778, 24.03], ["M6", 3.042, 18.63], ["M6", 7.098, 18.63], ["M6", 11.154, 18.63], ["M6", 15.21, 18.63], ["M6", 19.266, 18.63], ["M6", 23.322, 18.63], ["M6", 27.378, 18.63], ["M6", 31.434, 18.63], ["M6", 35.49, 18.63], ["M6", 39.546, 18.63], ["M6", 43.602, 18.63], ["M6", 47.658, 18.63], ["M6", 51.714, 18.63], ["M6", 55.77, 18.63], ["M6", 59.826, 18.63], ["M6", 63.882, 18.63], ["M6", 67.938, 18.63], ["M6", 71.994, 18.63], ["M6", 76.05, 18.63], ["M6", 80.106, 18.63], ["M6", 84.162, 18.63], ["M6", 88.218, 18.63], ["M6", 92.274, 18.63], ["M6", 96.33, 18.63], ["M6", 100.386, 18.63], ["M6", 104.442, 18.63], ["M6", 108.498, 18.63], ["M6", 112.554, 18.63], ["M6", 116.61, 18.63], ["M6", 120.666, 18.63], ["M6", 124.722, 18.63], ["M6", 128.778, 18.63], ["M6", 3.042, 13.23], ["M6", 7.098, 13.23], ["M6", 11.154, 13.23], ["M6", 15.21, 13.23], ["M6", 19.266, 13.23], ["M6", 23.322, 13.23], ["M6", 27.378, 13.23], ["M6", 31.434, 13.23], ["M6", 35.49, 13.23], ["M6", 39.546, 13.23], ["M6", 43.602, 13.23], ["M6", 47.658, 13.23], ["M6", 51.714, 13.23], ["M6", 55.77, 13.23], ["M6", 59.826, 13.23], ["M6", 63.882, 13.23], ["M6", 67.938, 13.23], ["M6", 71.994, 13.23], ["M6", 76.05, 13.23], ["M6", 80.106, 13.23], ["M6", 84.162, 13.23], ["M6", 88.218, 13.23], ["M6", 92.274, 13.23], ["M6", 96.33, 13.23], ["M6", 100.386, 13.23], ["M6", 104.442, 13.23], ["M6", 108.498, 13.23], ["M6", 112.554, 13.23], ["M6", 116.61, 13.23], ["M6", 120.666, 13.23], ["M6", 124.722, 13.23], ["M6", 128.778, 13.23], ["M6", 3.042, 7.83], ["M6", 7.098, 7.83], ["M6", 11.154, 7.83], ["M6", 15.21, 7.83], ["M6", 19.266, 7.83], ["M6", 23.322, 7.83], ["M6", 27.378, 7.83], ["M6", 31.434, 7.83], ["M6", 35.49, 7.83], ["M6", 39.546, 7.83], ["M6", 43.602, 7.83], ["M6", 47.658, 7.83], ["M6", 51.714, 7.83], ["M6", 55.77, 7.83], ["M6", 59.826, 7.83], ["M6", 63.882, 7.83], ["M6", 67.938, 7.83], ["M6", 71.994, 7.83], ["M6", 76.05, 7.83], ["M6", 80.106, 7.83], ["M6", 84.162, 7.83], ["M6", 88.218, 7.83], ["M6", 92.274, 7.83], ["M6", 96.33, 7.83], ["M6", 100.386, 7.83], ["M6", 104.442, 7.83], ["M6", 108.498, 7.83], ["M6", 112.554, 7.83], ["M6", 116.61, 7.83], ["M6", 120.666, 7.83], ["M6", 124.722, 7.83], ["M6", 128.778, 7.83], ["M6", 3.042, 2.43], ["M6", 7.098, 2.43], ["M6", 11.154, 2.43], ["M6", 15.21, 2.43], ["M6", 19.266, 2.43], ["M6", 23.322, 2.43], ["M6", 27.378, 2.43], ["M6", 31.434, 2.43], ["M6", 35.49, 2.43], ["M6", 39.546, 2.43], ["M6", 43.602, 2.43], ["M6", 47.658, 2.43], ["M6", 51.714, 2.43], ["M6", 55.77, 2.43], ["M6", 59.826, 2.43], ["M6", 63.882, 2.43], ["M6", 67.938, 2.43], ["M6", 71.994, 2.43], ["M6", 76.05, 2.43], ["M6", 80.106, 2.43], ["M6", 84.162, 2.43], ["M6", 88.218, 2.43], ["M6", 92.274, 2.43], ["M6", 96.33, 2.43], ["M6", 100.386, 2.43], ["M6", 104.442, 2.43], ["M6", 108.498, 2.43], ["M6", 112.554, 2.43], ["M6", 116.61, 2.43], ["M6", 120.666, 2.43], ["M6", 124.722, 2.43], ["M6", 128.778, 2.43]]
