@@ -14,10 +14,11 @@ node and the on-die sensor.
 What the block does at its ports is specified in the Sanetsch-DMAP interface,
 and its sizes and budgets are derived in the design plan. These notes give
 what the chip needs to place, supply, clock and time the block. Both levels
-carry spare cells in their base layers from release 1.3 on, and the slice is
-handed off in its first metal revision (Run 24). Figures not named otherwise
-come from Run 22 (release 1.2, commit ``577e338``); the release 1.3 figures
-and what is still open are in the README.
+are handed off in their base layers, which carry spare cells, and the slice's
+base includes its hold repair at FF. The layout of the hand-off is that of
+Run 27, and its figures name that run. Figures not named otherwise come from
+Run 22 (release 1.2, commit ``577e338``), and what is still open is in the
+README.
 
 
 Outline and orientation
@@ -31,28 +32,30 @@ east of it. The west port registers are at the spine's west end, and the east
 port registers in a strip along the east edge. The clock, reset, ring and
 scan pins are in the south channel between slices 1 and 3.
 
-.. list-table:: Outline (um, origin at the die's lower left corner)
+.. list-table:: Outline (Run 27, um, origin at the die's lower left corner)
    :header-rows: 1
    :widths: 60 40
 
    * - Item
      - Figure
    * - Die, width x height
-     - 300.24 x 300.24
+     - 302.40 x 302.40
    * - Die area (um2)
-     - 90,144
+     - 91,446 (limit 93,000)
    * - Core, lower left and upper right corners
-     - (0.864, 1.08) and (299.376, 299.16)
+     - (0.864, 1.08) and (301.536, 301.32)
    * - Slice outline, each of the four
-     - 133.488 x 96.12, at (0.864, 203.04), (0.864, 1.08), (146.016, 203.04) and (146.016, 1.08)
+     - 134.352 x 97.2, at (1.296, 204.12), (1.296, 1.08), (147.312, 204.12) and (147.312, 1.08)
+   * - Slice core, lower left and upper right corners (slice coordinates)
+     - (1.08, 1.08) and (133.272, 96.12), 132.192 x 95.04
    * - Spine, south and north edges (y)
-     - 97.2 and 203.04
+     - 98.28 and 204.12
    * - South channel, west and east edges (x)
-     - 134.352 and 146.016
+     - 135.648 and 147.312
    * - East strip, west edge (x)
-     - 279.504
+     - 281.664
    * - Sensor, lower left corner
-     - (138.24, 141.21), body 24 x 18
+     - (139.104, 142.29), body 24 x 18
 
 The block is placed in R0, as it was laid out and signed off. Its west and
 east pins are on M4 and M6 and its south pins on M3, M5 and M7, each a layer
@@ -150,22 +153,22 @@ West of it, from west to east, are the chains of slices 0 and 1
 ``scan_en``, ``test_mode``, ``ring_out_*``, the top's chains 32 to 40 and the
 chains of slices 2 and 3 (16 to 31).
 
-.. list-table:: Pin spans along each edge (um)
+.. list-table:: Pin spans along each edge (Run 27, um)
    :header-rows: 1
    :widths: 50 50
 
    * - Group
      - Span
    * - West edge, all pins (y)
-     - 99.2 to 201.0 (514 pins)
+     - 100.3 to 202.1 (514 pins)
    * - East edge, all pins (y)
-     - 50.1 to 250.1 (1,926 pins)
+     - 51.2 to 251.2 (1,926 pins)
    * - South edge, pins west of ``clk`` (x)
-     - 135.4 to 140.0 (44 pins)
+     - 136.7 to 141.3 (44 pins)
    * - ``clk`` (x)
-     - 140.17
+     - 141.47
    * - South edge, pins east of ``clk`` (x)
-     - 140.4 to 145.0 (61 pins)
+     - 141.7 to 146.3 (61 pins)
 
 The symbol ports are registered at the spine's west end, the amplitude,
 posterior and sign ports in the east strip beside their pins, and the ring
@@ -184,14 +187,16 @@ Bumps and supplies
 The bumps are on M9 in a staggered array laid out from the die center, which
 is a VDD position. Bumps of one net stand 50 um apart along a row, and VDD
 and VSS rows alternate 25 um apart, with the VSS rows shifted by 25 um. Every
-VDD bump thus has four VSS neighbours, and every bump lands on M8 and M9
-straps of its own net. The pads are 16 um wide. The two ``VDD_SNS`` bumps sit
-on the spine's center line, one on each side of the sensor. They displace
-only the VDD bump at the center, so the VSS bumps around the sensor stay for
-its ground. In the abstract every bump is a supply pin on M9, ``VDD_SNS``
+VDD bump of the array thus has four VSS neighbours, and every bump lands on M8
+and M9 straps of its own net. The pads are 16 um wide. The two ``VDD_SNS``
+bumps sit on the spine's center line, one on each side of the sensor. They
+displace only the VDD bump at the center, so the VSS bumps around the sensor
+stay for its ground. Beyond the array, a column of five VDD bumps stands over
+the east strip, and the sensor's ground has a VSS bump of its own south of the
+sensor. In the abstract every bump is a supply pin on M9, ``VDD_SNS``
 included.
 
-.. list-table:: Bumps
+.. list-table:: Bumps (Run 27)
    :header-rows: 1
    :widths: 20 15 65
 
@@ -199,24 +204,27 @@ included.
      - Bumps
      - Positions (um, bump centers)
    * - ``VDD``
-     - 24
-     - x = 50.12 + 50 m, y = 50.12 + 50 n (m, n = 0 to 4), less the center (150.12, 150.12)
+     - 29
+     - x = 51.2 + 50 m, y = 51.2 + 50 n (m, n = 0 to 4), less the center
+       (151.2, 151.2), and x = 290.089, y = 51.2 + 50 n (n = 0 to 4) over
+       the east strip
    * - ``VSS``
-     - 36
-     - x = 25.12 + 50 m, y = 25.12 + 50 n (m, n = 0 to 5)
+     - 37
+     - x = 26.2 + 50 m, y = 26.2 + 50 n (m, n = 0 to 5), and (148.422, 126.2)
+       for the sensor's ground
    * - ``VDD_SNS``
      - 2
-     - (130.12, 150.12) and (170.12, 150.12)
+     - (131.2, 151.2) and (171.2, 151.2)
    * - Array, lower left bump
      -
-     - (25.12, 25.12), a VSS bump
+     - (26.2, 26.2), a VSS bump
 
 The power below is sign-off's at SS (0.63 V) with the activity of the
 testbench's sustained workload. Sign-off books each window memory at 3 mW,
 each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
 (section Power) sets them for analysis.
 
-.. list-table:: Supply draw (Run 22)
+.. list-table:: Supply draw (Run 27)
    :header-rows: 1
    :widths: 16 40 20 24
 
@@ -226,16 +234,16 @@ each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
      - Where
    * - ``VDD``, ``VSS``
      - whole block
-     - 276.9 mW, about 440 mA
-     - Run 22 top (278.3 mW) less the sensor
+     - 285.0 mW, about 452 mA
+     - Run 27 top (286.43 mW) less the sensor
    * -
      - four slices
-     - 196.7 mW (49.17 mW each)
-     - Run 22, slice
+     - 204.2 mW (51.05 mW each)
+     - Run 27, slice
    * -
      - the top's own cells and the six reorder memories
-     - 80.2 mW
-     - Run 22, top less the slices and the sensor
+     - 80.8 mW
+     - Run 27, top less the slices and the sensor
    * - ``VDD_SNS``
      - sensor
      - 1.4 mW, 2 mA at 0.7 V
@@ -759,39 +767,55 @@ Spare cells and metal revisions
 ===============================
 
 Both levels carry spare groups in their base layers (design plan, section
-Spare cells). The hand-off lists every spare of each level in
-``dmap_slice_spares.csv`` and ``dmap_spares.csv`` (instance, master, place in
-um, orientation, group, kind, and whether a revision has used it), written by
-``flow/spare_list.py`` from the databases that the hand-off packs. An unused
-spare has every input on its group's ``TIELOx1`` and its output open. The
-slice's list shows the 32 spares that its first revision uses.
+Spare cells), and the hand-off uses none of them.
+
+.. list-table:: Spare cells (Run 27)
+   :header-rows: 1
+   :widths: 12 40 12 12 24
+
+   * - Level
+     - Groups
+     - Spares
+     - Ties
+     - Farthest logic cell from an unused spare of each kind
+   * - slice
+     - 28 (24 on the grid, 4 beside the window memories)
+     - 336
+     - 28
+     - 18.4 um
+   * - top
+     - 72 (63 on the grid, 9 beside the posterior registers)
+     - 792
+     - 72
+     - 18.3 um
+
+The hand-off lists every spare of each level in ``dmap_slice_spares.csv`` and
+``dmap_spares.csv`` (instance, master, place in um, orientation, group, kind,
+and whether a revision has used it), written by ``flow/spare_list.py`` from
+the databases that the hand-off packs. Both lists are the base's, with every
+spare unused. An unused spare has every input on its group's ``TIELOx1`` and
+its output open.
+
+The slice's base carries its hold repair at FF. A stage between the ECO and
+the finish reads the layout with sign-off's extraction and repairs hold at FF,
+which leaves the slice +9.47 ps of hold and +60.0 ps of setup at sign-off
+(Run 27). Release 1.3 made this repair in a first metal revision of the
+slice. That revision and its scripts stay in the tree for tag ``v1.3``
+(commit ``8d6a6d6``) and are not built.
 
 A metal revision starts from the base's routed database, rebuilt from the
 base's committed inputs, and a committed change script. The script maps each
-new cell onto a nearby unused spare of its function and rewires it; the
+new cell onto a nearby unused spare of its function and rewires it. The
 changed nets are routed in a scratch session in which every other net, the
 clock nets first, is held as fixed wiring, and their wiring is spliced into
 the database. The revision builds into a folder of its own, so the top's base
 keeps the base slice's views. Sign-off's ``frozen`` check judges it against
-the base (same cells in the same places, fill included; the same clock tree,
-pins and outline), and its list of unchanged layers names the masks that the
-respin keeps.
-
-=========================== ======================= =========================
-Revision                    Masks changed           Masks kept
-=========================== ======================= =========================
-Slice, first (hold at FF)   M1, V1, M2, V2, M3, V3, V0 and V4 to V9, M5 to M9,
-                            M4 (cuts only)          all base layers
-Top on the revised slice    none of the top's own   every layer of the top's
-                                                    own
-=========================== ======================= =========================
-
-The slice's first revision keeps its clock tree and pins, so its abstract is
-the base's and its insertion delay moved by under 0.02 ps at SS, TT and FF
-(Run 24). A functional change is synthesized cone by cone against a library
-of the spares' functions, assigned to spares by position and proved by
-sign-off's equivalence checks; one trial of this kind, a new ID value at the
-top, took 8 spares in 6 groups (Run 25).
+the base (same cells in the same places, fill included, and the same clock
+tree, pins and outline), and its list of unchanged layers names the masks
+that the respin keeps. A functional change is synthesized cone by cone
+against a library of the spares' functions, assigned to spares by position
+and proved by sign-off's equivalence checks. One trial of this kind, a new ID
+value at the top, took 8 spares in 6 groups (Run 25).
 
 
 Sign-off coverage
@@ -812,7 +836,30 @@ timing, scan shift through every chain, a four-state reset simulation,
 latency, the summed IR drop of both levels, the routing rules, the SLVT
 share and the floorplan and keep-out rules (Runs 11 and 13).
 
-.. list-table:: Sign-off results
+.. list-table:: Sign-off results of the hand-off's layout (Run 27)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Result
+     - Goal
+   * - Slice setup and hold, worst mode and corner
+     - +60.0 ps, +9.47 ps
+     - hold at least +6 ps
+   * - Top setup and hold, worst mode and corner
+     - +10.438 ps, +7.478 ps
+     - at least +10 ps and +4 ps
+   * - Top power at SS
+     - 286.43 mW
+     - at most 280.9 mW, missed
+   * - Top port skew
+     - 25.15 ps
+     - at most 10 ps, missed
+   * - Static IR drop at the top, ``VDD``, ``VSS``, ``VDD_SNS``
+     - 2.05%, 1.70%, 1.79%
+     - at most 2.2% each
+
+.. list-table:: Sign-off results of releases 1.1 and 1.2
    :header-rows: 1
    :widths: 40 30 30
 
@@ -854,11 +901,12 @@ These were not checked, or not in full:
 
 * The DRC deck runs on the windows that the sign-off command samples. The
   other windows were not checked.
-* The top's margins meet their goals without much to spare: +10.2 ps of setup
-  at SS on ``post_valid`` to ``u_east.east_valid`` (goal +10), +5.0 ps of hold
-  at FF on ``post_llr[661]`` (goal +4), and flat setup of +9.2 ps on
-  ``amp_llr[649]`` (limit +8), which the router's extraction reads at
-  -8.4 ps (Run 22).
+* The top misses two goals in Run 27. Its power is 286.43 mW against
+  280.9 mW, and its port skew is 25.15 ps against 10 ps, in shift mode at FF
+  on ``u_col0.column_data[225]``, a scan chain's end register.
+* The top's setup meets its goal with little to spare, +10.438 ps against
+  +10 ps (Run 27). Flat setup was +9.2 ps on ``amp_llr[649]`` (limit +8),
+  which the router's extraction reads at -8.4 ps (Run 22).
 * Only static IR drop was analysed. Dynamic drop was not.
 * The top is timed without crosstalk.
 * Paths through the reorder and window memories rest on a typical view with

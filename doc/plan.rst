@@ -751,17 +751,19 @@ M6 straps as its pins.
 
 Sign-off feeds the top at its bumps and takes each slice pin's current at the
 middle of that pin, so the slice's pins are drawn for the top's grid. The
-top's 0.544 um M7 straps of each net repeat every 4.536 um. That pitch
-divides the 145.15 um between the west and the east slices' origins exactly
-(32 steps), so the straps cross all four slices at the same places. A slice
-publishes each M6 strap as 1 um pin segments, one under each M7 strap of its
-net (476 ``VDD`` and 522 ``VSS`` segments), and the top lands a via stack of
-4 x 7 cuts on each segment's middle. The current then enters the mesh at
-about a thousand points a slice instead of one point a strap. The slice's own
-IR-drop run is fed at the same points, so the M6 between a landing and the
-cells is counted once, in the slice. At twice the pitch (9.07 um) the slice's
-own drop was 0.45% under its window memories (Run 14), so the pitch is this
-fine.
+top's 0.544 um M7 straps of each net repeat every 4.056 um. That pitch
+divides the 146.016 um between the west and the east slices' origins exactly
+(36 steps), so the straps cross all four slices at the same places. It is the
+coarsest pitch up to 5 um that does so in whole nanometres with an exact half
+pitch, and the first power strap lies a quarter pitch (1.014 um) from each
+slice's west edge. A slice publishes each M6 strap as 1 um pin segments, one
+under each M7 strap of its net (544 ``VDD`` and 576 ``VSS`` segments in
+Run 27), and the top lands a via stack of 4 x 7 cuts on each segment's middle.
+The current then enters the mesh at about 1,100 points a slice instead of one
+point a strap. The slice's own IR-drop run is fed at the same points, so the
+M6 between a landing and the cells is counted once, in the slice. At a pitch
+of 9.07 um the slice's own drop was 0.45% under its window memories (Run 14),
+which is why the pitch is held to at most 5 um.
 
 M8 and M9 carry nine 1.776 um straps of each net per 50 um bump pitch
 (every 5.556 um), through the bump rows and columns, so that every bump lies
@@ -878,13 +880,13 @@ The groups stand on a grid over each level's rows, so that every standard
 cell has a spare of every kind within 25 um. A square grid of pitch p puts
 every point within p / sqrt(2) of a grid point, so a pitch of 25 um leaves
 17.7 um, and the 7 um between that and 25 um covers legalization and the cells
-that the clock tree and repair add later. The slice's core (131.3 x 94.0 um)
+that the clock tree and repair add later. The slice's core (132.2 x 95.0 um)
 takes a grid of 6 x 4, 24 groups. At the top only the grid points that fall
-in a row are kept (38 of 144, in the spine, the channels and the strip), and a
-group is added wherever a placed cell is still more than 20 um from one: 22
-more, 60 in all. No group stands in the sensor's keep-out, whose rows are cut,
-or within 14 um of the spine's two east corners, where the east buses turn into
-the strip.
+in a row are kept (55 of 169 in Run 27, in the spine, the channels and the
+strip), and a group is added wherever a placed cell is still more than 20 um
+from one: 8 more, 63 in all. No group stands in the sensor's keep-out, whose
+rows are cut, or within 14 um of the spine's two east corners, where the east
+buses turn into the strip.
 
 Each window memory gets an extra group of four hold cells and two ``buf2``
 beside its address pins, where the slice's thinnest hold paths end. In the
@@ -901,11 +903,11 @@ region. Without that, the legalizer pushed the cells that the groups
 displaced into the spine's east corners, and the first routes of the base did
 not converge there.
 
-The spares cost little. The slice's 364 spare and tie cells take 37.7 um2 (0.6%
-of its cell area) and 0.40 uW of leakage at TT, and its utilization over the
-rows goes from 62.6% to 62.9%. The top's 825 take 89.6 um2 and 1.26 uW at TT,
-most of it in the SLVT buffers. The synthesized cell count that the size
-limits read does not include them.
+The spares cost little (Run 27). The slice's 364 spare and tie cells take
+37.7 um2 (0.5% of its cell area) and 0.40 uW of leakage at TT, and its
+utilization over the rows goes from 62.7% to 63.0%. The top's 864 take
+94.0 um2 and 1.31 uW at TT, most of it in the SLVT buffers. The synthesized
+cell count that the size limits read does not include them.
 
 
 Size
@@ -933,14 +935,18 @@ the 0.432 um grid on which the blocks are placed. The slice's floorplan
 script takes the smallest S whose slice core holds the cells at 62% once 10%
 is added for repair.
 
-That side is S = 300.24 um. The slice core is 131.33 x 93.96 um (12,340 um2,
-61.8% expected once placed) inside a 133.49 x 96.12 um slice, and the die is
-300.24 um x 300.24 um, or 90,144 um2, against the 93,000 um2 allowed. The
-width needs exactly 300.24 um and the height 299.88 um, so the spine gets the
-spare 0.36 um and is 105.84 um tall. The slice's pin edge is 131 um long and
-holds its 693 pins on M5. The square 113.0 um slice of the first layout had
-needed a die of 334.8 um, with 75 um of its width empty over the whole height
-(Run 13).
+For the netlists of Run 27 (39,232 cells in the slice and 16,033 at the top)
+that side is S = 302.40 um. A slice can then be
+(302.40 - 107.64) / 2 - 2.16 = 95.22 um tall and
+(302.40 - 33.26) / 2 - 2.16 = 132.41 um wide, so the slice core is
+132.19 x 95.04 um (352 rows, 12,564 um2, 60.9% expected once placed) inside a
+134.35 x 97.20 um slice. The die is 302.40 um x 302.40 um, or 91,446 um2,
+against the 93,000 um2 allowed. The width needs 301.97 um and the height
+302.04 um. The spine gets the spare 0.36 um of height and is
+302.40 - 2.16 - 2 x 97.20 = 105.84 um tall, and the west margin takes the
+spare 0.43 um of width. The slice's pin edge is 132 um long and holds its 693
+pins on M5. The square 113.0 um slice of the first layout had needed a die of
+334.8 um, with 75 um of its width empty over the whole height (Run 13).
 
 The two memories of a column stand apart because the router could not reach
 the top pin of the lower one beside the upper one's obstruction (Run 10).
