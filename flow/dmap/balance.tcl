@@ -256,3 +256,35 @@ puts [format "balance: %d inputs; %d steps to slower twins for hold, %d to faste
 foreach line $short {
   puts "balance: short of the aims at $line"
 }
+
+# The ECO gave SLVT twins to the cells in front of every LLR output under 60 ps
+# of setup on the router's reading. On sign-off's reading most outputs have far
+# more, so those cells go back to LVT one at a time, each kept while its output
+# keeps balance_setup_spare of setup and balance_hold_aim of hold.
+proc balance_output_cells {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [set input [$inst findITerm A]] eq "NULL"} {
+      break
+    }
+    lappend cells $inst
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+set relaxed 0
+foreach port [get_ports -quiet $balance_output_ports] {
+  if {[get_property $port direction] ne "output"} {
+    continue
+  }
+  foreach inst [balance_output_cells $port] {
+    if {[balance_flavor $inst] eq "SL" && [balance_step $port $inst 1 balance_keeps_spare]} {
+      incr relaxed
+    }
+  }
+}
+puts "balance: $relaxed SLVT cells in front of the outputs to LVT"

@@ -191,6 +191,7 @@ set balance_setup_aim 10.5
 set balance_hold_aim 4.5
 set balance_setup_spare 12
 set balance_search_cells 5
+set balance_output_ports {amp_* sign_*}
 # and the port registers' clocks first, in a stage of their own (flow/6_clock.tcl,
 # flow/dmap/clock_leaves.tcl): leaves of port registers over 9 ps from the mean take
 # faster twins (sign-off's port skew goal is 10 ps)
