@@ -234,15 +234,15 @@ each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
      - Where
    * - ``VDD``, ``VSS``
      - whole block
-     - 285.0 mW, about 452 mA
-     - Run 27 top (286.43 mW) less the sensor
+     - 284.8 mW, about 452 mA
+     - Run 27 top (286.19 mW) less the sensor
    * -
      - four slices
      - 204.2 mW (51.05 mW each)
      - Run 27, slice
    * -
      - the top's own cells and the six reorder memories
-     - 80.8 mW
+     - 80.6 mW
      - Run 27, top less the slices and the sensor
    * - ``VDD_SNS``
      - sensor
@@ -850,13 +850,13 @@ share and the floorplan and keep-out rules (Runs 11 and 13).
      - +10.438 ps, +7.478 ps
      - at least +10 ps and +4 ps
    * - Top power at SS
-     - 286.43 mW
+     - 286.19 mW
      - at most 280.9 mW, missed
    * - Top port skew
      - 25.15 ps
      - at most 10 ps, missed
    * - Static IR drop at the top, ``VDD``, ``VSS``, ``VDD_SNS``
-     - 2.05%, 1.70%, 1.79%
+     - 2.04%, 1.70%, 1.79%
      - at most 2.2% each
 
 .. list-table:: Sign-off results of releases 1.1 and 1.2
@@ -901,7 +901,7 @@ These were not checked, or not in full:
 
 * The DRC deck runs on the windows that the sign-off command samples. The
   other windows were not checked.
-* The top misses two goals in Run 27. Its power is 286.43 mW against
+* The top misses two goals in Run 27. Its power is 286.19 mW against
   280.9 mW, and its port skew is 25.15 ps against 10 ps, in shift mode at FF
   on ``u_col0.column_data[225]``, a scan chain's end register.
 * The top's setup meets its goal with little to spare, +10.438 ps against

@@ -291,3 +291,13 @@ placed cell area without macros.
      - 0
      - top 4,658 (no cell added)
      - Run 26: the top's margins on sign-off's extraction
+   * - 27
+     - both, the mended RTL: slice hold stage on sign-off's extraction, top balance over logic, registers and outputs
+     - sign-off of both levels (slice SIGNOFF PASS; top SIGNOFF OPEN on the power and port skew goals)
+     - slice +60.0, top +10.4 (sign-off)
+     - 0
+     - slice +9.47, top +7.5 (sign-off)
+     - 0
+     - 0
+     - slice 6,931; top 4,630
+     - Run 27: both levels on the mended RTL
