@@ -269,6 +269,8 @@ high on two edges in a row, which the top never drives. The others (top 14,
 Not run or not checked
 ----------------------
 
+* The landing check (``bash .ci/run``) passed from a fresh clone of
+  ``443b812`` with an empty ``HOME`` in 68 minutes.
 * ``make signoff`` did not run as one command from a clean checkout. Its parts
   ran one by one on the build folder emptied at the start of this run: both
   levels' flows, sign-off with ``--record``, the project's own checks of both
