@@ -40,6 +40,10 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 1.35
 set power_pin_layer M6
 
+# Timing
+# Sign-off times the slice by the cell tables, without crosstalk
+set timing_tables_alone 1
+
 # Placement
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN*}
