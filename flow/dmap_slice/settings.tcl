@@ -53,13 +53,13 @@ set repair_dont_use {*_ASAP7_75t_SL}
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew 30
-set setup_margin 25
+set setup_margin 55
 set hold_margin 7
 # The floorplan band allows 4 points over the planned 62%
 set repair_max_utilization 66
 
 # ECO on the routed database, against sign-off's reading
-set eco_setup_margin 15
+set eco_setup_margin 48
 set eco_hold_margin 8
 
 # Hold at FF on sign-off's extraction, timed plainly (flow/6_hold.tcl). The
