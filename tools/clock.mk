@@ -19,7 +19,7 @@ $(CLOCK_TABLE_DIR):
 	mkdir -p $@
 
 $(CLOCK_TABLE_DIR)/%.json: $(CLOCK_TABLE_PNR)/$(CLOCK_TABLE_STAGE).odb $(CLOCK_TABLE_SPEF_FILE) flow/clock_table.tcl \
-    flow/clock_sinks.tcl flow/fanout.tcl | $(CLOCK_TABLE_DIR)
+    flow/clock_sinks.tcl flow/port_registers.tcl flow/fanout.tcl | $(CLOCK_TABLE_DIR)
 	LEVEL=dmap PNR_DIR=$(CLOCK_TABLE_PNR) PNR_SDC=constraints/dmap/func.sdc PNR_CORNER=$* TABLE_STAGE=$(CLOCK_TABLE_STAGE) TABLE_SPEF=$(CLOCK_TABLE_SPEF_FILE) \
 	  TABLE_VIEW_MAP="$(CLOCK_TABLE_VIEW_MAP)" TABLE_FILE=$@ $(PNR_RUN) $(CLOCK_TABLE_DIR)/$*.log flow/clock_table.tcl > /dev/null
 
