@@ -785,6 +785,19 @@ straps. Every shape stays under the kit's largest widths (480 nm on M4 and
 M5, 640 nm on M6 and M7, 2 um on M8 and M9). About half of the sensor's drop
 is in its own pin and stub, which the grid cannot shorten.
 
+In the spine and strip each M2 rail is fed by the M5 straps that cross it, one
+of each net every 5.4 um, so an interior cell lies at most 2.7 um along its
+rail from a strap of either net, with straps on both sides. Where a row ends
+beside a memory's halo or a keep-out, the rail's last stretch has a strap on
+one side only; beside the east memory column a row began 0.7 um east of a
+``VDD`` strap and 4.7 um short of the next, and the cells on that stretch read
+2.37% of drop (Run 28's first top). Every row end farther than 2.7 um from
+a strap of either net is therefore kept free of cells up to 2.7 um from one,
+before global placement (1,153 um2 at the top; ``flow/dmap/rail_ends.tcl``).
+Laid in the ECO stage instead, on the routed top, the keep-outs moved the
+cells in them after the clock tree and the balance had been judged on their
+old places, and that top missed setup, port skew and the slew limit (Run 28).
+
 The IR-drop limit of 2.5% is shared out as 0.3% inside a slice (1.9 mV at
 0.63 V) and 2.2% at the top (13.9 mV), on ``VDD``, ``VSS`` and ``VDD_SNS``
 alike. The split was first 0.5% and 2.0%, and moved once the slice measured

@@ -1,11 +1,7 @@
 # Taps of the top's clock tree and the registers below them
 
 source $flow_dir/fanout.tcl
-
-proc is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"}]
-}
+source $flow_dir/port_registers.tcl
 
 # Nets that the tree builder built leaves on: the structured tree's taps, each gate's
 # output and ring_clk's tap

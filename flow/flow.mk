@@ -20,11 +20,11 @@ FLOORPLAN_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/floorplan.py) $(FLOW_
 PINS_PY = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/pins.py) $(FLOW_DIR)/pins.py)
 
 # Content of each stage's inputs
-STAGE_INPUTS_1_floorplan = $(PNR_NETLIST) $(PNR_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl \
+STAGE_INPUTS_1_floorplan = $(PNR_NETLIST) $(PNR_SDC) $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_registers.tcl \
   $(FLOW_DIR)/1_floorplan.tcl $(PNR_DIR)/floorplan.tcl
 STAGE_INPUTS_2_pins = $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) $(FLOW_DIR)/2_pins.tcl $(PNR_DIR)/pins.tcl
 STAGE_INPUTS_3_pdn = $(PNR_DIR)/2_pins.odb $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.tcl
-STAGE_INPUTS_4_place = $(PNR_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl \
+STAGE_INPUTS_4_place = $(PNR_DIR)/3_pdn.odb $(FLOW_COMMON) $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/spares.tcl \
   $(FLOW_DIR)/4_place.tcl
 STAGE_INPUTS_5_cts = $(PNR_DIR)/4_place.odb $(FLOW_COMMON) $(FLOW_DIR)/5_cts.tcl
 STAGE_INPUTS_6_route = $(PNR_DIR)/5_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/6_route.tcl $(PNR_HOOKS)

@@ -1,5 +1,7 @@
 # Scan flop swap and chain stitching on the database
 
+source $flow_dir/port_registers.tcl
+
 proc excluded_from_scan {name} {
   global scan_exclude
   foreach pattern $scan_exclude {
@@ -136,10 +138,67 @@ proc free_scan_out {name} {
   return $bterm
 }
 
+# A flop whose clock comes through a clock gate hangs on that gate's own tree, which
+# the tree builder balances against the free branches coarsely
+proc clock_gated_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+    return 0
+  }
+  return [expr {[[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+# A chain's first and last flops are port registers in shift mode, which sign-off
+# holds to the mean clock arrival like those of the functional mode. A level that
+# names the ports that every mode holds (scan_end_held_ports) takes both ends from
+# the flops that are port registers in the functional mode already, on the free
+# clock and outside the names of scan_end_exclude (the synchronizers), each the
+# nearest along the snake to its end; the clock stage balances those registers
+# anyway, so the chains add none. A band without such a flop takes flops on the
+# free clock alone.
+proc scan_end_choice {ordered} {
+  global scan_end_held_ports scan_end_exclude scan_end_ports
+  if {![info exists scan_end_ports]} {
+    set scan_end_ports [dict create {*}[concat {*}[lmap name [port_register_names $scan_end_held_ports] {list $name 1}]]]
+  }
+  set port_flags {}
+  set free_flags {}
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    set name [string map {\\ {}} [$inst getName]]
+    set free [expr {![clock_gated_flop $inst]}]
+    foreach pattern $scan_end_exclude {
+      if {[string match $pattern $name]} {
+        set free 0
+      }
+    }
+    lappend free_flags $free
+    lappend port_flags [expr {$free && [dict exists $scan_end_ports $name]}]
+  }
+  set flags $port_flags
+  if {[lsearch -exact $flags 1] < 0} {
+    set flags $free_flags
+  }
+  set chosen [lsearch -exact -all $flags 1]
+  if {![llength $chosen]} {
+    puts "scan: a band has no flop on the free clock, its ends stay where they are"
+    return $ordered
+  }
+  set first [lindex $chosen 0]
+  set last [lindex $chosen end]
+  set head [lindex $ordered $first]
+  set tail [lindex $ordered $last]
+  if {$first == $last} {
+    return [concat [list $head] [lreplace $ordered $first $first]]
+  }
+  set middle [lreplace [lreplace $ordered $last $last] $first $first]
+  return [concat [list $head] $middle [list $tail]]
+}
+
 # Each chain takes a horizontal band of flops and snakes through it in strips of rows,
 # ending eastward because the scan outputs sit at the east end of the pin edge.
 proc scan_stitch {chain_file} {
-  global scan_chains scan_buffer
+  global scan_chains scan_buffer scan_end_held_ports
   set block [ord::get_db_block]
   set strip [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
   set handle [open $chain_file w]
@@ -162,6 +221,9 @@ proc scan_stitch {chain_file} {
         lappend keyed [list $row $along $inst]
       }
       set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+      if {[info exists scan_end_held_ports]} {
+        set ordered [scan_end_choice $ordered]
+      }
 
       set index [lindex $ports $chain]
       set previous [port_net "scan_in\[$index\]"]

@@ -133,6 +133,17 @@ foreach net [tree_taps] {
 estimate_parasitics -placement
 puts "tree balance: $folded cells of the tree builder folded into the taps"
 
+# A tap whose region the placement left without registers has nothing to balance
+set kept_leaves {}
+foreach leaf $leaves {
+  if {[llength [lindex $leaf 1]]} {
+    lappend kept_leaves $leaf
+  } else {
+    puts "tree balance: [lindex $leaf 2] drives no register and keeps its cell"
+  }
+}
+set leaves $kept_leaves
+
 # Each tap's registers are read at a sample of at most 24 pins while its root is tried
 proc sample {pins} {
   set step [expr {max(1, [llength $pins] / 24)}]

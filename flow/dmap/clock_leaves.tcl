@@ -7,62 +7,16 @@
 # clock buffer that drives a port register more than balance_clock_aim ps after the
 # mean arrival of the top's registers, at SS or FF, takes its faster twin, kept
 # only if none of its port registers then comes more than balance_clock_aim before
-# the mean and the level's worst setup and hold stay at their aims or where they
-# were. The port budgets count from the mean arrival, so a late port register
+# the mean and the level's worst setup and hold stay at their aims or within a
+# tenth of a ps of where they were at the stage's start. The port budgets count from the mean arrival, so a late port register
 # is a thinner margin for whatever lies outside. The mean moves a little with
 # these leaves, and with it the register at the mean arrival from which sign-off
 # counts the posterior inputs, so the balance stage after this one takes that
-# register again on this stage's layout.
+# register again on this stage's layout. A second pass then works on the branches
+# above the leaves and on early leaves (see below it).
 
 source flow/dmap/port_paths.tcl
 source $flow_dir/clock_sinks.tcl
-
-# Registers that a port reaches, or that reach a port, through combinational cells
-proc balance_port_registers {} {
-  global balance_constant_ports
-  set block [ord::get_db_block]
-  set found {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}
-        || [$bterm getName] in $balance_constant_ports} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set nets [list [$bterm getNet]]
-    set seen {}
-    while {[llength $nets]} {
-      set next {}
-      foreach net $nets {
-        if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND CLOCK}} {
-          continue
-        }
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-          if {$forward == [$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock]} {
-            continue
-          }
-          if {[is_register $inst]} {
-            # The database escapes brackets in names, the timer does not
-            dict set found [string map {\\ {}} [$inst getName]] 1
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {[$other getSigType] ni {POWER GROUND CLOCK} && [$other getNet] ne "NULL"
-                && ($forward ? [$other isOutputSignal] : [$other isInputSignal])} {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  return [dict keys $found]
-}
 
 # The clock of each register in names, at each corner, midway between early and
 # late arrival as the port budgets count it, in ps from the mean arrival of the
@@ -89,8 +43,9 @@ proc balance_worst {} {
 }
 
 set block [ord::get_db_block]
-set port_registers [balance_port_registers]
+set port_registers [port_register_names $balance_constant_ports]
 set offsets [balance_clock_offsets $port_registers]
+lassign [balance_worst] start_setup start_hold
 set leaves {}
 foreach name $port_registers {
   if {![dict exists $offsets $name]} {
@@ -116,8 +71,10 @@ dict for {leaf registers} $leaves {
   set after [dict merge $offsets [balance_clock_offsets $registers]]
   set early [tcl::mathfunc::min {*}[concat {*}[lmap name $registers {dict values [dict get $after $name]}]]]
   lassign [balance_worst] setup_after hold_after
-  if {$early < -$balance_clock_aim || $setup_after < min($setup, $balance_setup_aim)
-      || $hold_after < min($hold, $balance_hold_aim)} {
+  # The mean, and with it every port budget, moves by a fraction of a ps with each
+  # change, hence a tenth on setup and hold too, counted from the stage's start
+  if {$early < -$balance_clock_aim || $setup_after < min($start_setup, $balance_setup_aim) - 0.1
+      || $hold_after < min($start_hold, $balance_hold_aim) - 0.1} {
     balance_swap $inst $flavor
     puts [format "clock leaves: %s kept as it was (earliest port register %+.1f ps, setup %.2f, hold %.2f ps)" \
       $leaf $early $setup_after $hold_after]
@@ -126,6 +83,81 @@ dict for {leaf registers} $leaves {
   set offsets $after
   incr kept
 }
+# A port register still late once its leaf is at its fastest sits behind a slow
+# branch of the tree: the buffers above the leaf take faster twins, one level at a
+# time up to balance_clock_levels levels. A leaf whose port registers come more
+# than balance_clock_aim before the mean takes slower twins. Each change is kept
+# only if the port registers' spread about the mean grows on neither side beyond
+# the aim and the worst setup and hold keep their aims, or a tenth of a ps of their
+# start, as above.
+proc balance_spread {offsets {names {}}} {
+  if {![llength $names]} {
+    set names [dict keys $offsets]
+  }
+  set values [concat {*}[lmap name $names {dict values [dict get $offsets $name]}]]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+proc balance_try {inst step} {
+  global balance_ladder balance_clock_aim balance_setup_aim balance_hold_aim offsets port_registers start_setup start_hold
+  set flavor [balance_flavor $inst]
+  set at [lsearch -exact $balance_ladder $flavor]
+  set to [expr {$at + $step}]
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || $at < 0 || $to < 0 || $to >= [llength $balance_ladder]} {
+    return 0
+  }
+  lassign [balance_spread $offsets] earliest latest
+  lassign [balance_worst] setup hold
+  balance_swap $inst [lindex $balance_ladder $to]
+  set after [balance_clock_offsets $port_registers]
+  lassign [balance_spread $after] earliest_after latest_after
+  lassign [balance_worst] setup_after hold_after
+  # The mean moves by a fraction of a ps with each change, hence the tenth
+  if {$earliest_after < min($earliest, -$balance_clock_aim) - 0.1 || $latest_after > max($latest, $balance_clock_aim) + 0.1
+      || $setup_after < min($start_setup, $balance_setup_aim) - 0.1
+      || $hold_after < min($start_hold, $balance_hold_aim) - 0.1} {
+    balance_swap $inst $flavor
+    puts [format "clock leaves: %s kept as it was (port registers %+.1f to %+.1f ps, setup %.2f, hold %.2f ps)" \
+      [$inst getName] $earliest_after $latest_after $setup_after $hold_after]
+    return 0
+  }
+  set offsets $after
+  return 1
+}
+
+set raised 0
+set slowed 0
+set late_leaves {}
+set early_leaves {}
+foreach name [dict keys $offsets] {
+  lassign [balance_spread $offsets [list $name]] earliest latest
+  set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+  if {$latest > $balance_clock_aim} {
+    dict lappend late_leaves [$leaf getInst] $name
+  } elseif {$earliest < -$balance_clock_aim} {
+    dict lappend early_leaves [$leaf getInst] $name
+  }
+}
+dict for {leaf registers} $late_leaves {
+  set inst $leaf
+  for {set level 0} {$level < $balance_clock_levels} {incr level} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      break
+    }
+    set inst [[$net getFirstOutput] getInst]
+    while {[lindex [balance_spread $offsets $registers] 1] > $balance_clock_aim && [balance_try $inst -1]} {
+      incr raised
+    }
+  }
+}
+dict for {leaf registers} $early_leaves {
+  while {[lindex [balance_spread $offsets $registers] 0] < -$balance_clock_aim && [balance_try $leaf 1]} {
+    incr slowed
+  }
+}
+puts "clock leaves: $raised steps of buffers above late leaves to faster twins, $slowed steps of early leaves to slower twins"
+
 set latest [tcl::mathfunc::max {*}[concat {*}[lmap name $port_registers {
   expr {[dict exists $offsets $name] ? [dict values [dict get $offsets $name]] : [continue]}}]]]
 set earliest [tcl::mathfunc::min {*}[concat {*}[lmap name $port_registers {

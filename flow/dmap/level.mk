@@ -26,7 +26,7 @@ $(PNR_DIR)/7_finish.gds: $(SLICE_PNR_DIR)/7_finish.gds
 STAGE_INPUTS_1_floorplan += $(TOP_SLICE_DIR)/dmap_slice.lef $(TOP_SLICE_DIR)/dmap_slice_SS.lib \
   $(TOP_SLICE_DIR)/dmap_slice_FF.lib
 STAGE_INPUTS_4_place += $(FLOW_DIR)/fanout.tcl
-STAGE_INPUTS_5_cts += $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/fanout.tcl
+STAGE_INPUTS_5_cts += $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/fanout.tcl
 
 .PHONY: check-floorplan-top check-floorplan-top-routed check-floorplan-top-broken congestion-top picture-top picture-top-routed
 check-floorplan-top: $(PNR_DIR)/4_place.def
@@ -56,21 +56,25 @@ check-floorplan-top-broken: $(PNR_DIR)/4_place.def
 # flow/6_balance.tcl): the ECO's layout extracted as sign-off extracts it, and the
 # registers that sign-off's session of each corner counts the port budgets from,
 # found on the ECO's layout for the clock stage and on the clock stage's for the
-# balance. Both stages change masters only, so the ECO's extraction serves both.
-PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 6_clock 6_balance 7_finish
-PNR_FINISH_FROM = 6_balance
+# balance. Both stages change masters only, so the ECO's extraction serves both,
+# and the slew stage after them (flow/6_slew.tcl) too.
+PNR_STAGES := 1_floorplan 2_pins 3_pdn 4_place 5_cts 6_route 6_eco 6_clock 6_balance 6_slew 7_finish
+PNR_FINISH_FROM = 6_slew
 BALANCE_SPEF = $(ECO_SIGNOFF_SPEF)
 ECO_REFERENCES = $(PNR_DIR)/6_eco_reference_SS.tcl $(PNR_DIR)/6_eco_reference_FF.tcl
 CLOCK_REFERENCES = $(PNR_DIR)/6_clock_reference_SS.tcl $(PNR_DIR)/6_clock_reference_FF.tcl
 STAGE_INPUTS_6_clock = $(PNR_DIR)/6_eco.odb $(BALANCE_SPEF) $(ECO_REFERENCES) $(FLOW_COMMON) $(FLOW_DIR)/6_clock.tcl \
-  $(FLOW_DIR)/clock_sinks.tcl
+  $(FLOW_DIR)/clock_sinks.tcl $(FLOW_DIR)/port_registers.tcl
 STAGE_INPUTS_6_balance = $(PNR_DIR)/6_clock.odb $(BALANCE_SPEF) $(CLOCK_REFERENCES) $(FLOW_COMMON) \
   $(FLOW_DIR)/6_balance.tcl
 $(PNR_DIR)/6_clock.stamp: $(PNR_DIR)/6_eco.odb $(BALANCE_SPEF) $(ECO_REFERENCES)
 $(PNR_DIR)/6_balance.stamp: $(PNR_DIR)/6_clock.odb $(BALANCE_SPEF) $(CLOCK_REFERENCES)
-$(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_balance.odb
+STAGE_INPUTS_6_slew = $(PNR_DIR)/6_balance.odb $(BALANCE_SPEF) $(FLOW_COMMON) $(FLOW_DIR)/6_slew.tcl
+$(PNR_DIR)/6_slew.stamp: $(PNR_DIR)/6_balance.odb $(BALANCE_SPEF)
+$(PNR_DIR)/7_finish.stamp: $(PNR_DIR)/6_slew.odb
 $(PNR_DIR)/6_clock.def: $(PNR_DIR)/6_clock.odb ;
 $(PNR_DIR)/6_balance.def: $(PNR_DIR)/6_balance.odb ;
+$(PNR_DIR)/6_slew.def: $(PNR_DIR)/6_slew.odb ;
 
 # The register at the mean arrival of one corner, on the layout of one stage
 define port_reference_rule

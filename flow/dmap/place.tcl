@@ -153,3 +153,7 @@ proc restore_port_buffers {} {
   }
   puts "place: [llength $restored] input ports buffered again ([join $restored {, }])"
 }
+
+# Row ends far from a strap stay free of cells (flow/dmap/rail_ends.tcl)
+source flow/dmap/rail_ends.tcl
+block_rail_ends $rail_end_gap $rail_end_reach

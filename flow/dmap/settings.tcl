@@ -84,6 +84,10 @@ set timing_tables_alone 1
 set place_script flow/dmap/place.tcl
 set port_buffer_exempt {test_mode}
 set place_density 0.60
+# Row ends more than half the M5 strap pitch from a strap of either supply stay free
+# of cells to half the pitch from it (flow/dmap/rail_ends.tcl)
+set rail_end_gap 2.7
+set rail_end_reach 2.7
 # Repair put clock inverters (CKINVDC) on long scan hops; they stay for the clock tree alone
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* SDFL* DFFASRHQN* CKINVDC*}
 # Repairs use no SLVT cells, and no RVT buffers: hold cells on the posterior inputs, whose
@@ -97,6 +101,11 @@ set scan_chains {clk {32 33 34 35 36 37 38 39} ring_clk {40}}
 set scan_enable_port scan_en
 set scan_buffer BUFx2_ASAP7_75t_R
 set scan_exclude {}
+# The chains' ends are port registers in shift mode: they are taken from the port
+# registers of the functional mode on the free clock, outside the synchronizers
+# (flow/scan.tcl, scan_end_choice)
+set scan_end_held_ports {scan_en test_mode}
+set scan_end_exclude {*_sync*}
 # Shift mode times the reset ports as inputs of their clocks
 set shift_timed_resets {clk rst_n ring_clk ring_rst_n}
 
@@ -194,10 +203,16 @@ set balance_search_cells 5
 set balance_output_ports {amp_* sign_*}
 # and the port registers' clocks first, in a stage of their own (flow/6_clock.tcl,
 # flow/dmap/clock_leaves.tcl): leaves of port registers over 9 ps from the mean take
-# faster twins (sign-off's port skew goal is 10 ps)
+# faster twins (sign-off's port skew goal is 10 ps); a late port register whose leaf
+# is at its fastest steps up to balance_clock_levels buffers above it, and leaves of
+# port registers over 9 ps before the mean take slower twins
 set clock_leaf_script flow/dmap/clock_leaves.tcl
 set balance_clock_aim 9
+set balance_clock_levels 5
 set balance_constant_ports {scan_en test_mode}
+# Slew and load limits with 5% in hand on sign-off's extraction (flow/6_slew.tcl),
+# after the balance
+set slew_stage_margin 5
 
 # Routing and fill
 # Clock nets are routed first, each within 1.5 times its pins' span and 10 um:
