@@ -26,7 +26,22 @@ run_hook edits_begin
 repair_design -slew_margin $slew_stage_margin -cap_margin $slew_stage_margin \
   -max_utilization $repair_max_utilization
 run_hook edits_end
-# The router takes the fillers out to place the edits; they go back in every gap
+
+# Keep-outs one row high (the row ends of flow/dmap/rail_ends.tcl) have served the
+# placement and the repairs; without fillers over them the n-wells of the cut rows
+# reach no tap. They go, and the fillers then go back in every gap, these included.
+set block [ord::get_db_block]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set cleared 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] - [$box yMin] == $row_height} {
+    odb::dbBlockage_destroy $blockage
+    incr cleared
+  }
+}
+puts "slew stage: $cleared keep-outs one row high cleared for the fillers"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
