@@ -16,7 +16,8 @@ and its sizes and budgets are derived in the design plan. These notes give
 what the chip needs to place, supply, clock and time the block. Both levels
 are handed off in their base layers, which carry spare cells, and the slice's
 base includes its hold repair at FF. The layout of the hand-off is that of
-Run 27, and its figures name that run. Figures not named otherwise come from
+Run 28, and its figures name that run (the outline, pins, bumps and spare
+groups are those of Run 27, which Run 28 did not change). Figures not named otherwise come from
 Run 22 (release 1.2, commit ``577e338``), and what is still open is in the
 README.
 
@@ -224,7 +225,7 @@ testbench's sustained workload. Sign-off books each window memory at 3 mW,
 each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
 (section Power) sets them for analysis.
 
-.. list-table:: Supply draw (Run 27)
+.. list-table:: Supply draw (Run 28)
    :header-rows: 1
    :widths: 16 40 20 24
 
@@ -234,16 +235,16 @@ each reorder memory at 5 mW and the sensor at 1.4 mW, as the design plan
      - Where
    * - ``VDD``, ``VSS``
      - whole block
-     - 284.8 mW, about 452 mA
-     - Run 27 top (286.19 mW) less the sensor
+     - 276.0 mW, about 438 mA
+     - Run 28 top (277.37 mW) less the sensor
    * -
      - four slices
-     - 204.2 mW (51.05 mW each)
-     - Run 27, slice
+     - 193.7 mW (48.42 mW each)
+     - Run 28, slice
    * -
      - the top's own cells and the six reorder memories
-     - 80.6 mW
-     - Run 27, top less the slices and the sensor
+     - 82.3 mW
+     - Run 28, top less the slices and the sensor
    * - ``VDD_SNS``
      - sensor
      - 1.4 mW, 2 mA at 0.7 V
@@ -769,7 +770,7 @@ Spare cells and metal revisions
 Both levels carry spare groups in their base layers (design plan, section
 Spare cells), and the hand-off uses none of them.
 
-.. list-table:: Spare cells (Run 27)
+.. list-table:: Spare cells (Run 28)
    :header-rows: 1
    :widths: 12 40 12 12 24
 
@@ -787,7 +788,7 @@ Spare cells), and the hand-off uses none of them.
      - 72 (63 on the grid, 9 beside the posterior registers)
      - 792
      - 72
-     - 18.3 um
+     - 24.2 um
 
 The hand-off lists every spare of each level in ``dmap_slice_spares.csv`` and
 ``dmap_spares.csv`` (instance, master, place in um, orientation, group, kind,
@@ -836,7 +837,7 @@ timing, scan shift through every chain, a four-state reset simulation,
 latency, the summed IR drop of both levels, the routing rules, the SLVT
 share and the floorplan and keep-out rules (Runs 11 and 13).
 
-.. list-table:: Sign-off results of the hand-off's layout (Run 27)
+.. list-table:: Sign-off results of the hand-off's layout (Run 28)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -844,19 +845,19 @@ share and the floorplan and keep-out rules (Runs 11 and 13).
      - Result
      - Goal
    * - Slice setup and hold, worst mode and corner
-     - +60.0 ps, +9.47 ps
-     - hold at least +6 ps
+     - +43.2 ps, +9.58 ps
+     - setup above +40 ps, hold at least +6 ps
    * - Top setup and hold, worst mode and corner
-     - +10.438 ps, +7.478 ps
+     - +10.507 ps, +5.689 ps
      - at least +10 ps and +4 ps
    * - Top power at SS
-     - 286.19 mW
-     - at most 280.9 mW, missed
+     - 277.37 mW
+     - at most 280.9 mW
    * - Top port skew
-     - 25.15 ps
+     - 14.93 ps
      - at most 10 ps, missed
    * - Static IR drop at the top, ``VDD``, ``VSS``, ``VDD_SNS``
-     - 2.04%, 1.70%, 1.79%
+     - 1.40%, 1.62%, 1.79%
      - at most 2.2% each
 
 .. list-table:: Sign-off results of releases 1.1 and 1.2
@@ -901,11 +902,13 @@ These were not checked, or not in full:
 
 * The DRC deck runs on the windows that the sign-off command samples. The
   other windows were not checked.
-* The top misses two goals in Run 27. Its power is 286.19 mW against
-  280.9 mW, and its port skew is 25.15 ps against 10 ps, in shift mode at FF
-  on ``u_col0.column_data[225]``, a scan chain's end register.
-* The top's setup meets its goal with little to spare, +10.438 ps against
-  +10 ps (Run 27). Flat setup was +9.2 ps on ``amp_llr[649]`` (limit +8),
+* The top misses one goal in Run 28: its port skew is 14.93 ps against
+  10 ps, at SS on the east strip's registers, which come up to 15 ps before
+  the mean; the slices' registers come 15 to 26 ps before it at SS. Port
+  budgets count from the mean, and these registers' clocks stand that far
+  from it.
+* The top's setup meets its goal with little to spare, +10.507 ps against
+  +10 ps (Run 28). Flat setup was +9.2 ps on ``amp_llr[649]`` (limit +8),
   which the router's extraction reads at -8.4 ps (Run 22).
 * Only static IR drop was analysed. Dynamic drop was not.
 * The top is timed without crosstalk.

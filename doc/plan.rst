@@ -793,7 +793,9 @@ one side only; beside the east memory column a row began 0.7 um east of a
 ``VDD`` strap and 4.7 um short of the next, and the cells on that stretch read
 2.37% of drop (Run 28's first top). Every row end farther than 2.7 um from
 a strap of either net is therefore kept free of cells up to 2.7 um from one,
-before global placement (1,153 um2 at the top; ``flow/dmap/rail_ends.tcl``).
+before global placement (1,153 um2 at the top; ``flow/dmap/rail_ends.tcl``);
+the last stage before the finish clears them, so that fillers close the
+n-wells of those rows.
 Laid in the ECO stage instead, on the routed top, the keep-outs moved the
 cells in them after the clock tree and the balance had been judged on their
 old places, and that top missed setup, port skew and the slew limit (Run 28).

@@ -301,3 +301,13 @@ placed cell area without macros.
      - 0
      - slice 6,931; top 4,630
      - Run 27: both levels on the mended RTL
+   * - 28
+     - both, the slice's stages on the tables' aim with setup margins of 55 and 48 ps; at the top the chains' ends on port registers, the wider clock stage, row ends kept free and the slew stage
+     - sign-off of both levels (slice SIGNOFF PASS; top SIGNOFF OPEN on the port skew goal)
+     - slice +43.2, top +10.5 (sign-off)
+     - 0
+     - slice +9.58, top +5.7 (sign-off)
+     - 0
+     - 0
+     - slice 6,431; top 4,685
+     - Run 28: slice power, the chains' ends, row ends and a slew stage
