@@ -15,10 +15,11 @@ import pytest
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 HOOKS = "tools/pnr_hooks.tcl"
 STAGES = ["1_floorplan", "2_pins", "3_pdn", "4_place", "5_cts", "6_route", "6_eco", "7_finish"]
-# The slice mends hold at FF, and the top sets its port registers' clocks and
-# balances its ports, on sign-off's extraction between the ECO and the finish
+# The slice mends hold at FF, and the top sets its port registers' clocks,
+# balances its ports and mends slew limits, on sign-off's extraction between
+# the ECO and the finish
 LEVEL_STAGES = {"dmap_slice": STAGES[:7] + ["6_hold"] + STAGES[7:],
-                "dmap": STAGES[:7] + ["6_clock", "6_balance"] + STAGES[7:]}
+                "dmap": STAGES[:7] + ["6_clock", "6_balance", "6_slew"] + STAGES[7:]}
 
 
 def stage_inputs(level, env_update, makefile_dir=ROOT):
@@ -53,7 +54,7 @@ def test_every_stage_reads_the_hooks(level):
         assert HOOKS in paths, f"{stage} of {level} does not list {HOOKS}"
 
 
-@pytest.mark.parametrize("level,start", [("dmap_slice", "6_hold"), ("dmap", "6_balance")])
+@pytest.mark.parametrize("level,start", [("dmap_slice", "6_hold"), ("dmap", "6_slew")])
 def test_finish_starts_from_the_stage_before_it(level, start):
     lists = stage_inputs(level, {})
     assert lists["7_finish"][0] == f"build/{level}/pnr/{start}.odb"
