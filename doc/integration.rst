@@ -410,7 +410,7 @@ The two domains can be reset alone or together.
    * - ``rst_n``
      - 95 ``clk`` edges (64.4 ns)
      - ``clk`` edge 6 after ``rst_n`` falls
-     - within 56 ns after ``rst_n`` rises, or 96 ns when a configuration
+     - within 56 ns after ``rst_n`` rises, or 96 ns at power-up or when a
        transfer was waiting as the reset ended
    * - ``ring_rst_n``
      - 8 ``ring_clk`` edges (64 ns)

@@ -503,9 +503,9 @@ the worst case. Edge 1 is the first rising edge after the pin changes.
 Reset          Minimum low          Ports closed from      Ports open
 ============== ==================== ====================== ============================
 ``rst_n``      95 ``clk`` edges     ``clk`` edge 6 after   Within 56 ns after ``rst_n``
-                                    ``rst_n`` falls        rises, or 96 ns when a
-                                                           transfer was waiting as the
-                                                           reset ended
+                                    ``rst_n`` falls        rises, or 96 ns at power-up
+                                                           or when a transfer was
+                                                           waiting as the reset ended
 ``ring_rst_n`` 8 ``ring_clk`` edges ``ring_clk`` edge 5    For a packet whose byte 0 is
                                     after ``ring_rst_n``   sampled at ring edge 6 or
                                     falls                  later after ``ring_rst_n``
@@ -593,6 +593,7 @@ committed set, also when two ``COMMIT`` writes arrive during the reset. A ``COMM
 reload has started is sent when the reload ends. A transfer whose request was
 already up when the ``clk`` reset ended (one that the ring side started before
 it saw the ``clk`` side unconfigured) is applied but does not open the ports.
+At power-up the block's arbitrary state can leave such a request up.
 The reload follows it, which gives the longer opening time in the table
 above.
 

@@ -533,7 +533,9 @@ raises the reload request. The ring side sees the acknowledge and drops its
 request (5 ring cycles), the clk side drops the acknowledge within the next
 ring cycle, and the ring side sees that and starts the reload (5 more). The
 extra handshake thus adds 40 ns, about 90 ns in all, against the 96 ns of
-the same section.
+the same section. Power-up can take the same path: before the first ``clk``
+reset the clear configured flag can raise the reload request, and the ring
+side can start a transfer on it that is still waiting when the reset ends.
 
 When both domains were reset, the ring side also waits for its synchronizer
 (4 ring cycles) and the minimum length (8 ring cycles), and it loads the held
