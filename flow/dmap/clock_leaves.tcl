@@ -7,8 +7,9 @@
 # clock buffer that drives a port register more than balance_clock_aim ps after the
 # mean arrival of the top's registers, at SS or FF, takes its faster twin, kept
 # only if none of its port registers then comes more than balance_clock_aim before
-# the mean and the level's worst setup and hold stay at their aims or within a
-# tenth of a ps of where they were at the stage's start. The port budgets count from the mean arrival, so a late port register
+# the mean and the level's worst setup (the balanced inputs aside, see
+# balance_worst) and hold stay at their aims or within a tenth of a ps of where
+# they were at the stage's start. The port budgets count from the mean arrival, so a late port register
 # is a thinner margin for whatever lies outside. The mean moves a little with
 # these leaves, and with it the register at the mean arrival from which sign-off
 # counts the posterior inputs, so the balance stage after this one takes that
@@ -38,8 +39,37 @@ proc balance_clock_offsets {names} {
   return $offsets
 }
 
+# The worst setup and hold, in ps. Setup leaves out the inputs that the balance
+# stage sets afterwards (balance_ports): their setup is that stage's aim, and a
+# clock change that costs them a few ps is restored there, as one that gains is
+# spent there. Their paths form a path group of their own, read apart.
+set balanced_inputs {}
+foreach port [get_ports -quiet *] {
+  if {[regexp $balance_ports [get_full_name $port]] && [get_property $port direction] eq "input"} {
+    lappend balanced_inputs $port
+  }
+}
+if {![llength $balanced_inputs]} {
+  error "clock leaves: no input matches $balance_ports"
+}
+group_path -name balanced_inputs -from $balanced_inputs
+
 proc balance_worst {} {
-  list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[regexp $::balance_ports $start] && [llength [get_ports -quiet $start]]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$setup eq "" || $slack < $setup} {
+      set setup $slack
+    }
+  }
+  if {$setup eq ""} {
+    error "clock leaves: no setup path outside the balanced inputs"
+  }
+  list $setup [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 
 set block [ord::get_db_block]
@@ -125,35 +155,46 @@ proc balance_try {inst step} {
   return 1
 }
 
+# One leaf's change moves its siblings on a weak tap by a tenth of a ps, so a
+# leaf refused for a sibling that a later leaf brings in is tried again: the pass
+# repeats, on the spread as it then stands, until a round changes nothing or
+# balance_clock_rounds rounds have run.
 set raised 0
 set slowed 0
-set late_leaves {}
-set early_leaves {}
-foreach name [dict keys $offsets] {
-  lassign [balance_spread $offsets [list $name]] earliest latest
-  set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
-  if {$latest > $balance_clock_aim} {
-    dict lappend late_leaves [$leaf getInst] $name
-  } elseif {$earliest < -$balance_clock_aim} {
-    dict lappend early_leaves [$leaf getInst] $name
-  }
-}
-dict for {leaf registers} $late_leaves {
-  set inst $leaf
-  for {set level 0} {$level < $balance_clock_levels} {incr level} {
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      break
-    }
-    set inst [[$net getFirstOutput] getInst]
-    while {[lindex [balance_spread $offsets $registers] 1] > $balance_clock_aim && [balance_try $inst -1]} {
-      incr raised
+for {set round 0} {$round < $balance_clock_rounds} {incr round} {
+  set steps [expr {$raised + $slowed}]
+  set late_leaves {}
+  set early_leaves {}
+  foreach name [dict keys $offsets] {
+    lassign [balance_spread $offsets [list $name]] earliest latest
+    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+    if {$latest > $balance_clock_aim} {
+      dict lappend late_leaves [$leaf getInst] $name
+    } elseif {$earliest < -$balance_clock_aim} {
+      dict lappend early_leaves [$leaf getInst] $name
     }
   }
-}
-dict for {leaf registers} $early_leaves {
-  while {[lindex [balance_spread $offsets $registers] 0] < -$balance_clock_aim && [balance_try $leaf 1]} {
-    incr slowed
+  dict for {leaf registers} $late_leaves {
+    set inst $leaf
+    for {set level 0} {$level < $balance_clock_levels} {incr level} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [set net [$input getNet]] eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        break
+      }
+      set inst [[$net getFirstOutput] getInst]
+      while {[lindex [balance_spread $offsets $registers] 1] > $balance_clock_aim && [balance_try $inst -1]} {
+        incr raised
+      }
+    }
+  }
+  dict for {leaf registers} $early_leaves {
+    while {[lindex [balance_spread $offsets $registers] 0] < -$balance_clock_aim && [balance_try $leaf 1]} {
+      incr slowed
+    }
+  }
+  puts "clock leaves: round [expr {$round + 1}], [expr {$raised + $slowed - $steps}] steps"
+  if {$raised + $slowed == $steps} {
+    break
   }
 }
 puts "clock leaves: $raised steps of buffers above late leaves to faster twins, $slowed steps of early leaves to slower twins"

@@ -140,7 +140,9 @@ set clock_tree_margin 2.0
 set center_tap_inset 4.0
 set clock_gate_cell ICGx3_ASAP7_75t_L
 set clock_gate_lift 3
-set slice_clock_depth 6
+# One stage more than the taps' branches: at six, each slice's driver sat at the
+# ladder's slowest cell and its registers still came 15 to 26 ps early at SS
+set slice_clock_depth 7
 set tap_registers_most 420
 set clock_offsets_file flow/dmap/clock_offsets.tcl
 set clock_root_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -205,10 +207,12 @@ set balance_output_ports {amp_* sign_*}
 # flow/dmap/clock_leaves.tcl): leaves of port registers over 9 ps from the mean take
 # faster twins (sign-off's port skew goal is 10 ps); a late port register whose leaf
 # is at its fastest steps up to balance_clock_levels buffers above it, and leaves of
-# port registers over 9 ps before the mean take slower twins
+# port registers over 9 ps before the mean take slower twins, in up to
+# balance_clock_rounds rounds; the stage's setup leaves out the balanced inputs
 set clock_leaf_script flow/dmap/clock_leaves.tcl
 set balance_clock_aim 9
 set balance_clock_levels 5
+set balance_clock_rounds 3
 set balance_constant_ports {scan_en test_mode}
 # Slew and load limits with 5% in hand on sign-off's extraction (flow/6_slew.tcl),
 # after the balance
