@@ -140,9 +140,7 @@ set clock_tree_margin 2.0
 set center_tap_inset 4.0
 set clock_gate_cell ICGx3_ASAP7_75t_L
 set clock_gate_lift 3
-# One stage more than the taps' branches: at six, each slice's driver sat at the
-# ladder's slowest cell and its registers still came 15 to 26 ps early at SS
-set slice_clock_depth 7
+set slice_clock_depth 6
 set tap_registers_most 420
 set clock_offsets_file flow/dmap/clock_offsets.tcl
 set clock_root_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
