@@ -61,7 +61,7 @@ task automatic test_arith();
   while (!$feof(file)) begin
     settings_t settings;
     int found;
-    void'($fgets(line, file));
+    if ($fgets(line, file) == 0) break;
     if (line.len() < 10 || line.substr(0, 1) == "//") continue;
     found = $sscanf(line, "%h %h %h %h %h %h %h", noise_x, noise_y, prior, vector_sample, vector_posterior, vector_amplitude, vector_sign);
     if (found != 7) begin
