@@ -199,6 +199,125 @@ for {set round 0} {$round < $balance_clock_rounds} {incr round} {
 }
 puts "clock leaves: $raised steps of buffers above late leaves to faster twins, $slowed steps of early leaves to slower twins"
 
+# Slices
+# A slice's registers come at its clock pin's arrival plus the slice's own
+# insertion delay, read from its timing view at that pin's slew. A slice more
+# than balance_clock_aim from the mean at SS or FF steps the buffers of its own
+# branch, from its driver up towards the trunk, to slower twins (or faster ones
+# when late). The driver goes first because a twin's other input load moves
+# only the slice's own branch there, while one on the trunk moves the top's
+# registers and with them the register that sign-off counts the posterior
+# inputs from. A step is kept only if the slices' distance
+# outside the aim shrinks, no slice leaves the aim, and the port registers'
+# spread, setup and hold keep balance_try's terms.
+proc slice_offsets {} {
+  global corners
+  set offsets {}
+  foreach corner $corners {
+    set mean [mean_clock_arrival clk $corner]
+    set lib [lindex [lsearch -all -inline [set ::extra_libs_$corner] *dmap_slice_*.lib] 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "dmap_slice"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/clk]
+      with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+      with_output_to_variable slews {report_slews -scene $corner $pin}
+      if {![regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]
+          || ![regexp {\^ ([0-9.e]+):([0-9.e]+)} $slews -> slew_early slew_late]} {
+        error "clock leaves: no rising arrival or slew at [$inst getName]/clk at $corner"
+      }
+      set slew [expr {($slew_early + $slew_late) / 2.0}]
+      set inside [expr {([view_path $lib max_clock_tree_path $slew] + [view_path $lib min_clock_tree_path $slew]) / 2.0}]
+      dict set offsets [$inst getName] $corner [expr {($early + $late) / 2.0 + $inside - $mean}]
+    }
+  }
+  return $offsets
+}
+
+proc slice_excess {offsets} {
+  set excess 0.0
+  dict for {slice readings} $offsets {
+    dict for {corner offset} $readings {
+      set excess [expr {$excess + max(0.0, abs($offset) - $::balance_clock_aim)}]
+    }
+  }
+  return $excess
+}
+
+# Buffers whose every sink below is a slice's clock pin, from the slice's driver up
+proc only_slices {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "dmap_slice"} {
+      continue
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || ![only_slices [[$inst findITerm Y] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc slice_branch {slice} {
+  set branch {}
+  set net [[[[ord::get_db_block] findInst $slice] findITerm clk] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || ![only_slices $net]} {
+      break
+    }
+    lappend branch $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $branch
+}
+
+set slice_steps 0
+set slices [slice_offsets]
+dict for {slice readings} $slices {
+  foreach inst [slice_branch $slice] {
+    while 1 {
+      set values [dict values [dict get $slices $slice]]
+      if {[tcl::mathfunc::min {*}$values] < -$balance_clock_aim} {
+        set step 1
+      } elseif {[tcl::mathfunc::max {*}$values] > $balance_clock_aim} {
+        set step -1
+      } else {
+        break
+      }
+      set flavor [balance_flavor $inst]
+      if {![balance_try $inst $step]} {
+        break
+      }
+      set after [slice_offsets]
+      set left 0
+      dict for {name corner_offsets} $after {
+        dict for {corner offset} $corner_offsets {
+          if {abs($offset) > $balance_clock_aim && abs([dict get $slices $name $corner]) <= $balance_clock_aim} {
+            set left 1
+          }
+        }
+      }
+      if {$left || [slice_excess $after] >= [slice_excess $slices]} {
+        balance_swap $inst $flavor
+        set offsets [balance_clock_offsets $port_registers]
+        puts "clock leaves: [$inst getName] kept as it was (slices outside the aim by [format %.1f [slice_excess $after]] ps)"
+        break
+      }
+      set slices $after
+      incr slice_steps
+    }
+  }
+}
+dict for {slice readings} $slices {
+  puts [format "clock leaves: %s registers %s" $slice [join [lmap {corner offset} $readings {format "%+.1f ps at %s" $offset $corner}] ", "]]
+}
+puts "clock leaves: $slice_steps steps of slice branch buffers"
+
 set latest [tcl::mathfunc::max {*}[concat {*}[lmap name $port_registers {
   expr {[dict exists $offsets $name] ? [dict values [dict get $offsets $name]] : [continue]}}]]]
 set earliest [tcl::mathfunc::min {*}[concat {*}[lmap name $port_registers {
