@@ -273,24 +273,25 @@ Clocks
      - 677.9 ps (1.475 GHz)
      - 677.9 ps
      - 5 ns
-     - 435.2 ps SS, 318.2 ps TT, 252.8 ps FF (mean at the registers)
+     - 449.7 ps SS, 328.1 ps TT, 260.1 ps FF (mean at the registers)
    * - ``ring_clk``
      - south edge, west of ``clk``
      - 8 ns (125 MHz)
      - 8 ns
      - 5 ns
-     - 200.2 ps SS, 145.8 ps TT, 115.8 ps FF (mean at the registers)
+     - 195.3 ps SS, 141.2 ps TT, 111.5 ps FF (mean at the registers)
 
 The insertion delays are the means of the early and late arrivals at the
 top's own registers in the routed top, with the parasitics of sign-off's
 extraction and ``BUFx4_ASAP7_75t_R`` driving the clock pins, as the port
-budgets assume (``make handoff``, ``clock_insertion.txt``, Run 22). At SS the
-registers of ``clk`` span 424.1 to 453.4 ps. The slices' clock pins see
-``clk`` at 251.5 to 254.7 ps at SS (145.6 to 147.5 ps at FF), and the slices'
-own trees add 181.0 to 184.7 ps at SS, 134.9 to 136.9 ps at TT and 109.0 to
-110.1 ps at FF behind them (the slice's timing views, ``make clock-table``).
-The structured tree is deeper than release 1.1's, so the insertion at SS is
-61.7 ps longer, and no delay is added to any clock after routing.
+budgets assume (``make handoff``, ``clock_insertion.txt``, Run 29). At SS the
+registers of ``clk`` span 430.5 to 476.3 ps. The slices' clock pins see
+``clk`` at 270.7 to 274.5 ps at SS (151.2 to 155.4 ps at FF), and the slices'
+own trees add 171.5 to 172.6 ps at SS, 125.6 to 126.3 ps at TT and 100.0 to
+100.5 ps at FF behind them (the slice's timing views, ``make clock-table``).
+No cell is added to a clock after routing, but the top's clock stage sets the
+Vt of existing clock buffers on the routed layout, the slices' branches among
+them.
 
 The constraints take 20 ps of setup and 8 ps of hold uncertainty on both
 clocks in every mode. The two clocks are asynchronous to each other, and both

@@ -405,9 +405,17 @@ offset that sign-off's extraction of the last routed build showed for it
 
 The slices' registers are the clock pin's arrival plus the slice's own
 clock tree path from its timing view at that corner. The slices' pins hang on
-branches 6 stages from the port, where the slice's 182 ps at SS (110 ps at
-FF) stands in for the top's lower stages and leaves. No delay is added to any
-clock after routing.
+branches 6 stages from the port, where the slice's 170 ps at SS (100 ps at
+FF) stands in for the top's lower stages and leaves. That is less than the
+branches need, so even at the ladder's slowest cell the slices' registers
+come up to 26 ps early after the tree.
+
+No cell or wire is added to a clock after routing, but the clock stage on the
+routed layout changes the Vt of existing clock buffers, whose twins share
+footprint and pins. A leaf of port registers more than 9 ps late takes its
+faster twin, one more than 9 ps early its slower twin, and the buffers of each
+slice's own branch take slower twins until the slice's registers lie within
+9 ps of the mean (flow notes, section Balance on sign-off's extraction).
 
 ``make clock-table`` prints the arrival at every tap, gate output, slice and
 ``ring_clk`` tap on the routed database in sign-off's extraction, at SS, TT

@@ -311,3 +311,43 @@ placed cell area without macros.
      - 0
      - slice 6,431; top 4,685
      - Run 28: slice power, the chains' ends, row ends and a slew stage
+   * - 29a
+     - top, a seventh clock stage on each side's shared slice branch, the new clock stage
+     - detailed route, stopped (23 to 131 violations beside the middle reorder column)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23 to 131
+     - n/a
+     - Run 29: port skew and the slices' clocks
+   * - 29b
+     - top, the tree of Run 28, the clock stage's setup without the posterior inputs and its repeated second pass
+     - sign-off (SIGNOFF FAIL only on the stale pending row of port skew, which read 8.54 ps)
+     - +10.3 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 4,685
+     - Run 29: port skew and the slices' clocks
+   * - 29c
+     - top, a seventh clock stage on each slice's own branch (trial in a worktree)
+     - detailed route, stopped (127 to 449 violations at the same column)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 127 to 449
+     - n/a
+     - Run 29: port skew and the slices' clocks
+   * - 29
+     - top as 29b, with the slices' own branches stepped to slower twins in the clock stage; slice of Run 28 signed off again
+     - sign-off of both levels (SIGNOFF PASS both)
+     - slice +43.2, top +10.3 (sign-off)
+     - 0
+     - slice +9.58, top +5.3 (sign-off)
+     - 0
+     - 0
+     - slice 6,431; top 4,685
+     - Run 29: port skew and the slices' clocks

@@ -9,11 +9,11 @@ dmap,core_area_um2,90273.8
 dmap,die_area_um2,91445.8
 dmap,excepted_endpoints,1274
 dmap,exceptions,26
-dmap,hold_slack_ns,0.005689
+dmap,hold_slack_ns,0.005332
 dmap,max_delays_ns,5.6779
 dmap,period_ns,0.6779
-dmap,power_mw,277.365
-dmap,setup_slack_ns,0.010507
+dmap,power_mw,277.353
+dmap,setup_slack_ns,0.010272
 dmap,synth_cells,16127
 dmap,timed_endpoints,54032
 dmap,wire_length_um,843999
