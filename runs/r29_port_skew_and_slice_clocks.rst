@@ -183,7 +183,9 @@ Not run or not checked
 ----------------------
 
 * ``make signoff`` did not run as one command from a clean checkout: its
-  parts ran one by one on the build folder. CIRUN
+  parts ran one by one on the build folder. The landing check passed from a
+  fresh clone of ``8e8569f`` with an empty home folder (72 minutes), with the
+  same top DEF.
 * The top's setup goal holds by 0.27 ps on ``post_llr[268]``, whose cells are
   all SLVT; the balance stage left it 0.2 ps short of its own aim.
 * Why the top's mean arrival moved 20 ps later in Run 28 was not traced.
