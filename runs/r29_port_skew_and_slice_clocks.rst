@@ -182,10 +182,11 @@ runs of ``make signoff``'s own checks passed, the broken bench copies caught.
 Not run or not checked
 ----------------------
 
-* ``make signoff`` did not run as one command from a clean checkout: its
-  parts ran one by one on the build folder. The landing check passed from a
-  fresh clone of ``8e8569f`` with an empty home folder (72 minutes), with the
-  same top DEF.
+* The figures above came from parts run one by one on the build folder.
+  ``make signoff`` then ran as one command from a fresh clone of ``d1d9fbc``
+  with an empty build folder (86 minutes, exit 0) and gave the same DEFs,
+  verdicts and figures; the landing check passed from a fresh clone of
+  ``8e8569f`` with an empty home folder (72 minutes), with the same top DEF.
 * The top's setup goal holds by 0.27 ps on ``post_llr[268]``, whose cells are
   all SLVT; the balance stage left it 0.2 ps short of its own aim.
 * Why the top's mean arrival moved 20 ps later in Run 28 was not traced.
