@@ -662,9 +662,9 @@ synchronizer has cleared it, and ``config_load_after_reset`` and
 ``status_load_after_reset`` forbid a load from the loading side's fifth reset
 edge until the minimum reset length after release. Further assertions hold
 each slice's clock gates open in reset, open exactly while their unit works,
-and in phase with ``clk``. ``make bench-broken`` shows these and the commit
-and late-frame tests failing on copies of the RTL listed in
-``tests/cases/bench_copies_*.json``.
+and in phase with ``clk``. ``make bench-broken`` shows these and the commit,
+late-frame, window, reset and ring tests failing on copies of the RTL listed
+in ``tests/cases/bench_copies_*.json``.
 
 The configuration test times its resets from the ring edge that samples the
 ``COMMIT`` data byte, which the ports show. The status test times them from a

@@ -373,11 +373,13 @@ task automatic test_ring();
   logic [7:0] defaults [11];
   logic [7:0] patterns [4];
   logic [7:0] unused [8];
+  logic [7:0] high_registers [8];
   bit fragment_valid [19];
   logic [7:0] fragment_data [19];
   defaults = '{8'hd7, 8'h20, 8'h20, 8'h00, 8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h02, 8'h00};
   patterns = '{8'h00, 8'hff, 8'ha5, 8'h5a};
   unused = '{8'h0f, 8'h1e, 8'h1f, 8'h20, 8'h40, 8'h7f, 8'h80, 8'hff};
+  high_registers = '{8'h0c, 8'h0e, 8'h11, 8'h13, 8'h15, 8'h17, 8'h19, 8'h1b};
   fragment_valid = '{1, 0, 1, 1, 0, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0};
   fragment_data = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h00, 8'h40, 8'h01, 8'h11, 8'h99, 8'h00, 8'h40, 8'h02, 8'h12, 8'h98, 8'h97,
                     8'h96, 8'h00, 8'h00, 8'h00};
@@ -392,6 +394,12 @@ task automatic test_ring();
   expect_value("PERM_APPLIED after reset", data, 1);
   ring_read(8'h1d, data);
   expect_value("OFFSET_APPLIED after reset", data, 0);
+
+  // Every HI register read before its LO returns its latch's reset value, 0
+  foreach (high_registers[i]) begin
+    ring_read(high_registers[i], data);
+    expect_value($sformatf("latch of 0x%02h after reset, before any LO read", high_registers[i]), data, 8'h00);
+  end
 
   // Hop counts: 0 the node before, 2 the node after, 3 and up nobody
   ring_transaction(8'h40, 8'h33, 8'h5a, reply);
@@ -518,6 +526,15 @@ task automatic test_ring();
   expect_value("CNT_MISSED at 256", value, 256);
   fec.held.delete();
   fec.holding = 1'b0;
+
+  // A ring reset alone returns the latches to 0; both of these held 0x01
+  ring_reset_assert();
+  ring_reset_hold();
+  wait_ring(8);
+  ring_read(8'h11, data);
+  expect_value("CNT_UNMATCHED_HI after a ring reset, before any LO read", data, 8'h00);
+  ring_read(8'h13, data);
+  expect_value("CNT_MISSED_HI after a ring reset, before any LO read", data, 8'h00);
 endtask
 
 // Ring reset alone, at each byte position of a packet, with traffic running
