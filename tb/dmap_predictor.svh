@@ -156,7 +156,10 @@ class dmap_predictor;
         read_beat(at_edge, edge_ns, entry, beat);
       end
     end
-    while (reading.size() > 0 && at_edge >= reading[0].received + 4 + 63) void'(reading.pop_front());
+    while (reading.size() > 0) begin
+      if (at_edge < reading[0].received + 4 + 63) break;
+      void'(reading.pop_front());
+    end
 
     while (write_edges.size() > 0 && write_edges[0] <= at_edge) begin
       window[write_addresses[0]] = write_data[0];
@@ -208,7 +211,8 @@ class dmap_predictor;
       settings_t choices [$];
       history.candidates(edge_ns, choices);
       // A frame cut short leaves its slot to this one
-      if (current == null || current.beats >= 64) slot = (slot + 1) % 4;
+      if (current == null) slot = (slot + 1) % 4;
+      else if (current.beats >= 64) slot = (slot + 1) % 4;
       current = new(next_number, choices);
       next_number++;
       current.slot = slot;
@@ -263,16 +267,32 @@ class dmap_predictor;
     end
   endfunction
 
+  // Each handle is tested in a statement of its own before it is read, since
+  // the simulator may evaluate both operands of || and && when the right one
+  // looks free of side effects
+  function bit first_due(int at_edge);
+    if (outstanding.size() == 0) return 0;
+    return outstanding[0].due <= at_edge && at_edge <= outstanding[0].due + LATE_LIMIT;
+  endfunction
+
+  function int current_beats();
+    if (current == null) return 0;
+    return current.beats;
+  endfunction
+
   function void east_step(int at_edge, real edge_ns, bit valid, bit frame_start, logic [767:0] posterior);
-    while (outstanding.size() > 0 && outstanding[0].due + LATE_LIMIT < at_edge) begin
+    while (outstanding.size() > 0) begin
+      if (outstanding[0].due + LATE_LIMIT >= at_edge) break;
       void'(outstanding.pop_front());
       count(1, edge_ns);
     end
 
     // An accepted frame still incomplete after due + 85 is abandoned as short
-    if (writing != null && at_edge > writing.due + LATE_LIMIT + 63) begin
-      count(3, edge_ns);
-      writing = null;
+    if (writing != null) begin
+      if (at_edge > writing.due + LATE_LIMIT + 63) begin
+        count(3, edge_ns);
+        writing = null;
+      end
     end
 
     if (valid && frame_start) begin
@@ -280,7 +300,7 @@ class dmap_predictor;
         count(3, edge_ns);
         writing = null;
       end
-      if (outstanding.size() > 0 && outstanding[0].due <= at_edge && at_edge <= outstanding[0].due + LATE_LIMIT) begin
+      if (first_due(at_edge)) begin
         dmap_entry entry;
         entry = outstanding.pop_front();
         if (at_edge <= buffer_complete_edge[write_buffer] + 64) begin

@@ -860,7 +860,7 @@ task automatic test_window();
   stimulus.push(1'b1, 1'b1, dmap_stimulus::random_samples());
   stimulus.push_idle(80);
   for (int b = 1; b < 64; b++) stimulus.push(1'b1, 1'b0, dmap_stimulus::random_samples());
-  while (predictor.current == null || predictor.current.beats == 0 || predictor.current.beats > 8) @(posedge clk);
+  while (predictor.current_beats() == 0 || predictor.current_beats() > 8) @(posedge clk);
   begin
     int commits_before;
     commits_before = registers.commits;
