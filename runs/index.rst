@@ -351,3 +351,13 @@ placed cell area without macros.
      - 0
      - slice 6,431; top 4,685
      - Run 29: port skew and the slices' clocks
+   * - 30
+     - both, RTL of Run 29, laid out again from an empty build folder; bench with the read latches' reset value
+     - sign-off of both levels (SIGNOFF PASS both)
+     - slice +43.2, top +10.3 (sign-off)
+     - 0
+     - slice +9.58, top +5.3 (sign-off)
+     - 0
+     - 0
+     - slice 6,431; top 4,685
+     - Run 30: the read latches' reset value, and both levels signed off again
