@@ -122,6 +122,11 @@ comparison with sign-off all passed on this build. They ran one by one on the
 build folder, as ``make own-checks handoff-checks`` lists them, not as one
 command.
 
+The landing check (``bash .ci/run``) passed from a fresh clone of commit
+``954771b`` with an empty home folder in 65 minutes (exit 0); both its routed
+DEFs equal this build's byte for byte (``ff02b529``, ``8fa97485``), so the
+layout repeats on this machine at eight threads.
+
 Not run or not checked
 ----------------------
 
