@@ -125,7 +125,12 @@ command.
 The landing check (``bash .ci/run``) passed from a fresh clone of commit
 ``954771b`` with an empty home folder in 65 minutes (exit 0); both its routed
 DEFs equal this build's byte for byte (``ff02b529``, ``8fa97485``), so the
-layout repeats on this machine at eight threads.
+layout repeats on this machine at eight threads. ``make signoff`` then ran as
+one command from a fresh clone of commit ``4788a06`` (records only on top of
+``954771b``) with an empty build folder (79 minutes, exit 0): SIGNOFF PASS on
+both levels (28 and 30 checks, its record checks comparing the figures and
+passing), the same DEFs and figures, and every own check and the hand-off
+with its read-back passed.
 
 Not run or not checked
 ----------------------
@@ -133,4 +138,3 @@ Not run or not checked
 * Run 28's record gives the slice an SLVT share of 7.1%; this build reads
   6.6% (2,989 of 45,425 cells) with the same sign-off figures, power included.
   Which of the two counts read another netlist was not found.
-* ``make signoff`` was not run as one command from a fresh clone in this run.
